@@ -1,0 +1,242 @@
+Whirligig-IQ specification
+==========================
+
+Whirligig-IQ is the 256-entry instruction scheduler of the server core. It
+holds up to 256 micro-ops in eight banks, wakes their sources from twelve
+10-bit result-tag buses, and issues up to eight ops per cycle, one per bank,
+oldest dispatch group first. It is built in ASAP7 for 850 MHz at SS (0.63 V,
+100 C) as one top level, ``wiq_top``, that holds eight placements of one
+hardened tile, ``wiq_tile``. Banks 0 to 3 and the top are on VDD. Banks 4 to
+7 are on VDD_VEC, which the platform regulator can switch off.
+
+What you see at the ports and registers is specified in the interface
+document (``doc/interface.rst``). This document covers how the block is
+built: its units and pipeline, clocks and resets, power domains, floorplan,
+timing budgets and test.
+
+Levels
+------
+
+===== ======== ============ ================================= ===============
+Level Module   Sign-off     Placements                        Planned size
+===== ======== ============ ================================= ===============
+top   wiq_top  wiq_top      1                                 10,000 cells
+tile  wiq_tile wiq_tile     8, ``u_tile0`` to ``u_tile7``     23,000 cells
+===== ======== ============ ================================= ===============
+
+ENTRIES, the entries per bank, is set once in ``rtl/wiq_pkg.sv`` from the
+first synthesis so that the tile comes nearest 23,000 cells. The other
+parameters are fixed: BANKS 8, GROUPS 16, TAG_BITS 10, WAKE_BUSES 12,
+payload index 9 bits, op class 3 bits. A dispatched op is 44 bits.
+
+There are no memories. Entries, matrices and counters are flip-flops. Clock
+gates and synchronizers are instantiated through ``wiq_clock_gate`` and
+``wiq_sync``, the only modules that name kit cells.
+
+Pipeline
+--------
+
+An op kept at the dispatch port in cycle N with both sources ready leaves
+the issue port in cycle N+4.
+
+===== ===== ==================================================================
+Cycle Where Work
+===== ===== ==================================================================
+N     top   The op arrives at 45% of the cycle. The column's dispatch register
+            takes it with its group stamp, and its source ready bits ORed with
+            a compare against the buses of cycle N. Group counts and
+            occupancy rise at the end of N.
+N+1   tile  The op is written into the entry that ``wiq_alloc`` chose one
+            cycle ahead. The write merges a compare against the buses of
+            cycle N+1.
+N+2   tile  Select: ready entries are ORed per group, the registered age copy
+            picks the oldest group with a ready entry, and a priority encoder
+            picks its lowest ready entry. The one-hot grant and the group are
+            registered, and the entry's valid bit clears.
+N+3   tile  The grant reads the entry's destination tag, payload index and
+            op class into the issue register. The grant register drives the
+            issue report (valid and group) to the top, where the group count
+            falls and the credit register loads at the end of N+3.
+N+4   top   The issue register drives ``iss_*`` through the clamps, and the
+            credit register drives ``cred_return``.
+===== ===== ==================================================================
+
+A tag broadcast in cycle N sets the matching ready bits at the end of cycle
+N, so dependents are selectable in N+1.
+
+Tile
+----
+
+The tile is one bank. Its ports all sit on one edge.
+
+=============== ===== === ====================================================
+Port            Width Dir Function
+=============== ===== === ====================================================
+clk             1     in  clock (the row's gated clock for tiles 4 to 7)
+rst             1     in  synchronous reset, active high, registered inside
+scan_en         1     in  scan shift enable, test enable of the clock gates
+scan_mode       1     in  bypasses the internal reset register
+scan_in         4     in  scan chain inputs
+scan_out        4     out scan chain outputs
+wr_valid        1     in  an op to write (from the top's dispatch register)
+wr_src0_tag     10    in
+wr_src0_ready   1     in
+wr_src1_tag     10    in
+wr_src1_ready   1     in
+wr_dst_tag      10    in
+wr_payload_idx  9     in
+wr_op_class     3     in
+wr_group        4     in  group stamp
+wk_valid        12    in  wakeup buses, unregistered from the top's ports
+wk_tag          120   in
+age_upper       120   in  the top's age matrix register, upper triangle
+iss_valid       1     out issue register
+iss_dst_tag     10    out
+iss_payload_idx 9     out
+iss_op_class    3     out
+rpt_valid       1     out issue report, from the grant register
+rpt_group       4     out
+=============== ===== === ====================================================
+
+Every output is a flop output, so the top sees clean launch points and the
+clamps of the vector row sit right at the tile's pins.
+
+============ ================================================================
+Unit         Function
+============ ================================================================
+wiq_entry    One entry: valid, two source tags and ready bits, destination
+             tag, payload index, op class and group. Two sets of 12 tag
+             comparators set the ready bits. The payload fields sit behind a
+             clock gate enabled by the entry's write.
+wiq_alloc    The next entry to write, computed one cycle ahead from the
+             registered valid bits, excluding the entry being written.
+wiq_select   Group has-ready vector, oldest group by the age copy, lowest
+             ready entry of that group, registered one-hot grant and group.
+wiq_readout  One-hot AND-OR read of the granted entry into the issue
+             register.
+wiq_tile     Entries, write-port compare, age copy register, reset register,
+             select and readout.
+============ ================================================================
+
+The age copy is a plain register of ``age_upper`` with no reset, so the tile
+sees the top's order one cycle late. A group allocated in cycle N is written
+into the top's matrix at the end of N and into the copy at the end of N+1,
+in time for cycle N+2, the first in which its ops can be selected. A group
+is freed only when all its ops have been reported, so no entry of an old
+group sits in a tile when the number is reused.
+
+Top
+---
+
+=============== ==============================================================
+Unit            Function
+=============== ==============================================================
+wiq_dispatch    One per column pair (banks b and b+4): accept, drop, the
+                in-flight compare of both sources against the 12 buses, and
+                the dispatch registers that drive the tiles' write ports.
+wiq_group_alloc Open group, free list, lowest free group, 16 x 16 age matrix
+                (120 flops), ``cred_hold``.
+wiq_group_count Group counts (8 x 16 x 3 bits), occupancy per bank, the free
+                condition per group; banks 4 to 7 read zero under row_off.
+wiq_credit      Withheld count and credit register per bank.
+wiq_regport     Request/acknowledge port on ``reg_clk``, the crossing, limit
+                registers, snapshot shadows and the dropped-op counter.
+wiq_vec_ctrl    ``pwr_vec_iso`` synchronizer, reset-hold flag and counter,
+                row_off, clamp enable, the row's clock gate and reset.
+wiq_clamp       AND gates that force every output of one vector tile to zero,
+                kept as its own hierarchy with dont_touch cells.
+wiq_sync        Two-flop synchronizer of kit flops.
+wiq_clock_gate  Integrated clock gate with a test enable.
+wiq_top         The units, eight tiles, wakeup and issue distribution, the
+                core reset synchronizer.
+=============== ==============================================================
+
+Only the group stamp, the new-group and open flags and ``disp_valid`` cross
+between the centre of the middle band and the column dispatch registers, so
+the band's horizontal tracks carry about 150 signals at the centre cut.
+
+Clocks and resets
+-----------------
+
+======= ======= ========== ====================================================
+Clock   Port    Period     Notes
+======= ======= ========== ====================================================
+clk     clk     1.176 ns   core clock, tiles and top
+reg_clk reg_clk 4.0 ns     register port, asynchronous to clk
+shift   both    10 ns      in mode shift both ports carry the tester clock
+======= ======= ========== ====================================================
+
+ASAP7 has no scan flop with an asynchronous reset, so every reset is
+synchronized by two flops and acts synchronously. Only control state is
+reset: valid bits, counters, pointers, matrices, the grant and issue valid
+bits. Entry payloads, the tile's age copy and data registers are not.
+
+===== =================================== ======================================
+Mode  Case analysis                       Clocks
+===== =================================== ======================================
+func  scan_mode 0, scan_en 0,             clk 1.176 ns, reg_clk 4.0 ns
+      pwr_vec_iso 0
+vecoff scan_mode 0, scan_en 0,            as func
+      pwr_vec_iso 1
+shift scan_mode 1, scan_en 1,             clk 10 ns, reg_clk 10 ns
+      pwr_vec_iso 0, rst_n 1, reg_rst_n 1
+===== =================================== ======================================
+
+The tile has the modes func and shift only.
+
+Power domains
+-------------
+
+====== ========== ===============================
+Domain Supply     Contents
+====== ========== ===============================
+PD_TOP VDD        wiq_top's own logic, u_tile0 to u_tile3
+PD_VEC VDD_VEC    u_tile4 to u_tile7
+====== ========== ===============================
+
+Both supplies are at the same voltage, so there are no level shifters and no
+power switches. ``upf/wiq_top.upf`` describes the two domains and the
+isolation of every PD_VEC output to zero at the parent, which ``wiq_clamp``
+implements with the clamp enable.
+
+Floorplan
+---------
+
+The placement grid of ASAP7 is 0.054 um sites and 0.27 um rows. Every
+outline, band and tile origin sits on it.
+
+The tile is 1,334 sites by 268 rows, 72.036 x 72.36 um. An even number of
+rows puts the tile's top and bottom boundaries on VSS rails, so a mirrored
+vector tile meets the middle band on a shared VSS rail and the n-wells of
+VDD and VDD_VEC rows never touch.
+
+The top stacks, from south to north: the south band of 44 rows, the south
+tile row (banks 0 to 3, R0, pin edge north), the middle band of 44 rows, and
+the vector row (banks 4 to 7, MX, pin edge south). Every row boundary
+between a band and a tile is then even, on VSS. Columns are separated by 10
+um channels.
+
+Timing budgets
+--------------
+
+=============== =============================================================
+Path            Budget
+=============== =============================================================
+wakeup          412 ps outside. The top's input buffer, repeaters and climb to
+                the tile pin take at most 250 ps, so the tile's input budget
+                is 662 ps, leaving 514 ps inside including 35 ps uncertainty,
+                setup and derate.
+select          one full cycle inside the tile, ready flops to grant register
+issue           tile issue register, clamp, 75 to 150 um to the south edge,
+                within 788 ps (823 ps less 35 ps uncertainty)
+dispatch        647 ps inside less 35 ps uncertainty
+credits         647 ps inside less 35 ps uncertainty
+=============== =============================================================
+
+Test
+----
+
+Each tile has four scan chains. The top has eleven chains, described in the
+interface document, so that no chain leaves its power or clock domain. Clock
+gates take ``scan_en`` on their test enable. Synchronizer flops are left off
+the chains.

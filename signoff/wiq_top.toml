@@ -1,0 +1,2 @@
+include = "signoff/wiq_top.limits.toml"
+design = "design.json"
