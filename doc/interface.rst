@@ -150,6 +150,8 @@ and competes for issue from cycle N+2. Each bank issues independently:
   stood in cycle S-1), and in that group the entry of lowest position.
 - The picked op appears on ``iss_*`` in cycle S+2, with ``iss_valid[b]``
   high for exactly one cycle.
+- While ``iss_valid[b]`` is low, the bank's ``iss_dst_tag``,
+  ``iss_payload_idx`` and ``iss_op_class`` fields are zero.
 
 Entries: the op that arrives in cycle N+1 is written into the lowest-numbered
 entry that was free in cycle N and was not written at the end of cycle N. An

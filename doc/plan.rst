@@ -168,8 +168,9 @@ shift   both    10 ns      in mode shift both ports carry the tester clock
 
 ASAP7 has no scan flop with an asynchronous reset, so every reset is
 synchronized by two flops and acts synchronously. Only control state is
-reset: valid bits, counters, pointers, matrices, the grant and issue valid
-bits. Entry payloads, the tile's age copy and data registers are not.
+reset: valid bits, counters, pointers, matrices, the grant and the issue
+register, whose fields read zero while it is idle. Entry payloads, the tile's
+age copy and other data registers are not.
 
 ===== =================================== ======================================
 Mode  Case analysis                       Clocks

@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan of Whirligig-IQ was reviewed against its requirements before the
+design work started, by reviewers who had no part in the plan. Each finding
+below came with a failing case, and the plan was fixed as stated. Later
+findings from reading the plan again are entered in the same table. The last
+column names the test or run that covers the finding, and says plainly where
+that test or run does not exist yet.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With all dispatch registers at the centre of the middle band, the cut
+       west of the centre carries about 516 wires against about 528 usable
+       horizontal tracks, and dispatch from column 0 travels about 240 um.
+     - serious
+     - Each column's dispatch registers, in-flight compare and write drivers
+       sit in the band above that column. Only ``disp_valid``, the stamp and
+       the group flags go to the centre. The snapshot reads out over one
+       32-bit bus.
+     - Top global route with the middle band's congestion map (runs/,
+       top placement record). Dispatch paths timed at placement.
+   * - R2
+     - Splitting M7 to M9 at the vector row also cuts VSS, so tiles 4 to 7
+       reach VSS only through the package, and LVS and IR see two VSS nets.
+     - serious
+     - Only VDD and VDD_VEC are split. VSS runs unbroken across the block.
+     - Top power grid script and the layout check (one VSS net). LVS at
+       sign-off: not run yet.
+   * - R3
+     - An op sent to bank 4 while the row is still held in reset after
+       ``pwr_vec_iso`` falls is written into a tile in reset and never
+       issues, so its group never frees and its credit is lost.
+     - serious
+     - ``row_off`` (synchronized ``pwr_vec_iso`` OR the reset-hold flag)
+       governs drops, count clearing and ``cred_vec_hold``. The clamps open
+       only when the row's reset ends.
+     - Testbench run ``vecrow``. Four-state netlist off and on simulation:
+       not run yet.
+   * - R4
+     - "Withheld while a bank holds more than its limit" either never binds
+       or never releases, and the off sequence waits for credits that never
+       come.
+     - serious
+     - Withheld count W against T = ENTRIES - limit, withheld at issue while
+       W < T, returned one per idle cycle while W > T. The off sequence
+       writes the limits back to ENTRIES first.
+     - Testbench run ``limits``.
+   * - R5
+     - ``cred_hold`` followed only the free groups, so it was low during
+       ``rst_n`` and an op sent then was cleared with its credit.
+     - serious
+     - ``cred_hold`` and ``cred_vec_hold`` reset to 1 and fall only after
+       the internal reset ends. Ops are ignored while the internal reset is
+       active.
+     - Testbench run ``rst``.
+   * - R6
+     - A write started just before ``reg_rst_n`` could complete during the
+       port's reset.
+     - serious
+     - The request crosses from a ``reg_clk`` flop that the synchronized
+       ``reg_rst_n`` clears.
+     - Testbench run ``regrst``.
+   * - R7
+     - Ops sent to an off bank were dropped without their credit, so after
+       ENTRIES drops the bank could never issue again.
+     - minor
+     - A dropped op's credit is returned and the drop is counted.
+     - Testbench run ``vecrow``.
+   * - R8
+     - Flat synthesis can merge a clamp into later logic, and repair can put
+       an always-on buffer on the unclamped net.
+     - minor
+     - ``wiq_clamp`` is its own hierarchy with dont_touch cells at the tile
+       pins and no buffering between tile pin and clamp.
+     - The layout check script (clamp placement and nets from the vector
+       tiles' pins).
+   * - R9
+     - The wakeup logic alone needs about 421 ps with setup, uncertainty and
+       derate, against 420 ps before the wire. SLVT comparators would put
+       about 47% of cells on SLVT.
+     - minor
+     - The tile's wakeup input budget is 662 ps. Comparators stay LVT, SLVT
+       only on shared buffers and merge stages.
+     - Placed tile timing of the wakeup path at SS (tile placement record)
+       and the SLVT share.
+   * - R10
+     - The budgets left out the 35 ps uncertainty.
+     - minor
+     - Budgets are stated net of uncertainty, and the tile's budgets derive
+       from the net figures.
+     - The constraints document and the port budgets of the SDC. Flat timing
+       across the hierarchy: not run yet.
+   * - R11
+     - 72 um is 266.7 rows, and a 12 um band is 44.4 rows.
+     - minor
+     - The tile is 1,334 sites by whole rows, the bands 44 rows (11.88 um).
+     - The layout check script (outlines and channels).
+   * - R12
+     - A cell ceiling of twice the estimate lets a tile of 69,000 cells pass.
+     - minor
+     - None in the limits. Size is held by ENTRIES, set after the first
+       synthesis, by the 52% starting utilization, and by an outline goal at
+       RTL freeze.
+     - First synthesis cell count (runs/, first synthesis record).
+   * - R13
+     - A tile of 267 rows (an odd count) placed MX above the middle band lays
+       the vector tile's VDD_VEC edge rail on the band's VDD rail at row
+       boundary 355. The n-wells of the two rows merge, so VDD feeds the
+       switched row when its regulator is off.
+     - serious
+     - The tile is 268 rows, so both of its edges are VSS rails. Every
+       boundary between a band and a tile row is then even and on VSS.
+     - The layout check script (row counts and boundaries).
+   * - R14
+     - A new group can be allocated at most every second cycle, because the
+       open group takes the next cycle with dispatch. With ``cred_hold``
+       raised below two free groups, at most 15 of the 16 groups are ever
+       live under legal traffic.
+     - minor
+     - None. The reserve of two is safe, and sustained issue needs about
+       three live groups. The sixteenth group is only a spare.
+     - Testbench run ``groups`` (peak of 15 live groups with ``cred_hold``
+       high).
