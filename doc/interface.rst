@@ -15,14 +15,14 @@ Parameters
 Name       Value Meaning
 ========== ===== =========================================================
 BANKS      8     banks, one hardened tile each (``u_tile0`` to ``u_tile7``)
-ENTRIES    32    entries per bank, set in ``rtl/wiq_pkg.sv`` (24 to 40)
+ENTRIES    40    entries per bank, set in ``rtl/wiq_pkg.sv`` (24 to 40)
 GROUPS     16    dispatch groups
 TAG_BITS   10    result tag width
 WAKE_BUSES 12    result-tag (wakeup) buses
 ========== ===== =========================================================
 
 The register ``ID`` reports ENTRIES, so software and the testbench need not
-assume 32.
+assume a value.
 
 Cycles
 ------

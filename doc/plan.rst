@@ -25,7 +25,12 @@ tile  wiq_tile wiq_tile     8, ``u_tile0`` to ``u_tile7``     23,000 cells
 ===== ======== ============ ================================= ===============
 
 ENTRIES, the entries per bank, is set once in ``rtl/wiq_pkg.sv`` from the
-first synthesis so that the tile comes nearest 23,000 cells. The other
+first synthesis so that the tile comes nearest 23,000 cells. One entry costs
+about 434 cells, so 23,000 cells would need about 51 entries. The nearest
+value in the accepted range of 24 to 40 is ENTRIES = 40, at 18,303 cells
+(14,726 at 32). The top has 9,773 cells of its own, close to its plan of
+10,000, with no function missing. The counts are recorded in the first
+synthesis run record (runs/). The other
 parameters are fixed: BANKS 8, GROUPS 16, TAG_BITS 10, WAKE_BUSES 12,
 payload index 9 bits, op class 3 bits. A dispatched op is 44 bits.
 

@@ -4,7 +4,7 @@ package wiq_pkg;
 
   // sizes
   localparam int BANKS = 8;
-  localparam int ENTRIES = 32;
+  localparam int ENTRIES = 40;
   localparam int GROUPS = 16;
   localparam int TAG_BITS = 10;
   localparam int WAKE_BUSES = 12;

@@ -59,6 +59,8 @@ module wiq_regport
   logic [COUNT_BITS-1:0] limit_q [BANKS];
   logic [15:0]           drop_count_q;
   logic [2:0]            drop_new;
+  logic [3:0]            drop_low_sum;
+  logic [12:0]           drop_high_plus_one;
   logic [COUNT_BITS-1:0] snap_occ_q [BANKS];
   logic [COUNT_BITS-1:0] snap_held_q [BANKS];
   logic [GROUPS-1:0]     snap_free_q;
@@ -205,11 +207,16 @@ module wiq_regport
     end
   end
 
+  // The drops arrive late in the cycle, so only the low three bits add them
+  // and the upper bits choose between two sums formed from the register.
+  assign drop_low_sum = {1'b0, drop_count_q[2:0]} + {1'b0, drop_new};
+  assign drop_high_plus_one = drop_count_q[15:3] + 13'd1;
+
   always_ff @(posedge clk) begin
     if (rst_int) begin
       drop_count_q <= '0;
     end else begin
-      drop_count_q <= drop_count_q + 16'(drop_new);
+      drop_count_q <= {drop_low_sum[3] ? drop_high_plus_one : drop_count_q[15:3], drop_low_sum[2:0]};
     end
   end
 
