@@ -1,0 +1,45 @@
+{
+  "top": "wiq_tile",
+  "files": [
+    "rtl/wiq_pkg.sv",
+    "rtl/wiq_clock_gate.sv",
+    "rtl/wiq_entry.sv",
+    "rtl/wiq_alloc.sv",
+    "rtl/wiq_select.sv",
+    "rtl/wiq_readout.sv",
+    "rtl/wiq_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
+  ],
+  "reset": {"port": "rst", "active": "high", "sync": true},
+  "bench": {
+    "top": "wiq_tb",
+    "files": [
+      "rtl/wiq_sync.sv",
+      "rtl/wiq_dispatch.sv",
+      "rtl/wiq_group_alloc.sv",
+      "rtl/wiq_group_count.sv",
+      "rtl/wiq_credit.sv",
+      "rtl/wiq_regport.sv",
+      "rtl/wiq_vec_ctrl.sv",
+      "rtl/wiq_clamp.sv",
+      "rtl/wiq_top.sv",
+      "tb/wiq_tb.sv"
+    ],
+    "inc": [],
+    "data": ["build/vectors"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/wiq_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/tile/settings.tcl", "sdc": ["constraints/wiq_tile_func.sdc"]},
+  "goal": {"figure": "bench_issue_rate", "claimed": 8.0},
+  "lineage": {"kind": "own", "documents": []}
+}
