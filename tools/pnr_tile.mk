@@ -6,9 +6,12 @@ export FLOW_HOME
 PNR ?= laypnr
 PNR_THREADS ?= 8
 PNR_EFFORT ?= normal
-PNR_RUN = $(PNR) -threads $(PNR_THREADS) -effort $(PNR_EFFORT) -no_init -exit
-
 TILE_DIR ?= build/tile
+
+# Every job here takes 8 threads, so each waits for the lock before it starts, under make -j too
+TILE_LOCK = flock $(TILE_DIR)/.jobs.lock
+PNR_RUN = $(TILE_LOCK) $(PNR) -threads $(PNR_THREADS) -effort $(PNR_EFFORT) -no_init -exit
+
 TILE_NETLIST ?= build/synth/wiq_tile/synth.v
 TILE_SDC ?= constraints/wiq_tile_func.sdc
 export TILE_NETLIST TILE_SDC
@@ -21,9 +24,6 @@ TILE_VIEW_STAGE ?= 3_stitched
 TILE_PICTURE ?= runs/wiq_tile_placed.png
 
 .PHONY: tile tile-views tile-early-views tile-check tile-picture tile-early-signoff
-
-# Each job takes 8 threads, so none may run beside another
-.NOTPARALLEL:
 
 tile: $(TILE_DIR)/4_groute.def
 
@@ -64,7 +64,7 @@ tile-check: $(TILE_DIR)/$(TILE_VIEW_STAGE).def
 tile-picture: $(TILE_DIR)/$(TILE_VIEW_STAGE).def
 	@mkdir -p $(dir $(TILE_PICTURE))
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(TILE_PICTURE) \
-	  openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/tile/picture.tcl
+	  $(TILE_LOCK) openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/tile/picture.tcl
 
 tile-early-signoff: $(TILE_DIR)/$(TILE_VIEW_STAGE).def
-	signoff run signoff/wiq_tile.toml -j $(PNR_THREADS) --early $< --out build/early_tile_pd
+	$(TILE_LOCK) signoff run signoff/wiq_tile.toml -j $(PNR_THREADS) --early $< --out build/early_tile_pd
