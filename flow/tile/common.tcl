@@ -40,7 +40,8 @@ proc save_stage {stage} {
   file mkdir $out_dir
   write_db $out_dir/$stage.odb
   write_def $out_dir/$stage.def
-  puts "saved $out_dir/$stage.odb and .def"
+  write_verilog $out_dir/$stage.v
+  puts "saved $out_dir/$stage.odb, .def and .v"
 }
 
 proc slvt_share {} {

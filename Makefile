@@ -1,0 +1,56 @@
+# Whirligig-IQ build
+
+PYTHON ?= python3
+THREADS ?= 8
+STAMPS := build/stamps
+
+.PHONY: all vectors bench function ci early tile-placed check-layout clean FORCE
+
+all: synth tile
+
+# Tool-specific recipes
+include tools/synth.mk
+include tools/pnr_tile.mk
+include tools/pnr_top.mk
+
+# Regenerate the bench vectors when the model, the cases or the sizes change
+VECTOR_INPUTS := $(wildcard model/*.py) $(wildcard tests/cases/*.json) rtl/wiq_pkg.sv
+
+$(STAMPS)/vector_inputs: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(VECTOR_INPUTS)
+
+build/vectors/.built: $(STAMPS)/vector_inputs
+	$(PYTHON) model/gen_vectors.py
+	@touch $@
+
+vectors: build/vectors/.built
+
+# Run the testbench on the RTL at both levels
+bench: vectors
+	signoff run signoff/wiq_tile.toml --only lock,design,bench --out build/bench/tile
+	signoff run signoff/wiq_top.toml --only lock,design,bench --out build/bench/top
+
+# Run the testbench with mutants and coverage
+function: vectors
+	signoff run signoff/wiq_tile.toml -j $(THREADS) --only lock,design,bench,mutants --out build/function/tile
+	signoff run signoff/wiq_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/function/top
+
+# Hold each level's constraints to its limits before routing
+early: synth tile-views
+	signoff run signoff/wiq_tile.toml -j $(THREADS) --early build/tile/3_stitched.def --out build/early/tile
+	signoff run signoff/wiq_top.toml -j $(THREADS) --early build/synth/wiq_top/synth.v --out build/early/top
+
+# Place the tile through scan stitching, as CI does
+tile-placed: build/tile/3_stitched.def
+
+check-layout: build/tile/3_stitched.def
+	$(PYTHON) flow/check_layout.py build/tile/3_stitched.def
+
+# Continuous integration
+ci:
+	bash scripts/ci.sh
+
+FORCE:
+
+clean:
+	rm -rf build/*

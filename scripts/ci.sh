@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+mkdir -p build/ci
+
+# Run one named step and count its outcome
+step() {
+  local name=$1
+  shift
+  echo "ci: step $name started at $(date +%H:%M:%S)"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: step $name passed"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: step $name FAILED, last lines of build/ci/$name.log:"
+    tail -25 "build/ci/$name.log"
+  fi
+}
+
+# Check for the tools the steps need
+need() {
+  local missing=0
+  for command in "$@"; do
+    if ! command -v "$command" > /dev/null; then
+      echo "ci: missing command $command"
+      missing=1
+    fi
+  done
+  return $missing
+}
+
+step tools need python3 verilator openroad signoff make flock
+step lock signoff lock
+step vectors make vectors
+step tile-function signoff run signoff/wiq_tile.toml -j 8 --only lock,design,bench,mutants --out build/ci/tile_function
+step top-function signoff run signoff/wiq_top.toml -j 8 --only lock,design,bench,mutants --out build/ci/top_function
+step synthesis make synth
+step tile-placement make tile-placed
+step tile-equivalence make equiv-placed
+step tile-views make tile-views
+step tile-early signoff run signoff/wiq_tile.toml -j 8 --early build/tile/3_stitched.def --out build/ci/tile_early
+step top-early signoff run signoff/wiq_top.toml -j 8 --early build/synth/wiq_top/synth.v --out build/ci/top_early
+step layout-check python3 flow/check_layout.py build/tile/3_stitched.def
+
+echo "ci: failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
