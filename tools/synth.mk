@@ -9,7 +9,7 @@ TOP_RTL := rtl/wiq_pkg.sv rtl/wiq_clock_gate.sv rtl/wiq_sync.sv rtl/wiq_tile.sv 
            rtl/wiq_group_alloc.sv rtl/wiq_group_count.sv rtl/wiq_credit.sv rtl/wiq_regport.sv \
            rtl/wiq_vec_ctrl.sv rtl/wiq_clamp.sv rtl/wiq_top.sv
 
-.PHONY: synth synth-tile synth-top equiv-tile
+.PHONY: synth synth-tile synth-top equiv-tile equiv-placed
 
 synth: synth-tile synth-top
 synth-tile: $(SYNTH_DIR)/wiq_tile/synth.v
@@ -30,3 +30,7 @@ $(SYNTH_DIR)/wiq_%/synth.v: tools/synth.tcl
 # Prove the tile netlist against its RTL
 equiv-tile: $(SYNTH_DIR)/wiq_tile/synth.v
 	tools/eqcheck/run_tile.sh $(SYNTH_DIR)/wiq_tile/synth.v $(SYNTH_DIR)/wiq_tile/stages
+
+# Prove the placed, scan-stitched tile netlist against its RTL
+equiv-placed: build/tile/3_stitched.def $(SYNTH_DIR)/wiq_tile/synth.v
+	tools/eqcheck/run_tile.sh build/tile/3_stitched.v $(SYNTH_DIR)/wiq_tile/stages

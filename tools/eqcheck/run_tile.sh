@@ -15,7 +15,10 @@ echo "eqcheck: preparing $work"
 
 # Unpack the slow corner
 for group in SEQ_LVT_SS_nldm_220123.lib:seq INVBUF_LVT_SS_nldm_220122.lib.gz:invbuf \
-             SIMPLE_LVT_SS_nldm_211120.lib.gz:simple AO_LVT_SS_nldm_211120.lib.gz:ao OA_LVT_SS_nldm_211120.lib.gz:oa; do
+             SIMPLE_LVT_SS_nldm_211120.lib.gz:simple AO_LVT_SS_nldm_211120.lib.gz:ao OA_LVT_SS_nldm_211120.lib.gz:oa \
+             SEQ_SLVT_SS_nldm_220123.lib:seq_slvt INVBUF_SLVT_SS_nldm_220122.lib.gz:invbuf_slvt \
+             SIMPLE_SLVT_SS_nldm_211120.lib.gz:simple_slvt AO_SLVT_SS_nldm_211120.lib.gz:ao_slvt \
+             OA_SLVT_SS_nldm_211120.lib.gz:oa_slvt; do
     file=${group%%:*}
     gzip -dcf "$kit/asap7sc7p5t_$file" > "$work/in/lib/${group##*:}.lib"
 done
@@ -30,9 +33,22 @@ gatesyn ref --top wiq_tile --threads 4 \
 echo "eqcheck: reference written, findings:"
 awk '{print $1}' "$work/in/ref.findings" | sort | uniq -c
 
-# Copy the netlist with scan_out turned into an inner wire
-sed -e '/^module wiq_tile(/,/);/s/ scan_out,//' -e 's/^  output \[3:0\] scan_out;/  wire [3:0] scan_out;/' \
-    "$netlist" > "$work/in/synth.v"
+# Copy the netlist with scan_out turned into an inner wire and the taps left out
+python3 - "$netlist" "$work/in/synth.v" <<'PYTHON'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+header_end = text.index(");")
+header = re.sub(r"\s*\bscan_out\s*,", "", text[:header_end])
+body = text[header_end:]
+body, outputs = re.subn(r"^\s*output\s*\[3:0\]\s*scan_out\s*;", " wire [3:0] scan_out;", body, flags=re.M)
+body, taps = re.subn(r"^\s*TAPCELL_ASAP7_75t_R\s+\S+\s*\(\s*\)\s*;\n", "", body, flags=re.M)
+if outputs != 1:
+    sys.exit("eqcheck: scan_out declaration not found in the netlist")
+open(sys.argv[2], "w").write(header + body)
+print(f"eqcheck: netlist prepared, {taps} taps left out")
+PYTHON
 cp -r "$stages" "$work/in/stages"
 cp tools/eqcheck/wiq_tile.yaml "$work/job.yaml"
 
