@@ -10,10 +10,11 @@ TOP_PNR_RUN = $(TOP_PNR) -threads $(TOP_PNR_THREADS) -no_init -exit
 TOP_DIR ?= build/top
 TOP_NETLIST ?= build/synth/wiq_top/synth.v
 TILE_VIEWS ?= build/tile/views
-export TOP_NETLIST TILE_VIEWS
+TOP_HOOKS ?= tools/pnr_top_hooks.tcl
+export TOP_NETLIST TILE_VIEWS TOP_HOOKS
 export TOP_RESULTS = $(TOP_DIR)
 
-TOP_SETTINGS = flow/top/config.tcl flow/top/load.tcl
+TOP_SETTINGS = flow/top/config.tcl flow/top/load.tcl $(TOP_HOOKS)
 TOP_LOGS = $(TOP_DIR)/logs
 TOP_PICTURE ?= runs/wiq_top_placed.png
 
