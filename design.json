@@ -20,25 +20,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "wiq_tb",
-    "files": ["tb/wiq_tb.sv"],
+    "files": [
+      "tb/wiq_tb.sv"
+    ],
     "inc": [],
-    "data": ["build/vectors"],
+    "data": [
+      "build/vectors"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=groups",
+      "+test=limits",
+      "+test=rst",
+      "+test=regrst",
+      "+test=vecrow",
+      "+test=regs",
+      "+test=wakeup",
+      "+test=dropped"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/wiq_model.py",
-  "macros": [],
+  "macros": [
+    "wiq_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.tcl", "sdc": ["constraints/wiq_top_func.sdc"]},
-  "goal": {"figure": "bench_issue_rate", "claimed": 8.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/config.tcl",
+    "sdc": [
+      "constraints/wiq_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_issue_rate",
+    "claimed": 8.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

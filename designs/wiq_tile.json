@@ -11,9 +11,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
   ],
-  "reset": {"port": "rst", "active": "high", "sync": true},
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
     "top": "wiq_tb",
     "files": [
@@ -29,17 +37,42 @@
       "tb/wiq_tb.sv"
     ],
     "inc": [],
-    "data": ["build/vectors"],
+    "data": [
+      "build/vectors"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=groups",
+      "+test=limits",
+      "+test=rst",
+      "+test=regrst",
+      "+test=vecrow",
+      "+test=regs",
+      "+test=wakeup",
+      "+test=dropped"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/wiq_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/tile/settings.tcl", "sdc": ["constraints/wiq_tile_func.sdc"]},
-  "goal": {"figure": "bench_issue_rate", "claimed": 8.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tile/settings.tcl",
+    "sdc": [
+      "constraints/wiq_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_issue_rate",
+    "claimed": 8.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -296,7 +296,8 @@ rst_n          Let ``rst_n`` be low at edge k. The top's core logic is in
                that edge. The tiles' registers take reset values one edge
                later. Ops are ignored while the internal reset is active,
                ``cred_hold`` is high from the cycle after the first internal
-               reset cycle until one cycle after the last, ``cred_return``
+               reset cycle until one cycle after the last, ``cred_vec_hold``
+               and the clamp from the cycle after the first, ``cred_return``
                is low from the cycle after the first, and ``iss_valid`` is
                low from the second cycle after the first. Limits return to
                ENTRIES, W to 0, all groups to free, the dropped count to 0.
@@ -324,8 +325,8 @@ clears after 8 cycles in which neither is active.
 Signal        Definition in cycle X
 ============= ================================================================
 iso_sync      ``pwr_vec_iso`` through two ``clk`` flops
-row_hold      1 in the 8 cycles that follow the last cycle in which the
-              internal reset or iso_sync was active, and while they are
+row_hold      1 when the internal reset or iso_sync was active in any of
+              the 8 cycles before cycle X
 row_off       iso_sync or row_hold; shown on ``cred_vec_hold``
 clamp         ``pwr_vec_iso`` or row_off
 row clock     runs at the end of cycle X unless iso_sync is high in X
