@@ -1,0 +1,148 @@
+#!/usr/bin/env python3
+# Flat timing against the budgets
+
+import argparse
+import json
+import sys
+from pathlib import Path
+
+SESSIONS = {"func_ss": ("setup", "hold"), "vecoff_ss": ("setup", "hold"), "func_ff": ("hold",), "vecoff_ff": ("hold",)}
+GROUPS = ("wakeup", "issue", "write_port", "age", "issue_report", "dispatch", "credits")
+CROSSING = ("wakeup", "issue", "write_port", "age", "issue_report")
+DISPATCH_BEFORE_SETUP = 597.0
+
+
+def say(text):
+    print(f"metrics-flat: {text}", flush=True)
+
+
+def read_figures(path):
+    figures = {}
+    for line in path.read_text().splitlines():
+        if line.strip():
+            name, value = line.split(None, 1)
+            figures[name] = value.strip()
+    return figures
+
+
+def number(figures, name, failures, session):
+    if name not in figures:
+        failures.append(f"{session}: the figure {name} is missing")
+        return None
+    return float(figures[name])
+
+
+def signoff_slack(report_path, failures):
+    """Setup and hold slack in ps that a level's own sign-off reported."""
+    path = Path(report_path)
+    if not path.is_file():
+        failures.append(f"no sign-off report at {path} to compare with")
+        return None, None
+    figures = json.loads(path.read_text()).get("figures", {})
+    setup = figures.get("setup_slack_ns")
+    hold = figures.get("hold_slack_ns")
+    if setup is None or hold is None:
+        failures.append(f"{path} has no setup_slack_ns or hold_slack_ns")
+        return None, None
+    return 1000.0 * setup, 1000.0 * hold
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Judge the flat timing sessions and compare them with sign-off.")
+    parser.add_argument("folder", help="folder of the sessions' figures")
+    parser.add_argument("--signoff", required=True, help="the top's sign-off report.json")
+    parser.add_argument("--tile-signoff", help="the tile's sign-off report.json, recorded only")
+    args = parser.parse_args()
+
+    failures = []
+    folder = Path(args.folder)
+    sessions = {}
+    for session in SESSIONS:
+        path = folder / f"{session}.fig"
+        if path.is_file():
+            sessions[session] = read_figures(path)
+        else:
+            failures.append(f"{session}: no figures at {path}")
+
+    # Note how the sessions were clocked and annotated
+    for session, figures in sessions.items():
+        if figures.get("unannotated") != "0":
+            failures.append(f"{session}: {figures.get('unannotated', 'an unknown number of')} loaded drivers "
+                            "have no parasitics")
+        if figures.get("clocks") != "propagated":
+            failures.append(f"{session}: clocks were {figures.get('clocks', 'unknown')}, not propagated")
+    if sessions:
+        first = next(iter(sessions.values()))
+        say(f"{first.get('registers', '?')} registers, clocks {first.get('clocks', '?')}")
+
+    # Judge setup and hold over the whole design
+    say(f"{'session':<10} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>9} {'tile hold':>10}")
+    worst = {"setup": None, "hold": None}
+    for session, checks in SESSIONS.items():
+        if session not in sessions:
+            continue
+        figures = sessions[session]
+        row = {}
+        for name in (["setup_wns", "setup_tns"] if "setup" in checks else []) + ["hold_wns", "hold_tiles_slack"]:
+            row[name] = number(figures, name, failures, session)
+        text = [f"{row[name]:10.1f}" if row.get(name) is not None else f"{'-':>10}"
+                for name in ("setup_wns", "setup_tns", "hold_wns", "hold_tiles_slack")]
+        say(f"{session:<10} {' '.join(text)}")
+        for kind in ("setup", "hold"):
+            value = row.get(f"{kind}_wns")
+            if value is not None:
+                worst[kind] = value if worst[kind] is None else min(worst[kind], value)
+                if value < 0:
+                    failures.append(f"{session}: {kind} WNS {value:.1f} ps")
+
+    # Judge the paths across the tile boundary and at the top's ports
+    say(f"{'group':<13} {'session':<10} {'slack':>7} {'used':>7} {'budget':>7}  endpoint")
+    for group in GROUPS:
+        for session in ("func_ss", "vecoff_ss"):
+            if session not in sessions:
+                continue
+            figures = sessions[session]
+            slack = number(figures, f"setup_{group}_slack", failures, session)
+            used = number(figures, f"setup_{group}_used", failures, session)
+            if slack is None or used is None:
+                continue
+            say(f"{group:<13} {session:<10} {slack:7.1f} {used:7.1f} {used + slack:7.1f}  "
+                f"{figures.get(f'setup_{group}_endpoint', '?')}")
+            if slack < 0:
+                failures.append(f"{session}: {group} is {-slack:.1f} ps over its budget of {used + slack:.1f} ps")
+    for session in ("func_ss", "vecoff_ss"):
+        inside = sessions.get(session, {}).get("setup_dispatch_inside")
+        if inside is not None:
+            say(f"dispatch      {session:<10} arrives {float(inside):.1f} ps after the port, about "
+                f"{DISPATCH_BEFORE_SETUP:.0f} ps are free before setup (recorded)")
+
+    # Record hold across the boundary
+    for session in SESSIONS:
+        figures = sessions.get(session, {})
+        values = [f"{group} {float(figures[f'hold_{group}_slack']):.1f}" for group in CROSSING
+                  if f"hold_{group}_slack" in figures]
+        if values:
+            say(f"hold {session:<10} {', '.join(values)}")
+
+    # Compare with each level's own sign-off
+    setup, hold = signoff_slack(args.signoff, failures)
+    if setup is not None:
+        say(f"top sign-off  setup {setup:.1f} ps, hold {hold:.1f} ps")
+    if args.tile_signoff:
+        notes = []
+        setup, hold = signoff_slack(args.tile_signoff, notes)
+        if setup is not None:
+            say(f"tile sign-off setup {setup:.1f} ps, hold {hold:.1f} ps")
+        for note in notes:
+            say(note)
+    if worst["setup"] is not None:
+        say(f"flat          setup {worst['setup']:.1f} ps, hold {worst['hold']:.1f} ps")
+
+    for failure in failures:
+        say(f"  {failure}")
+    say("FAIL" if failures else "PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
