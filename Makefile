@@ -13,6 +13,7 @@ include tools/synth.mk
 include tools/pnr_tile.mk
 include tools/pnr_top.mk
 include tools/metrics.mk
+include tools/gatesim.mk
 
 # Regenerate the bench vectors when the model, the cases or the sizes change
 VECTOR_INPUTS := $(wildcard model/*.py) $(wildcard tests/cases/*.json) rtl/wiq_pkg.sv

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Gate netlist helper for the gate-level simulations."""
+"""Netlist reading and chain tracing for the gate-level simulations."""
 
 import argparse
 import re

@@ -115,7 +115,7 @@ module offon_tb;
     if (pwr_vec_iso === 1'b1 && (iss_valid[7:4] !== '0 || scan_out[7:4] !== '0)) begin
       report($sformatf("%s: clamped outputs not zero: iss_valid %b scan_out %b", phase, iss_valid[7:4], scan_out[7:4]));
     end
-    if (rail_is_down && cred_vec_hold !== 1'b1) report($sformatf("%s: cred_vec_hold low while the rail is down", phase));
+    if (rail_is_down && cred_vec_hold !== 1'b1) report($sformatf("%s: cred_vec_hold low with the rail down", phase));
     if ($isunknown(scan_out)) scan_unknown_cycles++;
 
     for (int bank = 0; bank < BANKS; bank++) begin

@@ -10,6 +10,7 @@ module reset_top_tb;
   localparam int IDLE_CYCLES = 64;
 
   int scan_unknown = 0;
+  logic [10:0] scan_unknown_bits = '0;
   int hold_low = -1;
   int vec_hold_low = -1;
 
@@ -49,13 +50,18 @@ module reset_top_tb;
       if (hold_low < 0 && cred_hold === 1'b0) hold_low = cycle;
       if (vec_hold_low < 0 && cred_vec_hold === 1'b0) vec_hold_low = cycle;
       if (hold_low >= 0 && cred_hold !== 1'b0) report($sformatf("idle cycle %0d: cred_hold rises again", cycle));
-      if (vec_hold_low >= 0 && cred_vec_hold !== 1'b0) report($sformatf("idle cycle %0d: cred_vec_hold rises again", cycle));
+      if (vec_hold_low >= 0 && cred_vec_hold !== 1'b0) begin
+        report($sformatf("idle cycle %0d: cred_vec_hold rises again", cycle));
+      end
       if ($isunknown(scan_out)) scan_unknown++;
+      for (int chain = 0; chain < 11; chain++) scan_unknown_bits[chain] |= $isunknown(scan_out[chain]);
     end
     $display("reset: cred_hold low from cycle %0d and cred_vec_hold from cycle %0d after rst_n rose", hold_low,
              vec_hold_low);
     if (hold_low != 3) report($sformatf("cred_hold falls in cycle %0d after rst_n, expected 3", hold_low));
-    if (vec_hold_low != 10) report($sformatf("cred_vec_hold falls in cycle %0d after rst_n, expected 10", vec_hold_low));
+    if (vec_hold_low != 10) begin
+      report($sformatf("cred_vec_hold falls in cycle %0d after rst_n, expected 10", vec_hold_low));
+    end
 
     // Read ID while the clk side keeps being checked
     fork : read_id
@@ -76,8 +82,8 @@ module reset_top_tb;
     end
 
     // Report
-    $display("reset: scan_out unknown in %0d of %0d idle cycles (not defined outside scan mode)", scan_unknown,
-             IDLE_CYCLES);
+    $display("reset: scan_out unknown in %0d of %0d idle cycles, on bits %b (not defined outside scan mode)",
+             scan_unknown, IDLE_CYCLES, scan_unknown_bits);
     if (errors == 0) begin
       $display("reset: every output of wiq_top known after reset");
       $display("PASS");

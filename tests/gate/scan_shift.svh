@@ -35,15 +35,15 @@ task automatic shift_chains(input int extra, output int failed);
   bit pattern [][];
   int errors [];
   int checked [];
-  int first_known [];
+  int known_from [];
 
   foreach (chain_length[chain]) longest = chain_length[chain] > longest ? chain_length[chain] : longest;
   cycles = longest + extra;
   pattern = new[chain_count];
   errors = new[chain_count];
   checked = new[chain_count];
-  first_known = new[chain_count];
-  foreach (first_known[chain]) first_known[chain] = -1;
+  known_from = new[chain_count];
+  foreach (known_from[chain]) known_from[chain] = -1;
   foreach (pattern[chain]) begin
     pattern[chain] = new[cycles];
     for (int position = 0; position < cycles; position++) pattern[chain][position] = $urandom_range(0, 1);
@@ -56,7 +56,7 @@ task automatic shift_chains(input int extra, output int failed);
     // Compare the bit that entered length cycles ago
     foreach (chain_length[chain]) begin
       int entered = cycle - chain_length[chain];
-      if (first_known[chain] < 0 && !$isunknown(scan_out[chain])) first_known[chain] = cycle;
+      if (known_from[chain] < 0 && !$isunknown(scan_out[chain])) known_from[chain] = cycle;
       if (entered >= 0) begin
         logic expected = pattern[chain][entered] ^ chain_invert[chain];
         checked[chain]++;
@@ -79,7 +79,7 @@ task automatic shift_chains(input int extra, output int failed);
   failed = 0;
   foreach (chain_length[chain]) begin
     $display("scan: chain %0d: %0d flops, %s, unknown for %0d cycles, %0d bits compared, %0d wrong: %s",
-             chain, chain_length[chain], chain_invert[chain] ? "inverting" : "not inverting", first_known[chain],
+             chain, chain_length[chain], chain_invert[chain] ? "inverting" : "not inverting", known_from[chain],
              checked[chain], errors[chain],
              errors[chain] == 0 && checked[chain] > 0 ? "PASS" : "FAIL");
     if (errors[chain] != 0 || checked[chain] == 0) failed++;
