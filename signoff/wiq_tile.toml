@@ -3,6 +3,8 @@ design = "designs/wiq_tile.json"
 
 [files]
 synth = "build/synth/wiq_tile/synth.v"
+def = "build/tile/9_final.def"
+gds = "build/tile/wiq_tile.gds"
 
 [[mode]]
 name = "func"

@@ -7,23 +7,40 @@ if {[info exists ::env(TILE_TRIAL_SETTINGS)]} {
   source $::env(TILE_TRIAL_SETTINGS)
 }
 
-proc read_libraries {corner} {
+# Take the router's own options from the hooks file
+if {[info exists ::env(TILE_HOOKS)] && $::env(TILE_HOOKS) ne ""} {
+  source $::env(TILE_HOOKS)
+}
+
+set corners_read {}
+
+proc library_files {corner} {
   global lib_dir lib_groups vts corners
   set tag [dict get $corners $corner]
+  set files {}
   foreach vt $vts {
     foreach group $lib_groups {
-      read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $tag]
+      lappend files $lib_dir/asap7sc7p5t_[format $group $vt $tag]
     }
+  }
+  return $files
+}
+
+proc read_libraries {corner} {
+  lappend ::corners_read $corner
+  foreach file [library_files $corner] {
+    read_liberty $file
   }
 }
 
 # Restore what the database does not keep
 proc apply_settings {} {
-  global rc_script dont_use signal_layers clock_layers layer_adjustment
+  global rc_script dont_use signal_layers clock_layers layer_adjustment clock_wire_layer
   source $rc_script
   set_dont_use $dont_use
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+  set_wire_rc -clock -layer $clock_wire_layer
 }
 
 proc load_stage {stage corner sdc} {
@@ -33,6 +50,34 @@ proc load_stage {stage corner sdc} {
   read_db $out_dir/$stage.odb
   read_sdc $sdc
   apply_settings
+}
+
+# Time both modes at every corner, with the port budgets counted from the tree
+proc time_scenes {} {
+  global modes scene_corners
+  set ::clock_tree_built 1
+  foreach corner $scene_corners {
+    if {$corner ni $::corners_read} {
+      read_libraries $corner
+    }
+  }
+  foreach {mode sdc} $modes {
+    read_sdc -mode $mode $sdc
+  }
+  foreach {mode sdc} $modes {
+    foreach corner $scene_corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [library_files $corner]
+    }
+  }
+  apply_settings
+}
+
+# Load a stage that has its clock tree
+proc load_scenes {stage} {
+  global sdc_func scene_corners
+  set ::clock_tree_built 1
+  load_stage $stage [lindex $scene_corners 0] $sdc_func
+  time_scenes
 }
 
 proc save_stage {stage} {
@@ -62,12 +107,15 @@ proc slvt_share {} {
   return [list $slvt $all]
 }
 
-# Cell area, taps included, and its share of the core
+# Cell area, taps included and fillers left out, and its share of the core
 proc cell_area {} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   return $area
@@ -77,6 +125,47 @@ proc utilization {} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set core [[ord::get_db_block] getCoreArea]
   expr {[cell_area] / (double([$core dx]) * [$core dy] / $dbu / $dbu)}
+}
+
+# Count the violations in a report of the router's checker
+proc drc_count {file} {
+  if {![file exists $file]} {
+    error "no report of the router's checker in $file"
+  }
+  set source [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $source]]
+  close $source
+  return $count
+}
+
+# Note each net's pins, with the master and place of their cells
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+# Destroy the wires of the nets whose pins changed since the note was taken
+proc destroy_changed_wires {before} {
+  set count 0
+  dict for {name list} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $list} {
+      continue
+    }
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
 }
 
 # Write the stage's reports and print its figures on one line
@@ -90,6 +179,14 @@ proc report_stage {stage} {
   report_checks -path_delay min -group_path_count 3 -digits 1 >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
   report_design_area >> $file
+  set scenes [lmap scene [get_scenes *] { get_name $scene }]
+  if {[llength $scenes] > 1} {
+    set text [open $file a]
+    foreach scene $scenes {
+      puts $text [format "scene %s: setup %.1f ps, hold %.1f ps" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    }
+    close $text
+  }
 
   set wns [worst_slack -max]
   set tns [total_negative_slack -max]

@@ -88,3 +88,28 @@ set max_wire_length 60
 
 # Global route
 set route_congestion_iterations 100
+
+# Timing scenes after the tree
+# Both modes are timed at every corner from the tree on, as sign-off times them, so that
+# hold repair sees the scan_in paths at the slow corner and the chains at the fast one.
+set sdc_shift [file join [file dirname $sdc_func] wiq_tile_shift.sdc]
+set modes [list func $sdc_func shift $sdc_shift]
+set scene_corners {ss tt ff}
+
+# Clock tree
+# The platform prices clock wires at 51 ohm/um, while the tree is routed on M4 to M6.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set cts_options {}
+set opt_config {}
+set hold_margin 10
+
+# Detailed route
+# Detailed routing starts only while setup on the global routes misses by less than this, in ps.
+set route_setup_limit 20
+set route_iterations 64
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Final
+set filler_cells [concat {*}[lmap vt {L SL R} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

@@ -26,8 +26,15 @@ foreach file [glob -directory $constraints *.sdc] {
 }
 set views_sdc $views_constraints/[file tail $sdc_func]
 
-# Load the stage with this corner alone
+# Load the stage with this corner alone, with the port budgets counted from the tree once it is built
+set tree_stages {5_cts 6_groute 7_route 8_eco 9_final}
+if {$stage in $tree_stages} {
+  set ::clock_tree_built 1
+}
 load_stage $stage $corner $views_sdc
+if {$stage in $tree_stages} {
+  set_propagated_clock [all_clocks]
+}
 
 # Write the abstract once, from the slow session
 if {$corner eq "ss"} {
@@ -42,8 +49,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
+set parasitics $out_dir/$stage.spef
+if {[file exists $parasitics]} {
+  read_spef $parasitics
+}
 if {$placed} {
-  estimate_parasitics -placement
+  if {![file exists $parasitics]} {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
 } else {
   puts "views: $stage is not placed, so no timing model for $corner"
