@@ -14,16 +14,18 @@ PNR_RUN = $(TILE_LOCK) $(PNR) -threads $(PNR_THREADS) -effort $(PNR_EFFORT) -no_
 
 TILE_NETLIST ?= build/synth/wiq_tile/synth.v
 TILE_SDC ?= constraints/wiq_tile_func.sdc
-export TILE_NETLIST TILE_SDC
+TILE_HOOKS ?= tools/pnr_tile_hooks.tcl
+export TILE_NETLIST TILE_SDC TILE_HOOKS
 export TILE_OUT = $(TILE_DIR)
 
-TILE_COMMON = flow/tile/settings.tcl flow/tile/common.tcl
+TILE_COMMON = flow/tile/settings.tcl flow/tile/common.tcl $(TILE_HOOKS)
 TILE_LOGS = $(TILE_DIR)/logs
 TILE_VIEWS = $(TILE_DIR)/views
-TILE_VIEW_STAGE ?= 3_stitched
-TILE_PICTURE ?= runs/wiq_tile_placed.png
+TILE_VIEW_STAGE ?= 9_final
+TILE_PICTURE ?= runs/wiq_tile.png
+TILE_DESIGN = wiq_tile
 
-.PHONY: tile tile-views tile-early-views tile-check tile-picture tile-early-signoff
+.PHONY: tile tile-route tile-equiv tile-final tile-gds tile-views tile-early-views tile-check tile-picture tile-early-signoff
 
 tile: $(TILE_DIR)/4_groute.def
 
@@ -41,6 +43,34 @@ $(TILE_DIR)/3_stitched.def: $(TILE_DIR)/2_place.def flow/tile/stitch.tcl flow/co
 
 $(TILE_DIR)/4_groute.def: $(TILE_DIR)/3_stitched.def flow/tile/groute.tcl
 	$(PNR_RUN) -log $(TILE_LOGS)/4_groute.log flow/tile/groute.tcl
+
+$(TILE_DIR)/5_cts.def: $(TILE_DIR)/4_groute.def flow/tile/cts.tcl flow/clock_report.tcl
+	$(PNR_RUN) -log $(TILE_LOGS)/5_cts.log flow/tile/cts.tcl
+
+$(TILE_DIR)/6_groute.def: $(TILE_DIR)/5_cts.def flow/tile/route_global.tcl
+	$(PNR_RUN) -log $(TILE_LOGS)/6_groute.log flow/tile/route_global.tcl
+
+$(TILE_DIR)/7_route.def: $(TILE_DIR)/6_groute.def flow/tile/route.tcl
+	$(PNR_RUN) -log $(TILE_LOGS)/7_route.log flow/tile/route.tcl
+
+$(TILE_DIR)/8_eco.def: $(TILE_DIR)/7_route.def flow/tile/eco.tcl
+	$(PNR_RUN) -log $(TILE_LOGS)/8_eco.log flow/tile/eco.tcl
+
+$(TILE_DIR)/9_final.def: $(TILE_DIR)/8_eco.def flow/tile/final.tcl flow/clock_report.tcl
+	$(PNR_RUN) -log $(TILE_LOGS)/9_final.log flow/tile/final.tcl
+
+# Stream the final layout with the kit's cells
+$(TILE_DIR)/$(TILE_DESIGN).gds: $(TILE_DIR)/9_final.def flow/tile/gds.py
+	python3 flow/tile/gds.py $< $@ > $(TILE_LOGS)/gds.log 2>&1 || { cat $(TILE_LOGS)/gds.log; rm -f $@; exit 1; }
+	@cat $(TILE_LOGS)/gds.log
+
+# Prove the routed netlist, before fill, against the RTL
+tile-equiv: $(TILE_DIR)/8_eco.def
+	$(TILE_LOCK) tools/eqcheck/run_tile.sh $(TILE_DIR)/8_eco.v build/synth/wiq_tile/stages
+
+tile-route: $(TILE_DIR)/8_eco.def
+tile-final: $(TILE_DIR)/9_final.def
+tile-gds: $(TILE_DIR)/$(TILE_DESIGN).gds
 
 # Views for the top, one corner a session, in turn
 $(TILE_VIEWS)/wiq_tile_ss.lib: $(TILE_DIR)/$(TILE_VIEW_STAGE).def flow/tile/views.tcl
