@@ -29,15 +29,16 @@ Findings
        sit in the band above that column. Only ``disp_valid``, the stamp and
        the group flags go to the centre. The snapshot reads out over one
        32-bit bus.
-     - Top global route with the middle band's congestion map (runs/,
-       top placement record). Dispatch paths timed at placement.
+     - Top global route: no overflow in the middle band, by region, in the
+       top placement record. Dispatch paths timed at placement (+47.7 ps).
    * - R2
      - Splitting M7 to M9 at the vector row also cuts VSS, so tiles 4 to 7
        reach VSS only through the package, and LVS and IR see two VSS nets.
      - serious
      - Only VDD and VDD_VEC are split. VSS runs unbroken across the block.
-     - Top power grid script and the layout check (one VSS net). LVS at
-       sign-off: not run yet.
+     - The top grid joins VSS in metal across the split, and the layout
+       check's supply test fails when the joins are removed. LVS of the top
+       at sign-off: not run yet.
    * - R3
      - An op sent to bank 4 while the row is still held in reset after
        ``pwr_vec_iso`` falls is written into a tile in reset and never
@@ -46,8 +47,9 @@ Findings
      - ``row_off`` (synchronized ``pwr_vec_iso`` OR the reset-hold flag)
        governs drops, count clearing and ``cred_vec_hold``. The clamps open
        only when the row's reset ends.
-     - Testbench run ``vecrow``. Four-state netlist off and on simulation:
-       not run yet.
+     - Testbench run ``vecrow``. Four-state off and on simulation of the
+       placed top netlist (gate simulation record). The final netlist's run
+       is still to come.
    * - R4
      - "Withheld while a bank holds more than its limit" either never binds
        or never releases, and the off sequence waits for credits that never
@@ -84,8 +86,8 @@ Findings
      - minor
      - ``wiq_clamp`` is its own hierarchy with dont_touch cells at the tile
        pins and no buffering between tile pin and clamp.
-     - The layout check script (clamp placement and nets from the vector
-       tiles' pins).
+     - The layout check script's clamp test (each clamp gate within reach of
+       its tile's pins, no cell between pin and clamp).
    * - R9
      - The wakeup logic alone needs about 421 ps with setup, uncertainty and
        derate, against 420 ps before the wire. SLVT comparators would put
@@ -93,20 +95,22 @@ Findings
      - minor
      - The tile's wakeup input budget is 662 ps. Comparators stay LVT, SLVT
        only on shared buffers and merge stages.
-     - Placed tile timing of the wakeup path at SS (tile placement record)
-       and the SLVT share.
+     - Tile sign-off: the wakeup path binds with +34.4 ps at SS. SLVT share
+       2.0% in the tile (measurement record).
    * - R10
      - The budgets left out the 35 ps uncertainty.
      - minor
      - Budgets are stated net of uncertainty, and the tile's budgets derive
        from the net figures.
      - The constraints document and the port budgets of the SDC. Flat timing
-       across the hierarchy: not run yet.
+       across the hierarchy ran on a routed trial of the top only
+       (measurement record); the signed-off run is still to come.
    * - R11
      - 72 um is 266.7 rows, and a 12 um band is 44.4 rows.
      - minor
      - The tile is 1,334 sites by whole rows, the bands 44 rows (11.88 um).
-     - The layout check script (outlines and channels).
+     - The layout check script (outlines, bands of 44 rows, channels of
+       9.99 um).
    * - R12
      - A cell ceiling of twice the estimate lets a tile of 69,000 cells pass.
      - minor
@@ -122,7 +126,8 @@ Findings
      - serious
      - The tile is 268 rows, so both of its edges are VSS rails. Every
        boundary between a band and a tile row is then even and on VSS.
-     - The layout check script (row counts and boundaries).
+     - The layout check script (tile rows, band rows, every tile edge on an
+       even row boundary).
    * - R14
      - A new group can be allocated at most every second cycle, because the
        open group takes the next cycle with dispatch. With ``cred_hold``

@@ -1,0 +1,41 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. The table
+gives the stage each run reached and its main figures. Slack is the worst of
+the modes and corners timed at that stage, in ps. Overflow is in tracks of
+global route, DRC in router violations, and area is the cell area in um2
+(standard cells, without taps and fill, unless the record says otherwise).
+
+============================= ============ ======== ===== ====== ======== === ======= ============================
+Run                           Stage        WNS      TNS   Hold   Overflow DRC Area    Record
+============================= ============ ======== ===== ====== ======== === ======= ============================
+tile, ENTRIES 32              synthesis    +9       0     n/a    n/a      n/a 2,025   synth_first.rst
+top, ENTRIES 32               synthesis    +22      0     n/a    n/a      n/a 1,205   synth_first.rst
+tile, ENTRIES 40              synthesis    +10      0     n/a    n/a      n/a 2,509   synth_first.rst
+tile, ENTRIES 32              global route +58.3    0     -11.6  0        n/a n/a     tile_place.rst
+tile, ENTRIES 40              global route +33.0    0     -11.5  9        n/a 2,809   tile_place.rst
+top, first floorplan          global route n/a      n/a   n/a    19,030   n/a n/a     top_place.rst
+top, wakeup by column         global route +2.7     0     +27.5  13       n/a n/a     top_place.rst
+tile, routed                  route        +24.1    0     +8.3   4        0   3,071   tile_route.rst
+tile, sign-off                sign-off     +34.4    0     +8.0   n/a      0   3,048   tile_route.rst
+============================= ============ ======== ===== ====== ======== === ======= ============================
+
+The first synthesis slacks are the synthesis tool's own estimate. The
+placement and global-route figures use ideal clocks, and hold before the
+clock tree is not a sign-off figure. ``signoff.csv`` holds the figures that
+the sign-off command recorded, with the run that recorded them.
+
+Records
+-------
+
+================== ===============================================================
+Record             Contents
+================== ===============================================================
+synth_first.rst    first synthesis at full size, cell counts, the choice of ENTRIES
+tile_place.rst     tile floorplan, pins, grid, placement and global route
+tile_route.rst     tile clock tree, routing, ECO stage, GDS, views and sign-off
+top_place.rst      top floorplan, grid, pins, placement and middle band congestion
+gate_sims.rst      scan shift, four-state reset and off and on simulations
+metrics.rst        flat timing, utilization, SLVT share, skew and insertion delay
+================== ===============================================================
