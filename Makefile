@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 8
 STAMPS := build/stamps
 
-.PHONY: all vectors bench function ci early tile-placed check-layout clean FORCE
+.PHONY: all vectors bench function ci early tile-placed check-layout signoff signoff-tile signoff-top final-checks clean FORCE
 
 all: synth tile
 
@@ -47,6 +47,22 @@ tile-placed: build/tile/3_stitched.def
 
 check-layout: build/tile/3_stitched.def
 	$(PYTHON) flow/check_layout.py build/tile/3_stitched.def
+
+# Rebuild every level from the RTL to GDS and sign it off
+signoff: signoff-tile signoff-top final-checks
+
+signoff-tile: vectors synth
+	$(MAKE) tile-final tile-gds tile-views
+	signoff run signoff/wiq_tile.toml -j $(THREADS) --out build/signoff_tile
+
+signoff-top: vectors synth signoff-tile
+	$(MAKE) top-final top-gds top-views
+	signoff run signoff/wiq_top.toml -j $(THREADS) --out build/signoff_top
+
+# Run the project's own checks on the final layouts of both levels
+final-checks:
+	$(MAKE) -k metrics gate check-layout GATE_TILE_NETLIST=build/tile/9_final.v GATE_TOP_DB=build/top/10_final.odb
+	$(PYTHON) flow/check_layout.py build/top/10_final.def
 
 # Continuous integration
 ci:
