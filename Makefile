@@ -34,8 +34,8 @@ bench: vectors
 
 # Run the testbench with mutants and coverage
 function: vectors
-	signoff run signoff/wiq_tile.toml -j $(THREADS) --only lock,design,bench,mutants --out build/function/tile
-	signoff run signoff/wiq_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/function/top
+	signoff run signoff/wiq_tile.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/function/tile
+	signoff run signoff/wiq_top.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/function/top
 
 # Hold each level's constraints to its limits before routing
 early: synth tile-views

@@ -65,7 +65,8 @@
       "+test=vecrow",
       "+test=regs",
       "+test=wakeup",
-      "+test=dropped"
+      "+test=dropped",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

@@ -54,7 +54,8 @@
       "+test=vecrow",
       "+test=regs",
       "+test=wakeup",
-      "+test=dropped"
+      "+test=dropped",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

@@ -94,8 +94,8 @@ The block treats the op as follows.
 ================================================ ============================
 Condition in cycle N                             Outcome
 ================================================ ============================
-``cred_hold`` high in cycle N-1, or core reset   ignored: not held, no credit
-(internal reset active in cycle N)
+``cred_hold`` high in cycle N-1, or the internal ignored: not held, no credit
+reset active in cycle N-1 or N
 bank 4 to 7 and ``row_off`` in cycle N           dropped: not held, counted in
                                                  ``DROPPED``, credit returned
                                                  in cycle N+1

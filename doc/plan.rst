@@ -177,16 +177,16 @@ reset: valid bits, counters, pointers, matrices, the grant and the issue
 register, whose fields read zero while it is idle. Entry payloads, the tile's
 age copy and other data registers are not.
 
-===== =================================== ======================================
-Mode  Case analysis                       Clocks
-===== =================================== ======================================
-func  scan_mode 0, scan_en 0,             clk 1.176 ns, reg_clk 4.0 ns
-      pwr_vec_iso 0
-vecoff scan_mode 0, scan_en 0,            as func
-      pwr_vec_iso 1
-shift scan_mode 1, scan_en 1,             clk 10 ns, reg_clk 10 ns
-      pwr_vec_iso 0, rst_n 1, reg_rst_n 1
-===== =================================== ======================================
+====== =================================== ======================================
+Mode   Case analysis                       Clocks
+====== =================================== ======================================
+func   scan_mode 0, scan_en 0,             clk 1.176 ns, reg_clk 4.0 ns
+       pwr_vec_iso 0
+vecoff scan_mode 0, scan_en 0,             as func
+       pwr_vec_iso 1
+shift  scan_mode 1, scan_en 1,             clk 10 ns, reg_clk 10 ns
+       pwr_vec_iso 0, rst_n 1, reg_rst_n 1
+====== =================================== ======================================
 
 The tile has the modes func and shift only.
 

@@ -26,6 +26,7 @@ DEFAULT_TRAFFIC = {
     "dep": 0.3,
     "blocked": 0.0,
     "blocked_banks": list(range(m.BANKS)),
+    "held": False,
     "wake": [1, 4],
     "noise": 0.2,
     "dup": 0.05,
@@ -143,15 +144,17 @@ class Clusters:
 
 
 class Rename:
-    def __init__(self, rng, tags, clusters):
+    def __init__(self, rng, tags, clusters, reset_delay=2):
         self.rng = rng
         self.tags = tags
         self.clusters = clusters
+        self.reset_delay = reset_delay
         self.counters = [m.ENTRIES] * m.BANKS
         self.in_reset = True
         self.saw_hold = False
         self.restart_cycle = 0
         self.blocker = 0
+        self.held = set()
         self.stats = {"kept": 0, "dropped": 0, "ignored": 0, "lost": 0}
 
     def restart(self, cycle):
@@ -159,6 +162,7 @@ class Rename:
         self.saw_hold = False
         self.restart_cycle = cycle
         self.counters = [m.ENTRIES] * m.BANKS
+        self.held = set()
         self.tags.reset()
         self.clusters.clear()
 
@@ -190,6 +194,7 @@ class Rename:
         if held and not self.in_reset:
             return ops
         used = False
+        held_tag = None
         for bank in traffic["banks"]:
             if self.counters[bank] <= 0:
                 continue
@@ -211,6 +216,16 @@ class Rename:
                 other = self.tags.ready_tag()
                 if other is not None and self.rng.random() < 0.9:
                     sources[1 - held], ready[1 - held] = other, True
+
+            # Hold the ops of one cycle on a tag of their own, which the
+            # group churn broadcasts when it releases their group.
+            if traffic["held"]:
+                if held_tag is None:
+                    held_tag = self.tags.allocate(cycle)
+                    self.tags.ready[held_tag] = False
+                    self.held.add(held_tag)
+                slot = self.rng.randrange(2)
+                sources[slot], ready[slot] = held_tag, False
             dst = self.tags.allocate(cycle)
             ops[bank] = m.Op(sources, ready, dst, self.rng.randrange(512), self.rng.randrange(8))
             used = True
@@ -241,7 +256,7 @@ class Rename:
 
         # restart the credits at ENTRIES once the reset has been seen through
         if self.in_reset:
-            self.saw_hold |= out.cred_hold and cycle >= self.restart_cycle + 3
+            self.saw_hold |= out.cred_hold and cycle > self.restart_cycle + self.reset_delay
             if inputs.rst_n and self.saw_hold and not out.cred_hold:
                 self.in_reset = False
         else:
@@ -278,6 +293,7 @@ class RegisterMaster:
         self.raise_at = 0
         self.release_at = 0
         self.req = False
+        self.abandon = False
         self.accesses = 0
 
     def busy(self):
@@ -304,7 +320,11 @@ class RegisterMaster:
             self.state = "wait_ack"
             self.req = True
             self.window = None
-            reset = self.current.get("reset")
+
+            # A reset window abandons the access when it ends. A pulse leaves
+            # the request up until the acknowledge.
+            reset = self.current.get("reset") or self.current.get("pulse")
+            self.abandon = "reset" in self.current
             if reset:
                 offset, length = reset
                 start = cycle + offset
@@ -315,18 +335,19 @@ class RegisterMaster:
                     self.raise_at = cycle
                 self.window = (start, start + length)
 
+        if self.state == "wait_ack" and not self.req and cycle >= self.raise_at:
+            self.req = True
         if self.window:
             start, end = self.window
-            if self.state == "wait_ack" and not self.req and cycle >= self.raise_at:
-                self.req = True
             if start <= cycle < end:
                 inputs.reg_rst_n = False
             if cycle >= end:
                 self.window = None
-                self.req = False
-                self.state = "settle"
-                self.release_at = end
-                return inputs
+                if self.abandon:
+                    self.req = False
+                    self.state = "settle"
+                    self.release_at = end
+                    return inputs
 
         # hold the command until the acknowledge, then let it wander
         if self.state == "wait_ack":
@@ -411,9 +432,10 @@ class Scenario:
         self.rng = random.Random(case["seed"])
         self.tags = Tags(self.rng)
         self.clusters = Clusters(self.rng)
-        self.rename = Rename(self.rng, self.tags, self.clusters)
+        self.scan_mode = bool(case.get("scan_mode", False))
+        self.rename = Rename(self.rng, self.tags, self.clusters, 0 if self.scan_mode else 2)
         self.master = RegisterMaster(self.rng)
-        self.model = m.WiqModel()
+        self.model = m.WiqModel(self.scan_mode)
         self.traffic = dict(DEFAULT_TRAFFIC)
         self.steps = deque(case["steps"])
         self.wait_until = None
@@ -427,6 +449,7 @@ class Scenario:
         self.bank_issues = [0] * m.BANKS
         self.groups_used = set()
         self.last_out = None
+        self.group_churn = None
         self.done = False
 
     # script steps
@@ -475,6 +498,14 @@ class Scenario:
                 self.rng.shuffle(pending)
                 for k, tag in enumerate(pending[:step["count"]]):
                     self.clusters.schedule(tag, cycle + k * step["spacing"])
+            elif kind == "release_group":
+                for group in listify(step["group"]):
+                    self.release_held(self.group_tags(group), cycle)
+            elif kind == "release_held":
+                self.release_held(sorted(self.rename.held), cycle)
+            elif kind == "churn_groups":
+                self.group_churn = {"left": step["count"], "spacing": step["spacing"],
+                                    "together": step.get("together", 1), "next": cycle}
             elif kind == "block":
                 self.tags.block()
             elif kind == "mark":
@@ -498,8 +529,9 @@ class Scenario:
     def queue_access(self, write, addr, data, step):
         access = {"write": write, "addr": resolve(addr), "data": resolve(data) & m.WORD_MASK,
                   "label": step.get("label", "")}
-        if "reset" in step:
-            access["reset"] = step["reset"]
+        for key in ("reset", "pulse"):
+            if key in step:
+                access[key] = step[key]
         self.master.queue.append(access)
 
     def condition(self, cycle, step):
@@ -514,9 +546,40 @@ class Scenario:
             return all(self.rename.counters[b] == m.ENTRIES for b in step["banks"])
         if what == "port_idle":
             return not self.master.busy()
+        if what == "churned":
+            return self.group_churn is None
         if what == "empty":
             return all(self.model.counts.occupancy(b, False) == 0 for b in range(m.BANKS))
         raise ValueError(f"unknown condition {what}")
+
+    def group_tags(self, group):
+        """Held tags that the live ops of one group still wait on."""
+        ops = [op for op in self.model.dispatch if op is not None]
+        for tile in self.model.tiles:
+            ops += [op for valid, op in zip(tile.valid, tile.data) if valid]
+        return sorted({op.src[k] for op in ops if op.group == group for k in range(2)
+                       if not op.ready[k] and op.src[k] in self.rename.held})
+
+    def release_held(self, tags, cycle):
+        for tag in tags:
+            self.clusters.schedule(tag, cycle)
+            self.rename.held.discard(tag)
+
+    def release_groups(self, cycle):
+        churn = self.group_churn
+        if churn is None or cycle < churn["next"]:
+            return
+        groups = self.model.groups
+        closed = [g for g in range(m.GROUPS)
+                  if not groups.free >> g & 1 and not (groups.is_open and groups.open_group == g)]
+        waiting = [g for g in closed if self.group_tags(g)]
+        self.rng.shuffle(waiting)
+        for group in waiting[:churn["together"]]:
+            self.release_held(self.group_tags(group), cycle)
+        churn["left"] -= 1
+        churn["next"] = cycle + churn["spacing"]
+        if churn["left"] <= 0:
+            self.group_churn = None
 
     # co-simulation
     def run(self):
@@ -550,6 +613,7 @@ class Scenario:
                 inputs.ops = self.rename.decide(cycle, self.last_out, self.traffic)
             out = self.model.clk_outputs(inputs.pwr_vec_iso)
             self.rename.execute(cycle, out, self.traffic)
+            self.release_groups(cycle)
             inputs.wake_valid, inputs.wake_tag = self.clusters.buses(cycle, self.tags, self.traffic)
             for valid, tag in zip(inputs.wake_valid, inputs.wake_tag):
                 if valid:
@@ -576,7 +640,8 @@ class Scenario:
         start = self.marks.get("figure_start", 0)
         end = self.marks.get("figure_end", 0)
         info = [INFO_MAGIC, cycles, len(reg_in), m.CLK_PERIOD_PS, m.REG_PERIOD_PS, m.REG_FIRST_EDGE_PS,
-                check_clk_from, check_reg_from, start, end, m.ENTRIES, self.issues, self.master.accesses]
+                check_clk_from, check_reg_from, start, end, m.ENTRIES, self.issues, self.master.accesses,
+                int(self.scan_mode)]
         info += [0] * (INFO_WORDS - len(info))
         OUTPUT.mkdir(parents=True, exist_ok=True)
         base = OUTPUT / self.name

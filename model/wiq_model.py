@@ -150,15 +150,19 @@ class RegOutputs:
 
 
 class CoreReset:
-    def __init__(self):
+    def __init__(self, scan_mode=False):
+        self.scan_mode = scan_mode
         self.sync = [0, 0]
         self.active_before = True
 
-    def active(self):
+    def active(self, rst_n):
+        # In scan mode the internal reset follows rst_n with no synchronizer.
+        if self.scan_mode:
+            return not rst_n
         return not self.sync[1]
 
     def clock(self, rst_n):
-        self.active_before = self.active()
+        self.active_before = self.active(rst_n)
         self.sync = [int(rst_n), self.sync[0]]
 
 
@@ -247,8 +251,9 @@ class Credits:
 
 
 class Tile:
-    def __init__(self, bank):
+    def __init__(self, bank, scan_mode=False):
         self.bank = bank
+        self.scan_mode = scan_mode
         self.valid = [False] * ENTRIES
         self.data = [None] * ENTRIES
         self.alloc = 0
@@ -265,7 +270,9 @@ class Tile:
 
     def clock(self, write, wake, age_upper, rst):
         """One edge of the tile clock. write is the dispatch register's op or None."""
-        if self.rst_q:
+        # take rst directly in scan mode, else through the reset register
+        in_reset = rst if self.scan_mode else self.rst_q
+        if in_reset:
             self.valid = [False] * ENTRIES
             self.alloc = 0
             self.grant = None
@@ -326,7 +333,8 @@ class VectorRow:
 
 
 class RegisterPort:
-    def __init__(self):
+    def __init__(self, scan_mode=False):
+        self.scan_mode = scan_mode
         # register clock side
         self.port_sync = [0, 0]
         self.req_q = 0
@@ -348,7 +356,7 @@ class RegisterPort:
         return RegOutputs(bool(self.ack), self.rdata, self.rdata_mask if self.ack else 0)
 
     def reg_clock(self, inputs):
-        in_reset = self.port_reset()
+        in_reset = not inputs.reg_rst_n if self.scan_mode else self.port_reset()
         if not self.req_q:
             self.command = (inputs.write, inputs.addr, inputs.wdata)
         if not in_reset and self.ack_sync[1] and not self.ack:
@@ -400,15 +408,16 @@ class EdgeReport:
 
 
 class WiqModel:
-    def __init__(self):
-        self.reset = CoreReset()
+    def __init__(self, scan_mode=False):
+        self.scan_mode = scan_mode
+        self.reset = CoreReset(scan_mode)
         self.groups = GroupAllocator()
         self.counts = GroupCounts()
         self.credits = Credits()
         self.row = VectorRow()
-        self.port = RegisterPort()
+        self.port = RegisterPort(scan_mode)
         self.snapshot = Snapshot()
-        self.tiles = [Tile(bank) for bank in range(BANKS)]
+        self.tiles = [Tile(bank, scan_mode) for bank in range(BANKS)]
         self.dispatch = [None] * BANKS
         self.dropped = 0
         self.cred_hold_before = True
@@ -421,6 +430,8 @@ class WiqModel:
         return self.reset.active_before or self.groups.free_count() < 2
 
     def clamp(self, pwr_vec_iso):
+        if self.scan_mode:
+            return bool(pwr_vec_iso)
         return bool(pwr_vec_iso) or self.row_off()
 
     def clk_outputs(self, pwr_vec_iso):
@@ -454,7 +465,7 @@ class WiqModel:
     # clk edge
     def clk_edge(self, inputs):
         report = EdgeReport()
-        core_reset = self.reset.active()
+        core_reset = self.reset.active(inputs.rst_n)
         row_off = self.row_off()
         clamp = self.clamp(inputs.pwr_vec_iso)
         wake = inputs.broadcast()
@@ -465,7 +476,7 @@ class WiqModel:
         for bank, op in enumerate(inputs.ops):
             if op is None:
                 continue
-            if self.cred_hold_before or core_reset:
+            if self.cred_hold_before or core_reset or self.reset.active_before:
                 report.outcome[bank] = "ignored"
             elif bank in ROW_BANKS and row_off:
                 report.outcome[bank] = "dropped"
@@ -483,6 +494,13 @@ class WiqModel:
         issued = [False] * BANKS
         for bank, _ in reports:
             issued[bank] = True
+
+        # Stop on a report and a drop for one bank in one cycle. The clamp
+        # keeps them apart outside scan mode, and the credit rule for the
+        # pair is not defined.
+        for bank in range(BANKS):
+            if issued[bank] and dropped[bank]:
+                raise RuntimeError(f"bank {bank}: issue report and dropped op in one cycle")
 
         cred_hold_now = self.cred_hold()
         age_now = self.groups.age
@@ -514,15 +532,15 @@ class WiqModel:
                     self.dispatch[bank] = staged
             self.dropped = (self.dropped + sum(dropped)) & 0xFFFF
 
-        # clock the tiles on the core clock or the row clock
+        # Clock the tiles on the core clock or the row clock. Scan mode keeps
+        # the row clock running and resets the row on the internal reset alone.
         iso = self.row.iso()
         for bank, tile in enumerate(self.tiles):
-            if bank in ROW_BANKS:
+            rst = core_reset
+            if bank in ROW_BANKS and not self.scan_mode:
                 if iso:
                     continue
                 rst = core_reset or row_off
-            else:
-                rst = core_reset
             tile.clock(dispatch_now[bank], wake, age_now, rst)
 
         # step the synchronizers and the row control

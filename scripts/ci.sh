@@ -40,8 +40,8 @@ need() {
 step tools need python3 verilator openroad signoff make flock
 step lock signoff lock
 step vectors make vectors
-step tile-function signoff run signoff/wiq_tile.toml -j 8 --only lock,design,bench,mutants --out build/ci/tile_function
-step top-function signoff run signoff/wiq_top.toml -j 8 --only lock,design,bench,mutants --out build/ci/top_function
+step tile-function signoff run signoff/wiq_tile.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/tile_function
+step top-function signoff run signoff/wiq_top.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/top_function
 step synthesis make synth
 step tile-placement make tile-placed
 step tile-equivalence make equiv-placed

@@ -150,6 +150,10 @@ module wiq_tb;
     $readmemh({base, ".reg_out.hex"}, reg_out, 0, reg_cycles - 1);
     $display("run %s: %0d clk cycles, %0d reg_clk cycles, ENTRIES %0d", run_name, clk_cycles, reg_cycles,
              info[10]);
+
+    // Hold scan_mode for the whole run, with scan_en low for capture.
+    scan_mode = info[13][0];
+    if (scan_mode) $display("run %s: scan_mode 1, scan_en 0", run_name);
     loaded = 1'b1;
   end
 
@@ -216,7 +220,6 @@ module wiq_tb;
     compare(n, "cred_return", 128'(e[191:184]), 128'(cred_return));
     compare(n, "cred_hold", 128'(e[192]), 128'(cred_hold));
     compare(n, "cred_vec_hold", 128'(e[193]), 128'(cred_vec_hold));
-    compare(n, "scan_out", 128'(0), 128'(scan_out));
     issues_checked += $countones(iss_valid);
   endtask
 

@@ -1,0 +1,72 @@
+Verification
+============
+
+The RTL is checked against a reference model written from the interface
+document. The model (``model/wiq_model.py``) follows both clocks on one time
+line in picoseconds, and the vector generator (``model/gen_vectors.py``)
+plays rename, the execution clusters and register software against it. It
+writes, for each run, the stimulus and the expected value of every output in
+every cycle. The testbench (``tb/wiq_tb.sv``) applies the stimulus to
+``wiq_top`` and compares every output in every cycle. The tile is tested
+where it stands, through the top's testbench.
+
+You build the vectors with ``make vectors`` and run the testbench at both
+levels with ``make bench``. ``make function`` adds the mutant draw.
+
+Runs
+----
+
+============ ================================================================
+Run          What it covers
+============ ================================================================
+workload     one op to every bank in every cycle with both sources ready;
+             prints ``FIGURE issue_rate`` over 1,000 steady cycles (8.000)
+random       two seeds of random traffic with dependency chains and idle
+             cycles
+groups       the free list driven to its limit (15 live groups with
+             ``cred_hold`` high), a sweep of free patterns near two free
+             groups, and isolation while one group's ops are in banks 4 to 7
+limits       bank limits lowered and raised on a full bank (review R4)
+rst          ``rst_n`` alone in mid-traffic and a dispatch in the first
+             allowed cycle (R5)
+regrst       ``reg_rst_n`` alone during a request and an access in the first
+             ``reg_clk`` cycle after it (R6)
+vecrow       the vector row off and on sequences with dispatch to banks 4 to
+             7 around every transition, and isolation during ``rst_n`` (R3,
+             R7)
+regs         every register, the snapshot and unlisted addresses
+wakeup       tags on the bus in the dispatch cycle, the write cycle and later,
+             every bank filled to 40 entries, group churn
+dropped      enough drops to wrap the 16-bit counter
+scan         ``scan_mode`` high with ``scan_en`` low: the reset and clamp
+             bypasses, with short resets of both domains
+============ ================================================================
+
+The twelve runs take about 10 s of simulation together.
+
+Mutants and coverage
+--------------------
+
+The sign-off command draws mutants from the RTL and reruns the testbench on
+each. Both levels pass their bars (top: 29 of 30 in the full draw, 18 of 20
+in control logic; tile: 30 of 30 and 20 of 20). Lines and branches are
+covered to 100% at both levels with no exclusion.
+
+Three mutants of the top's draw cannot be caught at the ports:
+
+============================================ ================================
+Mutant                                       Reason
+============================================ ================================
+clock of a payload clock gate inverted       The payload then loads at the
+(entry 0 of tile 4)                          falling edge of its write cycle,
+                                             from registers that change only
+                                             at rising edges, so it holds the
+                                             same value half a cycle early.
+                                             It is read at least two cycles
+                                             later.
+one term of the fewer-than-two-free test     Each changed term pairs two
+with no allocation, and one with an          groups other than group 15, and
+allocation                                   only matters while group 15 is
+                                             allocated. Group 15 never is
+                                             (review R14).
+============================================ ================================
