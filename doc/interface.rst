@@ -409,4 +409,6 @@ Chain   Contents
 10      the top's ``reg_clk`` flops
 ======= ==============================================================
 
-Synchronizer flops are not on a chain.
+Synchronizer flops are not on a chain. Outside scan mode ``scan_out``
+carries the last flop of each chain, which can be unknown after reset
+because data flops are not reset, so you must not use it there.
