@@ -18,7 +18,7 @@ tile, ENTRIES 40              global route +33.0    0     -11.5  9        n/a 2,
 top, first floorplan          global route n/a      n/a   n/a    19,030   n/a n/a     top_place.rst
 top, wakeup by column         global route +2.7     0     +27.5  13       n/a n/a     top_place.rst
 tile, routed                  route        +24.1    0     +8.3   4        0   3,071   tile_route.rst
-tile, sign-off                sign-off     +34.4    0     +8.0   n/a      0   3,048   tile_route.rst
+tile, sign-off                sign-off     +34.4    0     +8.0   n/a      0   3,048   signoff_wiq_tile.txt
 ============================= ============ ======== ===== ====== ======== === ======= ============================
 
 The first synthesis slacks are the synthesis tool's own estimate. The
@@ -29,13 +29,14 @@ the sign-off command recorded, with the run that recorded them.
 Records
 -------
 
-================== ===============================================================
-Record             Contents
-================== ===============================================================
-synth_first.rst    first synthesis at full size, cell counts, the choice of ENTRIES
-tile_place.rst     tile floorplan, pins, grid, placement and global route
-tile_route.rst     tile clock tree, routing, ECO stage, GDS, views and sign-off
-top_place.rst      top floorplan, grid, pins, placement and middle band congestion
-gate_sims.rst      scan shift, four-state reset and off and on simulations
-metrics.rst        flat timing, utilization, SLVT share, skew and insertion delay
-================== ===============================================================
+==================== =============================================================
+Record               Contents
+==================== =============================================================
+synth_first.rst      first synthesis at full size, cell counts, the choice of ENTRIES
+tile_place.rst       tile floorplan, pins, grid, placement and global route
+tile_route.rst       tile clock tree, routing, ECO stage, GDS, views and sign-off
+signoff_wiq_tile.txt the check lines of the tile's full sign-off run
+top_place.rst        top floorplan, grid, pins, placement and middle band congestion
+gate_sims.rst        scan shift, four-state reset and off and on simulations
+metrics.rst          flat timing, utilization, SLVT share, skew and insertion delay
+==================== =============================================================

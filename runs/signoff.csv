@@ -7,6 +7,7 @@ wiq_tile,excepted_endpoints,0
 wiq_tile,exceptions,4
 wiq_tile,hold_slack_ns,0.008012
 wiq_tile,period_ns,1.176
+wiq_tile,power_mw,8.56663
 wiq_tile,setup_slack_ns,0.034385
 wiq_tile,synth_cells,18303
 wiq_tile,timed_endpoints,8900
