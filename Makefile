@@ -62,7 +62,7 @@ signoff-top: vectors synth signoff-tile
 # Run the project's own checks on the final layouts of both levels
 final-checks:
 	$(MAKE) -k metrics gate check-layout GATE_TILE_NETLIST=build/tile/9_final.v GATE_TOP_DB=build/top/10_final.odb
-	$(PYTHON) flow/check_layout.py build/top/10_final.def
+	$(MAKE) top-route-check
 
 # Continuous integration
 ci:

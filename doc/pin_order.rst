@@ -16,7 +16,7 @@ scheduler.
 
 Each row is a run of adjacent pins of one bus. Positions are pin centres in
 microns from the die's lower left corner, along the edge. The die is
-322.002 x 169.020 um. Vertical pins are on M7, horizontal
+322.164 x 169.020 um. Vertical pins are on M7, horizontal
 pins on M4.
 
 North edge
@@ -27,80 +27,80 @@ North edge
 ========= ======= =========================== ==== =====
 From (um) To (um) Ports                       Pins Layer
 ========= ======= =========================== ==== =====
-22.544    23.696  ``disp_dst_tag[40:49]``     10   M7
-24.848    26.000  ``disp_dst_tag[0:9]``       10   M7
-26.128    27.152  ``disp_payload_idx[0:8]``   9    M7
-27.280    27.536  ``disp_op_class[0:2]``      3    M7
-27.664    28.688  ``disp_payload_idx[36:44]`` 9    M7
-29.712    29.968  ``disp_op_class[12:14]``    3    M7
-54.416    54.416  ``cred_return[4]``          1    M7
-59.792    59.792  ``cred_return[0]``          1    M7
-68.112    68.112  ``disp_valid[4]``           1    M7
-68.240    68.240  ``disp_valid[0]``           1    M7
-68.368    68.368  ``disp_src1_ready[4]``      1    M7
-68.496    68.496  ``disp_src1_ready[0]``      1    M7
-68.624    68.624  ``disp_src0_ready[4]``      1    M7
-68.752    68.752  ``disp_src0_ready[0]``      1    M7
-68.880    70.032  ``disp_src1_tag[40:49]``    10   M7
-70.160    71.312  ``disp_src0_tag[40:49]``    10   M7
-71.440    72.592  ``disp_src1_tag[0:9]``      10   M7
-72.720    73.872  ``disp_src0_tag[0:9]``      10   M7
-83.984    83.984  ``cred_return[5]``          1    M7
+22.288    23.440  ``disp_dst_tag[40:49]``     10   M7
+24.976    26.128  ``disp_dst_tag[0:9]``       10   M7
+26.256    27.280  ``disp_payload_idx[0:8]``   9    M7
+27.408    27.664  ``disp_op_class[0:2]``      3    M7
+27.792    28.816  ``disp_payload_idx[36:44]`` 9    M7
+29.840    30.096  ``disp_op_class[12:14]``    3    M7
+64.400    64.400  ``cred_return[0]``          1    M7
+65.424    66.576  ``disp_src1_tag[40:49]``    10   M7
+68.112    68.112  ``cred_return[4]``          1    M7
+68.240    69.392  ``disp_src0_tag[40:49]``    10   M7
+69.520    70.672  ``disp_src1_tag[0:9]``      10   M7
+70.800    71.952  ``disp_src0_tag[0:9]``      10   M7
+72.848    72.848  ``disp_valid[0]``           1    M7
+72.976    72.976  ``disp_valid[4]``           1    M7
+73.488    73.488  ``disp_src1_ready[4]``      1    M7
+73.616    73.616  ``disp_src1_ready[0]``      1    M7
+73.744    73.744  ``disp_src0_ready[4]``      1    M7
+73.872    73.872  ``disp_src0_ready[0]``      1    M7
 84.112    84.112  ``cred_return[1]``          1    M7
-84.240    84.240  ``disp_valid[5]``           1    M7
-86.544    86.544  ``disp_valid[1]``           1    M7
-104.720   105.872 ``disp_dst_tag[50:59]``     10   M7
-106.000   107.152 ``disp_dst_tag[10:19]``     10   M7
-107.536   108.560 ``disp_payload_idx[9:17]``  9    M7
-108.688   109.712 ``disp_payload_idx[45:53]`` 9    M7
-109.840   110.096 ``disp_op_class[3:5]``      3    M7
-111.760   112.016 ``disp_op_class[15:17]``    3    M7
-149.520   150.672 ``disp_src0_tag[50:59]``    10   M7
-150.800   151.952 ``disp_src0_tag[10:19]``    10   M7
-152.080   153.232 ``disp_src1_tag[50:59]``    10   M7
-154.256   154.256 ``disp_src1_ready[5]``      1    M7
-154.384   154.384 ``disp_src1_ready[1]``      1    M7
-154.512   154.512 ``disp_src0_ready[5]``      1    M7
-154.640   154.640 ``disp_src0_ready[1]``      1    M7
-154.768   155.920 ``disp_src1_tag[10:19]``    10   M7
-159.120   159.120 ``cred_hold``               1    M7
-159.248   159.248 ``cred_vec_hold``           1    M7
-166.032   166.032 ``cred_return[2]``          1    M7
-166.160   166.160 ``cred_return[6]``          1    M7
-166.288   166.288 ``disp_valid[2]``           1    M7
-166.416   166.416 ``disp_valid[6]``           1    M7
-182.800   183.952 ``disp_src0_tag[60:69]``    10   M7
-184.336   184.336 ``disp_src0_ready[6]``      1    M7
-184.464   185.616 ``disp_src0_tag[20:29]``    10   M7
-187.152   187.152 ``disp_src0_ready[2]``      1    M7
-188.432   189.584 ``disp_dst_tag[60:69]``     10   M7
-189.712   190.864 ``disp_dst_tag[20:29]``     10   M7
-190.992   192.144 ``disp_src1_tag[60:69]``    10   M7
-192.272   192.272 ``disp_src1_ready[6]``      1    M7
-192.784   193.808 ``disp_payload_idx[18:26]`` 9    M7
-194.192   195.216 ``disp_payload_idx[54:62]`` 9    M7
-195.344   196.496 ``disp_src1_tag[20:29]``    10   M7
-197.264   197.520 ``disp_op_class[18:20]``    3    M7
-203.664   203.664 ``disp_src1_ready[2]``      1    M7
-208.912   209.168 ``disp_op_class[6:8]``      3    M7
-248.080   249.232 ``disp_src0_tag[30:39]``    10   M7
-249.360   249.360 ``cred_return[3]``          1    M7
-249.488   249.488 ``cred_return[7]``          1    M7
-249.616   249.616 ``disp_src0_ready[3]``      1    M7
-249.744   249.744 ``disp_src0_ready[7]``      1    M7
-249.872   249.872 ``disp_src1_ready[3]``      1    M7
-250.000   250.000 ``disp_src1_ready[7]``      1    M7
-250.128   250.128 ``disp_valid[3]``           1    M7
-250.256   250.256 ``disp_valid[7]``           1    M7
-251.280   252.432 ``disp_src0_tag[70:79]``    10   M7
-252.560   253.712 ``disp_src1_tag[30:39]``    10   M7
-253.840   254.992 ``disp_src1_tag[70:79]``    10   M7
-269.584   270.736 ``disp_dst_tag[70:79]``     10   M7
-270.864   272.016 ``disp_dst_tag[30:39]``     10   M7
-272.912   273.936 ``disp_payload_idx[27:35]`` 9    M7
-274.064   275.088 ``disp_payload_idx[63:71]`` 9    M7
-275.216   275.472 ``disp_op_class[9:11]``     3    M7
-275.600   275.856 ``disp_op_class[21:23]``    3    M7
+84.240    84.240  ``cred_return[5]``          1    M7
+84.368    84.368  ``disp_valid[5]``           1    M7
+90.256    90.256  ``disp_valid[1]``           1    M7
+103.184   104.336 ``disp_dst_tag[50:59]``     10   M7
+105.616   106.768 ``disp_dst_tag[10:19]``     10   M7
+107.280   108.304 ``disp_payload_idx[9:17]``  9    M7
+108.432   109.456 ``disp_payload_idx[45:53]`` 9    M7
+109.584   109.840 ``disp_op_class[3:5]``      3    M7
+111.120   111.376 ``disp_op_class[15:17]``    3    M7
+149.264   150.416 ``disp_src0_tag[50:59]``    10   M7
+150.544   151.696 ``disp_src0_tag[10:19]``    10   M7
+151.824   152.976 ``disp_src1_tag[50:59]``    10   M7
+154.384   154.384 ``disp_src1_ready[5]``      1    M7
+154.512   154.512 ``disp_src1_ready[1]``      1    M7
+154.640   154.640 ``disp_src0_ready[5]``      1    M7
+154.768   154.768 ``disp_src0_ready[1]``      1    M7
+154.896   156.048 ``disp_src1_tag[10:19]``    10   M7
+159.248   159.248 ``cred_hold``               1    M7
+159.376   159.376 ``cred_vec_hold``           1    M7
+166.160   166.160 ``cred_return[2]``          1    M7
+166.288   166.288 ``cred_return[6]``          1    M7
+166.416   166.416 ``disp_valid[2]``           1    M7
+166.544   166.544 ``disp_valid[6]``           1    M7
+183.824   184.976 ``disp_src0_tag[20:29]``    10   M7
+186.256   186.256 ``disp_src0_ready[2]``      1    M7
+188.048   189.200 ``disp_src0_tag[60:69]``    10   M7
+189.328   189.328 ``disp_src0_ready[6]``      1    M7
+189.584   190.736 ``disp_dst_tag[60:69]``     10   M7
+191.632   192.784 ``disp_dst_tag[20:29]``     10   M7
+192.912   193.936 ``disp_payload_idx[54:62]`` 9    M7
+194.064   195.088 ``disp_payload_idx[18:26]`` 9    M7
+195.216   195.472 ``disp_op_class[6:8]``      3    M7
+195.600   195.600 ``disp_src1_ready[2]``      1    M7
+195.984   196.240 ``disp_op_class[18:20]``    3    M7
+197.008   198.160 ``disp_src1_tag[20:29]``    10   M7
+198.288   199.440 ``disp_src1_tag[60:69]``    10   M7
+199.568   199.568 ``disp_src1_ready[6]``      1    M7
+248.208   249.360 ``disp_src0_tag[30:39]``    10   M7
+249.488   249.488 ``cred_return[3]``          1    M7
+249.616   249.616 ``cred_return[7]``          1    M7
+249.744   249.744 ``disp_src0_ready[3]``      1    M7
+249.872   249.872 ``disp_src0_ready[7]``      1    M7
+250.000   250.000 ``disp_src1_ready[3]``      1    M7
+250.128   250.128 ``disp_src1_ready[7]``      1    M7
+251.024   252.176 ``disp_src0_tag[70:79]``    10   M7
+252.304   253.456 ``disp_src1_tag[30:39]``    10   M7
+253.584   254.736 ``disp_src1_tag[70:79]``    10   M7
+254.864   254.864 ``disp_valid[3]``           1    M7
+254.992   254.992 ``disp_valid[7]``           1    M7
+269.328   270.480 ``disp_dst_tag[70:79]``     10   M7
+270.608   271.760 ``disp_dst_tag[30:39]``     10   M7
+272.656   273.680 ``disp_payload_idx[27:35]`` 9    M7
+273.808   274.064 ``disp_op_class[9:11]``     3    M7
+274.192   275.216 ``disp_payload_idx[63:71]`` 9    M7
+275.728   275.984 ``disp_op_class[21:23]``    3    M7
 ========= ======= =========================== ==== =====
 
 South edge
@@ -113,52 +113,55 @@ From (um) To (um) Ports                      Pins Layer
 ========= ======= ========================== ==== =====
 47.632    47.632  ``iss_valid[0]``           1    M7
 48.400    48.400  ``iss_valid[4]``           1    M7
-54.928    56.080  ``iss_dst_tag[0:9]``       10   M7
-56.848    58.000  ``iss_dst_tag[40:49]``     10   M7
-64.656    65.680  ``iss_payload_idx[0:8]``   9    M7
-65.808    66.832  ``iss_payload_idx[36:44]`` 9    M7
-67.728    67.984  ``iss_op_class[0:2]``      3    M7
-68.112    68.368  ``iss_op_class[12:14]``    3    M7
-129.680   129.680 ``iss_valid[1]``           1    M7
-129.808   129.808 ``iss_valid[5]``           1    M7
-136.080   137.232 ``iss_dst_tag[10:19]``     10   M7
-137.360   138.512 ``iss_dst_tag[50:59]``     10   M7
-141.072   141.328 ``iss_op_class[15:17]``    3    M7
-141.456   142.480 ``iss_payload_idx[9:17]``  9    M7
-143.504   144.528 ``iss_payload_idx[45:53]`` 9    M7
-144.656   144.912 ``iss_op_class[3:5]``      3    M7
-154.768   157.968 ``wk_valid[0:2]``          3    M7
-158.864   158.864 ``wk_valid[4]``            1    M7
-158.992   160.144 ``wk_tag[110:119]``        10   M7
-160.272   161.424 ``wk_tag[100:109]``        10   M7
-161.552   163.984 ``wk_tag[70:89]``          20   M7
-164.880   165.136 ``wk_valid[5:7]``          3    M7
-165.264   165.264 ``wk_valid[3]``            1    M7
-165.520   165.904 ``wk_valid[8:11]``         4    M7
-166.032   167.184 ``wk_tag[40:49]``          10   M7
-167.312   168.464 ``wk_tag[60:69]``          10   M7
-168.592   169.744 ``wk_tag[20:29]``          10   M7
-169.872   171.024 ``wk_tag[10:19]``          10   M7
-171.152   172.304 ``wk_tag[0:9]``            10   M7
-172.432   173.584 ``wk_tag[30:39]``          10   M7
-173.712   174.864 ``wk_tag[50:59]``          10   M7
-175.760   176.912 ``wk_tag[90:99]``          10   M7
-211.728   211.728 ``iss_valid[2]``           1    M7
+54.672    55.824  ``iss_dst_tag[0:9]``       10   M7
+56.592    57.744  ``iss_dst_tag[40:49]``     10   M7
+64.400    65.424  ``iss_payload_idx[0:8]``   9    M7
+65.552    66.576  ``iss_payload_idx[36:44]`` 9    M7
+67.472    67.728  ``iss_op_class[0:2]``      3    M7
+67.856    68.112  ``iss_op_class[12:14]``    3    M7
+129.808   129.808 ``iss_valid[1]``           1    M7
+129.936   129.936 ``iss_valid[5]``           1    M7
+135.568   136.720 ``iss_dst_tag[10:19]``     10   M7
+137.616   138.768 ``iss_dst_tag[50:59]``     10   M7
+141.200   142.224 ``iss_payload_idx[9:17]``  9    M7
+143.248   144.272 ``iss_payload_idx[45:53]`` 9    M7
+144.400   144.656 ``iss_op_class[15:17]``    3    M7
+144.784   145.040 ``iss_op_class[3:5]``      3    M7
+154.640   155.792 ``wk_valid[0:1]``          2    M7
+155.920   157.072 ``wk_tag[110:119]``        10   M7
+157.200   158.352 ``wk_tag[100:109]``        10   M7
+159.248   159.248 ``wk_valid[2]``            1    M7
+159.888   159.888 ``wk_valid[4]``            1    M7
+160.016   161.168 ``wk_tag[90:99]``          10   M7
+161.296   162.448 ``wk_tag[80:89]``          10   M7
+162.576   163.728 ``wk_tag[50:59]``          10   M7
+164.624   164.880 ``wk_valid[5:7]``          3    M7
+165.136   165.136 ``wk_valid[3]``            1    M7
+165.264   165.392 ``wk_valid[8:9]``          2    M7
+165.520   166.672 ``wk_tag[60:69]``          10   M7
+166.800   167.952 ``wk_tag[40:49]``          10   M7
+168.080   169.232 ``wk_tag[30:39]``          10   M7
+170.000   170.768 ``wk_valid[10:11]``        2    M7
+170.896   172.048 ``wk_tag[0:9]``            10   M7
+172.176   173.328 ``wk_tag[20:29]``          10   M7
+173.456   174.608 ``wk_tag[10:19]``          10   M7
+175.888   177.040 ``wk_tag[70:79]``          10   M7
+211.856   211.856 ``iss_valid[2]``           1    M7
 211.984   211.984 ``iss_valid[6]``           1    M7
-219.024   220.176 ``iss_dst_tag[20:29]``     10   M7
-220.304   221.456 ``iss_dst_tag[60:69]``     10   M7
-227.856   228.880 ``iss_payload_idx[18:26]`` 9    M7
-229.904   230.928 ``iss_payload_idx[54:62]`` 9    M7
-231.312   231.568 ``iss_op_class[6:8]``      3    M7
-231.696   231.952 ``iss_op_class[18:20]``    3    M7
-293.520   293.520 ``iss_valid[3]``           1    M7
-293.648   293.648 ``iss_valid[7]``           1    M7
-300.176   301.328 ``iss_dst_tag[30:39]``     10   M7
-301.456   302.608 ``iss_dst_tag[70:79]``     10   M7
-310.672   311.696 ``iss_payload_idx[27:35]`` 9    M7
-311.824   312.848 ``iss_payload_idx[63:71]`` 9    M7
-313.232   313.488 ``iss_op_class[9:11]``     3    M7
-313.616   313.872 ``iss_op_class[21:23]``    3    M7
+218.640   219.792 ``iss_dst_tag[20:29]``     10   M7
+219.920   221.072 ``iss_dst_tag[60:69]``     10   M7
+227.600   228.624 ``iss_payload_idx[18:26]`` 9    M7
+230.032   231.056 ``iss_payload_idx[54:62]`` 9    M7
+231.440   231.696 ``iss_op_class[6:8]``      3    M7
+231.824   232.080 ``iss_op_class[18:20]``    3    M7
+294.160   294.160 ``iss_valid[3]``           1    M7
+294.288   294.288 ``iss_valid[7]``           1    M7
+300.304   301.456 ``iss_dst_tag[30:39]``     10   M7
+301.584   302.736 ``iss_dst_tag[70:79]``     10   M7
+310.800   311.824 ``iss_payload_idx[27:35]`` 9    M7
+311.952   312.976 ``iss_payload_idx[63:71]`` 9    M7
+313.360   313.616 ``iss_op_class[9:11]``     3    M7
+313.744   314.000 ``iss_op_class[21:23]``    3    M7
 ========= ======= ========================== ==== =====
 
 West edge
@@ -169,17 +172,17 @@ West edge
 ========= ======= =================== ==== =====
 From (um) To (um) Ports               Pins Layer
 ========= ======= =================== ==== =====
-85.404    85.404  ``reg_clk``         1    M4
-85.500    85.500  ``clk``             1    M4
-85.596    85.596  ``reg_req``         1    M4
-85.692    85.692  ``reg_write``       1    M4
-85.788    86.460  ``reg_addr[0:7]``   8    M4
-86.556    89.532  ``reg_rdata[0:31]`` 32   M4
-89.628    92.604  ``reg_wdata[0:31]`` 32   M4
-92.700    92.700  ``reg_ack``         1    M4
-92.796    92.796  ``reg_rst_n``       1    M4
-92.892    92.892  ``rst_n``           1    M4
-93.084    93.084  ``pwr_vec_iso``     1    M4
+84.252    84.252  ``clk``             1    M4
+84.348    84.348  ``reg_clk``         1    M4
+84.444    87.420  ``reg_rdata[0:31]`` 32   M4
+87.516    88.188  ``reg_addr[0:7]``   8    M4
+88.284    91.260  ``reg_wdata[0:31]`` 32   M4
+91.356    91.356  ``reg_write``       1    M4
+91.452    91.452  ``reg_req``         1    M4
+91.548    91.548  ``reg_ack``         1    M4
+91.644    91.644  ``reg_rst_n``       1    M4
+91.932    91.932  ``rst_n``           1    M4
+93.564    93.564  ``pwr_vec_iso``     1    M4
 ========= ======= =================== ==== =====
 
 East edge
@@ -190,8 +193,8 @@ East edge
 ========= ======= ================== ==== =====
 From (um) To (um) Ports              Pins Layer
 ========= ======= ================== ==== =====
-84.252    85.212  ``scan_out[0:10]`` 11   M4
-85.308    86.268  ``scan_in[0:10]``  11   M4
-87.804    87.804  ``scan_en``        1    M4
-91.164    91.164  ``scan_mode``      1    M4
+84.636    85.596  ``scan_out[0:10]`` 11   M4
+85.692    86.652  ``scan_in[0:10]``  11   M4
+87.516    87.516  ``scan_en``        1    M4
+91.260    91.260  ``scan_mode``      1    M4
 ========= ======= ================== ==== =====

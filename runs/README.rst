@@ -19,6 +19,8 @@ top, first floorplan          global route n/a      n/a   n/a    19,030   n/a n/
 top, wakeup by column         global route +2.7     0     +27.5  13       n/a n/a     top_place.rst
 tile, routed                  route        +24.1    0     +8.3   4        0   3,071   tile_route.rst
 tile, sign-off                sign-off     +34.4    0     +8.0   n/a      0   3,048   signoff_wiq_tile.txt
+top, routed                   route        +26.7    0     +5.4   10       0   2,364   top_route.rst
+top, sign-off                 sign-off     +51.7    0     +7.7   n/a      0   2,297   signoff_wiq_top.txt
 ============================= ============ ======== ===== ====== ======== === ======= ============================
 
 The first synthesis slacks are the synthesis tool's own estimate. The
@@ -37,6 +39,8 @@ tile_place.rst       tile floorplan, pins, grid, placement and global route
 tile_route.rst       tile clock tree, routing, ECO stage, GDS, views and sign-off
 signoff_wiq_tile.txt the check lines of the tile's full sign-off run
 top_place.rst        top floorplan, grid, pins, placement and middle band congestion
+top_route.rst        top clock trees, routing, ECO stage, GDS, views, IR and sign-off
+signoff_wiq_top.txt  the check lines of the top's full sign-off run
 gate_sims.rst        scan shift, four-state reset and off and on simulations
 metrics.rst          flat timing, utilization, SLVT share, skew and insertion delay
 ==================== =============================================================

@@ -46,6 +46,7 @@ step synthesis make synth
 step tile-placement make tile-placed
 step tile-equivalence make equiv-placed
 step tile-views make tile-views
+step tile-abstract make build/top/tile/wiq_tile.lef
 step tile-early signoff run signoff/wiq_tile.toml -j 8 --early build/tile/3_stitched.def --out build/ci/tile_early
 step top-early signoff run signoff/wiq_top.toml -j 8 --early build/synth/wiq_top/synth.v --out build/ci/top_early
 step layout-check python3 flow/check_layout.py build/tile/3_stitched.def

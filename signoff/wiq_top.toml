@@ -3,6 +3,52 @@ design = "design.json"
 
 [files]
 synth = "build/synth/wiq_top/synth.v"
+def = "build/top/10_final.def"
+gds = "build/top/wiq_top.gds"
+
+# The feed points are those that flow/top/bumps.tcl finds on the M9 straps under each bump's
+# pad. VDD and VSS are fed over the middle band and the south row, and VDD_VEC and VSS over the
+# vector row alone.
+[power]
+workload = "test=workload"
+sources.VDD = [
+  ["M9", 38.000, 26.300], ["M9", 38.000, 32.300], ["M9", 38.000, 38.300],
+  ["M9", 30.000, 26.300], ["M9", 30.000, 32.300], ["M9", 30.000, 38.300],
+  ["M9", 142.000, 26.300], ["M9", 142.000, 32.300], ["M9", 142.000, 38.300],
+  ["M9", 134.000, 26.300], ["M9", 134.000, 32.300], ["M9", 134.000, 38.300],
+  ["M9", 238.000, 26.300], ["M9", 238.000, 32.300], ["M9", 238.000, 38.300],
+  ["M9", 230.000, 26.300], ["M9", 230.000, 32.300], ["M9", 230.000, 38.300],
+  ["M9", 86.000, 76.300], ["M9", 86.000, 82.300], ["M9", 86.000, 88.300],
+  ["M9", 190.000, 76.300], ["M9", 190.000, 82.300], ["M9", 190.000, 88.300],
+  ["M9", 182.000, 76.300], ["M9", 182.000, 82.300], ["M9", 182.000, 88.300],
+  ["M9", 286.000, 76.300], ["M9", 286.000, 82.300], ["M9", 286.000, 88.300],
+]
+sources.VSS = [
+  ["M9", 90.000, 26.300], ["M9", 90.000, 32.300], ["M9", 90.000, 38.300],
+  ["M9", 82.000, 26.300], ["M9", 82.000, 32.300], ["M9", 82.000, 38.300],
+  ["M9", 186.000, 26.300], ["M9", 186.000, 32.300], ["M9", 186.000, 38.300],
+  ["M9", 290.000, 26.300], ["M9", 290.000, 32.300], ["M9", 290.000, 38.300],
+  ["M9", 282.000, 26.300], ["M9", 282.000, 32.300], ["M9", 282.000, 38.300],
+  ["M9", 42.000, 76.300], ["M9", 42.000, 82.300], ["M9", 42.000, 88.300],
+  ["M9", 34.000, 76.300], ["M9", 34.000, 82.300], ["M9", 34.000, 88.300],
+  ["M9", 138.000, 76.300], ["M9", 138.000, 82.300], ["M9", 138.000, 88.300],
+  ["M9", 130.000, 76.300], ["M9", 130.000, 82.300], ["M9", 130.000, 88.300],
+  ["M9", 242.000, 76.300], ["M9", 242.000, 82.300], ["M9", 242.000, 88.300],
+  ["M9", 234.000, 76.300], ["M9", 234.000, 82.300], ["M9", 234.000, 88.300],
+  ["M9", 90.000, 126.300], ["M9", 90.000, 132.300], ["M9", 90.000, 138.300],
+  ["M9", 82.000, 126.300], ["M9", 82.000, 132.300], ["M9", 82.000, 138.300],
+  ["M9", 186.000, 126.300], ["M9", 186.000, 132.300], ["M9", 186.000, 138.300],
+  ["M9", 290.000, 126.300], ["M9", 290.000, 132.300], ["M9", 290.000, 138.300],
+  ["M9", 282.000, 126.300], ["M9", 282.000, 132.300], ["M9", 282.000, 138.300],
+]
+sources.VDD_VEC = [
+  ["M9", 38.000, 126.300], ["M9", 38.000, 132.300], ["M9", 38.000, 138.300],
+  ["M9", 30.000, 126.300], ["M9", 30.000, 132.300], ["M9", 30.000, 138.300],
+  ["M9", 142.000, 126.300], ["M9", 142.000, 132.300], ["M9", 142.000, 138.300],
+  ["M9", 134.000, 126.300], ["M9", 134.000, 132.300], ["M9", 134.000, 138.300],
+  ["M9", 238.000, 126.300], ["M9", 238.000, 132.300], ["M9", 238.000, 138.300],
+  ["M9", 230.000, 126.300], ["M9", 230.000, 132.300], ["M9", 230.000, 138.300],
+]
 
 [[mode]]
 name = "func"
@@ -23,9 +69,12 @@ modes = ["func", "vecoff"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
+# The top is routed with a run-time copy of the tile's abstract whose M3 obstruction stops at
+# the pins (flow/top/tile_abstract.py), since the abstract itself covers them
 [[macro]]
 name = "wiq_tile"
-lef = "build/tile/views/wiq_tile.lef"
+lef = "build/top/tile/wiq_tile.lef"
+gds = "build/tile/wiq_tile.gds"
 lib = { slow = "build/tile/views/wiq_tile_ss.lib", typical = "build/tile/views/wiq_tile_tt.lib", fast = "build/tile/views/wiq_tile_ff.lib" }
 
 [[inserted]]
@@ -33,3 +82,54 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains 8 to 10 are stitched by location after the first global placement"
+
+# Resets, synchronized by two kit flops each (Whirligig-IQ interface, Resets)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.u_stage1"]
+modes = ["func", "vecoff"]
+reason = "the core reset is asynchronous at its pin and reaches only its own two-flop synchronizer outside scan mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_rst_sync.u_stage1"]
+modes = ["func", "vecoff"]
+reason = "the register port reset is asynchronous at its pin and reaches only its own two-flop synchronizer on reg_clk"
+
+# Register port handshake between reg_clk and clk (Whirligig-IQ interface, Register port)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.req_q"]
+to = ["u_regport.u_req_sync.u_stage1"]
+reason = "the request launched on reg_clk is carried into clk by two synchronizer flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.req_seen_q"]
+to = ["u_regport.u_ack_sync.u_stage1"]
+reason = "the acknowledge level from clk is carried back into reg_clk by two synchronizer flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.write_q", "u_regport.addr_q", "u_regport.wdata_q"]
+reason = "the command flops hold still while req_q is high, and clk reads them only at the edge where the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.rdata_hold_q"]
+to = ["u_regport.rdata_q"]
+reason = "the hold register is loaded before the acknowledge leaves clk, and reg_clk takes it only as the synchronized acknowledge rises"
+
+# Inputs that no register takes
+[[allow]]
+what = "unread_input"
+names = [
+  "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]",
+  "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]",
+  "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+  "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]",
+  "reg_wdata[30]", "reg_wdata[31]",
+]
+reason = "only LIMIT_b writes take data, and only bits 5:0 (Whirligig-IQ interface, Register map), so synthesis keeps no command flop for the other bits"

@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] load.tcl]
 read_stage 3_pins
 read_constraints
+clock_tiles_ahead
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
