@@ -12,3 +12,6 @@ proc stage_hook {stage} {
     set_opt_config -keep_port_buffers 1
   }
 }
+
+# Bound the skew of the trees, which laypnr would otherwise spend on timing
+set cts_options {-max_skew 25}
