@@ -219,8 +219,30 @@ VDD and VDD_VEC rows never touch.
 The top stacks, from south to north: the south band of 44 rows, the south
 tile row (banks 0 to 3, R0, pin edge north), the middle band of 44 rows, and
 the vector row (banks 4 to 7, MX, pin edge south). Every row boundary
-between a band and a tile is then even, on VSS. Columns are separated by 10
-um channels.
+between a band and a tile is then even, on VSS. Columns are separated by
+channels of 186 sites (10.044 um). An even number of sites keeps every tile
+on the same M3 track phase, so the top's router reaches the pins of all
+eight tiles. Edge margins of 36 sites and 2 rows complete the outline of
+5,966 sites by 626 rows.
+
+================= ======= ========= ==================================
+Region            Rows    Height    Contents
+================= ======= ========= ==================================
+north margin      2       0.54 um   north pins
+vector row        268     72.36 um  u_tile4 to u_tile7, MX, VDD_VEC
+middle band       44      11.88 um  dispatch columns, group logic,
+                                    clamps, register port
+south row         268     72.36 um  u_tile0 to u_tile3, R0
+south band        44      11.88 um  wakeup trunk and repeaters, issue
+                                    buffers
+================= ======= ========= ==================================
+
+The wakeup buses enter at the centre of the south edge, run along the
+south band to one repeater per column, and climb over the south tile on M7,
+so the middle band carries only the dispatch, group and age wiring. The
+supply mesh has M7 straps every 10.8 um, and M8 and M9 straps under a bump
+array of 50 um pitch. Only VDD and VDD_VEC are split at the vector row, and
+VSS is joined in metal across the split.
 
 Timing budgets
 --------------
@@ -238,6 +260,21 @@ issue           tile issue register, clamp, 75 to 150 um to the south edge,
 dispatch        647 ps inside less 35 ps uncertainty
 credits         647 ps inside less 35 ps uncertainty
 =============== =============================================================
+
+RTL freeze
+----------
+
+The RTL is frozen. Both levels have been routed and signed off on it, the
+testbench covers every line and branch, and the review table has no open
+item that calls for an RTL change. A later change to the RTL needs a reason
+from a report, a review or a failing test, and is made as an ECO.
+
+===== ============ ============== ===============
+Level Die width    Die height     Grid
+===== ============ ============== ===============
+tile  72.036 um    72.36 um       1,334 sites by 268 rows
+top   322.164 um   169.02 um      5,966 sites by 626 rows
+===== ============ ============== ===============
 
 Test
 ----

@@ -1,9 +1,16 @@
 # Clock skew and insertion delay
 
-# Return the rising-edge register clock pins of a clock, less clock gates and dividers
+# Return the rising-edge register clock pins of a clock, less clock gates, dividers and blocks
 proc clock_report_sinks {clock} {
   set sinks {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+
+    # Skip hardened blocks, whose registers lie behind their own tree
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+
     set drives_clock 0
     foreach output [get_pins -quiet -of_objects [$pin instance] -filter "direction == output"] {
       if {[get_property $output is_clock]} {

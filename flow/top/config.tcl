@@ -132,6 +132,13 @@ set detail_max_displacement 20
 # Detailed route
 set route_iterations 64
 
+# ECO on the routed layout
+# Flat timing across both levels reads hold on the dispatch ports about 9 ps
+# worse than the top alone, because the mean clock arrival that the port
+# budgets count from then takes in the tiles' registers too. Hold is padded
+# to 15 ps here to cover that.
+set eco_hold_margin 15
+
 # Final
 # The feed points stand for the bumps' pads in the drop estimate. M8 and M9 take the extraction
 # rules' resistance, in kohm per um as the platform gives the other layers.

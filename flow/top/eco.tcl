@@ -13,7 +13,7 @@ set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" $setup $hold $slews $loads]
 
-if {$setup >= $setup_margin && $hold >= 0 && $slews == 0 && $loads == 0} {
+if {$setup >= $setup_margin && $hold >= $eco_hold_margin && $slews == 0 && $loads == 0} {
   puts "eco: nothing to repair, so 9_eco is 8_route unchanged"
   save_stage 9_eco
   file copy -force [file join $results 8_route.spef] [file join $results 9_eco.spef]
@@ -26,7 +26,7 @@ if {$setup >= $setup_margin && $hold >= 0 && $slews == 0 && $loads == 0} {
     repair_design
   }
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement -max_displacement $detail_max_displacement
   check_placement
 
