@@ -200,3 +200,13 @@ obstruction, which ends 23 nm past the edge, so their access is untried until
 detailed routing. The top's chains 8 to 10 are stitched but not flushed in
 simulation. The clean middle band depends on the placement draw, as the table
 shows.
+
+Later changes
+-------------
+
+The routing record (``top_route.rst``) changed this floorplan after this
+record was written. The channels are 186 sites (10.044 um) so that every
+tile sits on the M3 track grid, the M7 straps stand every 10.8 um again and
+the M8 straps are 2 um wide every 6 um to hold the static drop, and the
+global-route adjustment is 0.20. The figures above are from the placement
+described here, and the routing record gives those of the final layout.
