@@ -61,8 +61,7 @@ signoff-top: vectors synth signoff-tile
 
 # Run the project's own checks on the final layouts of both levels
 final-checks:
-	$(MAKE) -k metrics gate check-layout GATE_TILE_NETLIST=build/tile/9_final.v GATE_TOP_DB=build/top/10_final.odb
-	$(MAKE) top-route-check
+	$(MAKE) -k metrics gate check-layout top-route-check GATE_TILE_NETLIST=build/tile/9_final.v GATE_TOP_DB=build/top/10_final.odb
 
 # Continuous integration
 ci:
