@@ -20,7 +20,8 @@ top, wakeup by column         global route +2.7     0     +27.5  13       n/a n/
 tile, routed                  route        +24.1    0     +8.3   4        0   3,071   tile_route.rst
 tile, sign-off                sign-off     +34.4    0     +8.0   n/a      0   3,048   signoff_wiq_tile.txt
 top, routed                   route        +26.7    0     +5.4   10       0   2,364   top_route.rst
-top, sign-off                 sign-off     +51.7    0     +7.7   n/a      0   2,297   signoff_wiq_top.txt
+top, sign-off                 sign-off     +51.7    0     +7.7   n/a      0   2,297   clean_rebuild.rst
+top, ECO hold margin 15 ps    sign-off     +52.2    0     +16.8  n/a      0   2,393   signoff_wiq_top.txt
 ============================= ============ ======== ===== ====== ======== === ======= ============================
 
 The first synthesis slacks are the synthesis tool's own estimate. The
@@ -41,6 +42,7 @@ signoff_wiq_tile.txt the check lines of the tile's full sign-off run
 top_place.rst        top floorplan, grid, pins, placement and middle band congestion
 top_route.rst        top clock trees, routing, ECO stage, GDS, views, IR and sign-off
 signoff_wiq_top.txt  the check lines of the top's full sign-off run
+clean_rebuild.rst    make signoff from a clean clone, and the faults it found
 gate_sims.rst        scan shift, four-state reset and off and on simulations
 metrics.rst          flat timing, utilization, SLVT share, skew and insertion delay
 ==================== =============================================================

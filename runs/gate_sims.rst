@@ -29,6 +29,27 @@ The kit has Verilog models for RVT cells only. The design uses LVT and
 SLVT cells with the same functions, so a renamed copy of the models is
 written to ``build/gatesim/`` at run time.
 
+Signed-off netlists
+-------------------
+
+``make final-checks`` ran every check on the netlists of the signed-off
+layouts: the tile's ``9_final.v`` and the top written from its
+``10_final`` database (with the ECO hold margin of 15 ps). All five pass.
+
+=============== =============================================================
+Check           Result
+=============== =============================================================
+scan, tile      4 chains of 548, 547, 547 and 547 flops shift end to end
+scan, top       11 chains (2,192 and 2,188 flops through the tiles, 689, 690
+                and 49 in the top) shift end to end
+reset, tile     every output known after reset
+reset, top      every output known after reset, ``cred_hold`` low 3 cycles and
+                ``cred_vec_hold`` 10 cycles after ``rst_n`` rises
+off and on      1,439 cycles; no unknown left the clamps while tiles 4 to 7
+                were unknown, and all eight banks issued again after the row
+                came back (230 s)
+=============== =============================================================
+
 Netlists
 --------
 

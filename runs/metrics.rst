@@ -104,6 +104,27 @@ of it. Insertion delay, the spread with derates, the largest leaf fanout and
 the offset of the tiles' registers from the top's are printed without a
 limit.
 
+Signed-off layouts
+------------------
+
+``make final-checks`` ran every measurement on the layouts of both levels'
+full sign-off runs (``build/signoff_tile`` and ``build/signoff_top``, the top
+with the ECO hold margin of 15 ps). All four pass. The sections after this
+one describe the first runs, on earlier layouts.
+
+=================== ============================================== ======
+Measurement         Figures                                        Result
+=================== ============================================== ======
+utilization         tile 51.7% at the floorplan, channels 10.044   PASS
+                    um, bands 11.88 um
+SLVT share          tile 2.0%, top 18.2%, block 3.5%               PASS
+clock skew          tile 20.0 ps (151.3 ps insertion), top clk     PASS
+                    15.0 ps (342.4 ps), reg_clk 1.8 ps (77.5 ps);
+                    tiles' registers 6.8 ps from the top's mean
+flat timing         setup +68.8 ps at SS, hold +26.4 ps at SS and  PASS
+                    +8.0 ps at FF, func and vecoff
+=================== ============================================== ======
+
 Results
 -------
 

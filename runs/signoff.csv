@@ -13,16 +13,16 @@ wiq_tile,synth_cells,18303
 wiq_tile,timed_endpoints,8900
 wiq_tile,wire_length_um,185612
 wiq_top,bench_issue_rate,8
-wiq_top,cell_area_um2,2297.37
+wiq_top,cell_area_um2,2393.23
 wiq_top,core_area_um2,30618.5
 wiq_top,die_area_um2,54452.2
 wiq_top,excepted_endpoints,2222
 wiq_top,exceptions,18
-wiq_top,hold_slack_ns,0.007748
+wiq_top,hold_slack_ns,0.016808
 wiq_top,max_delays_ns,15.176
 wiq_top,period_ns,1.176
-wiq_top,power_mw,78.064
-wiq_top,setup_slack_ns,0.051673
+wiq_top,power_mw,78.3716
+wiq_top,setup_slack_ns,0.052175
 wiq_top,synth_cells,9773
 wiq_top,timed_endpoints,16549
-wiq_top,wire_length_um,301670
+wiq_top,wire_length_um,302718

@@ -260,3 +260,19 @@ fails as matching nothing. Its two flops are in the netlist as
 The top's views and the merged GDS were built, but no other block reads
 them yet, and no router has tried the pins of the abstract. Hold after routing is 5.4 ps in the flow and 7.7 ps at sign-off,
 under the 10 ps that the flow keeps in hand before routing.
+
+ECO hold margin
+---------------
+
+Flat timing across both levels (measurement record) read -1.3 ps of hold at
+FF on the input path of ``u_dispatch3.wr_src0_tag[9]``, which the top alone
+timed at +7.7 ps. The ECO stage now pads hold to 15 ps on the routed
+database. It rerouted 156 nets with no violations, and the top signs off
+again with SIGNOFF PASS.
+
+=============== ========= ========= ========== ========
+Layout          Setup     Hold      Cell area  Router
+=============== ========= ========= ========== ========
+before the ECO  +51.7 ps  +7.7 ps   2,297 um2  0
+after the ECO   +52.2 ps  +16.8 ps  2,393 um2  0
+=============== ========= ========= ========== ========

@@ -15,39 +15,43 @@ always-on top.
 
 ## Status
 
-Both levels gave **SIGNOFF PASS** in full runs of the sign-off command
-(`runs/signoff_wiq_tile.txt`, `runs/signoff_wiq_top.txt`), and the project's
-own checks pass on those layouts. The RTL is frozen. The design is not yet
-signed off as a release: that needs one `make signoff` from a clean checkout
-to pass at every level with the project's checks, and the open items below
-name what has not been shown that way.
+Both levels give **SIGNOFF PASS** in full runs of the sign-off command
+(`runs/signoff_wiq_tile.txt`, `runs/signoff_wiq_top.txt`), and every check
+of the project's own (flat timing, utilization, SLVT share, skew, scan
+shift, four-state reset, four-state off and on, layout check) passes on
+those layouts. The RTL is frozen. `make signoff` from a clean clone of
+commit `6a49c1b` gave SIGNOFF PASS at both levels with the same figures, and
+found two faults in the project's own checks, mended since
+(`runs/clean_rebuild.rst`). The runs above are of the layouts that the
+commit adding this text builds, with the top's ECO hold margin; a clean
+`make signoff` of that commit has not been run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup slack +34.4 ps (tile), +51.7 ps (top); flat across both levels +67.6 ps | runs/signoff_wiq_tile.txt, runs/signoff_wiq_top.txt, runs/metrics.rst |
-| Hold | at SS and FF | +8.0 ps (tile), see the top's final run | same |
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup slack +34.4 ps (tile), +52.2 ps (top); flat across both levels +68.8 ps | runs/signoff_wiq_tile.txt, runs/signoff_wiq_top.txt, runs/metrics.rst |
+| Hold | at SS and FF | +8.0 ps (tile), +16.8 ps (top), flat +8.0 ps, worst at FF | same |
 | Register port clock | 250 MHz, asynchronous | met in func and vecoff, crossings checked | runs/signoff_wiq_top.txt |
 | Scan shift clock | 100 MHz | met in mode shift at both levels | same |
 | Uncertainty | setup 35 ps, hold 8 ps | in every mode's constraints | constraints/ |
 | Port budgets | wakeup 35%, issue 30%, dispatch and credits 45%, register port 50%, scan 40% | held at both levels (sdc check) | same |
 | Modes | func, vecoff, shift | all three signed off at SS, TT and FF | same |
 | Issue rate | 8.0 per cycle | 8.000 on RTL and netlists | runs/signoff_wiq_top.txt |
-| SLVT share | at most 32% of cells | tile 2.0%, top 19.4%, block 3.6% | runs/metrics.rst |
+| SLVT share | at most 32% of cells | tile 2.0%, top 18.2%, block 3.5% | runs/metrics.rst |
 | Tile outline | rectangle, 52% starting utilization | 72.036 x 72.36 um, 51.7% | runs/metrics.rst |
 | Top channels | at most 12 um | column channels 10.044 um, bands 11.88 um | runs/metrics.rst |
 | Top outline | rectangle | 322.164 x 169.02 um | runs/top_route.rst |
 | Pin edges | dispatch and credits north, wakeup and issue south, register port and power west | held by the layout check | flow/check_layout.py |
 | Layers | tiles M1 to M6, top M7, M8 and M9 power | held by the routing check and the layout check | same |
 | IR drop | 3% at 1.25 times workload power, 1.9% top and 0.5% tile at workload power | tile 0.373%; top VDD 1.52%, VDD_VEC 1.80%, VSS 1.43% | runs/signoff_wiq_tile.txt, runs/signoff_wiq_top.txt |
-| Power | for the record | 78.1 mW at TT on the full-issue workload, 68.5 mW of it in the tiles | runs/signoff_wiq_top.txt |
+| Power | for the record | 78.4 mW at TT on the full-issue workload, 68.5 mW of it in the tiles | runs/signoff_wiq_top.txt |
 | Clock skew | for the record | tile 20.0 ps with 151 ps insertion, top 15.0 ps with 342 ps; tile registers 6.8 ps from the top's mean | runs/metrics.rst |
 | Four-state off and on simulation | no unknown past the clamps, all banks issue again | PASS on the final netlists | runs/gate_sims.rst |
 | Scan chains | 4 per tile, 11 at the top, no chain across a domain | all 11 shift end to end on the final netlists | runs/gate_sims.rst |
 | Middle band congestion | no overflow (review R1) | 0 tracks at global route | runs/top_place.rst |
 | Tile size | nearest 23,000 cells with ENTRIES in 24 to 40 | 18,303 cells at ENTRIES = 40, the top of the range | runs/synth_first.rst |
-| Top size | about 10,000 cells | 9,773 at synthesis, 17,109 placed | runs/synth_first.rst |
+| Top size | about 10,000 cells | 9,773 at synthesis, 18,310 placed | runs/synth_first.rst, runs/signoff_wiq_top.txt |
 | Block size | about 195,000 placed instances | 156,153 cells over both levels (ENTRIES is at its limit of 40) | runs/signoff_wiq_top.txt |
 
 ## Building
@@ -87,8 +91,8 @@ check of both levels and the layout check.
 
 ## Open items
 
-These are listed plainly, and the ones that a check measures stand in
-`signoff/pending` with their figures.
+Nothing fails in the sign-off runs or the project's checks, so
+`signoff/pending` holds no row. These are the weaknesses known.
 
 - The whole block has 156,153 cells against the plan's 195,000. ENTRIES is
   at 40, the top of its accepted range, and no logic was added to reach a
@@ -102,7 +106,7 @@ These are listed plainly, and the ones that a check measures stand in
 - `pwr_vec_iso` is held by case analysis in every mode, so the sign-off
   crossing check does not see its synchronizer. It is covered by the
   testbench and the off and on simulation.
-- The top uses SLVT on repair buffers beyond the wakeup path (19.4% of its
+- The top uses SLVT on repair buffers beyond the wakeup path (18.2% of its
   own cells), within the 32% limit.
 - The VDD_VEC drop (1.80% against 1.9%) is the thinnest margin. There is no
   VDD_VEC bump over column 3.
