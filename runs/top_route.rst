@@ -276,3 +276,10 @@ Layout          Setup     Hold      Cell area  Router
 before the ECO  +51.7 ps  +7.7 ps   2,297 um2  0
 after the ECO   +52.2 ps  +16.8 ps  2,393 um2  0
 =============== ========= ========= ========== ========
+
+The small picture in the README is drawn from the final stage at 0.4 um a
+pixel::
+
+    QT_QPA_PLATFORM=offscreen PICTURE_STAGE=10_final PICTURE_RESOLUTION=0.4 \
+      PICTURE_FILE=$PWD/runs/wiq_top_small.png \
+      openroad -no_init -no_splash -threads 4 -exit flow/top/picture.tcl

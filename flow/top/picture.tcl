@@ -25,5 +25,6 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.1 $image
+set resolution [setting PICTURE_RESOLUTION 0.1]
+save_image -resolution $resolution $image
 puts "wrote $image"

@@ -11,7 +11,7 @@ credit return with bank limits, and a register port on its own clock. Banks
 4 to 7 sit on VDD_VEC, which can be switched off, behind clamps in the
 always-on top.
 
-![The routed top: vector row (tiles 4 to 7) at the north, south row below, the middle and south bands between](runs/wiq_top.png)
+![The routed top: vector row (tiles 4 to 7) at the north, south row below, the middle and south bands between](runs/wiq_top_small.png)
 
 ## Status
 
