@@ -52,7 +52,7 @@ The row clocks of tiles 4 to 7 are the outputs of the clock gates in
 generated clock is declared.
 
 Port budgets count from the mean clock arrival at the registers. Each mode
-file sources the sign-off helper ``/opt/signoff/sdc.tcl`` after its case
+file sources the sign-off command's SDC procedures ``/opt/signoff/sdc.tcl`` after its case
 analysis and takes the clock options of every port delay from
 ``at_mean_arrival``. Before the clock tree is built this is the plain
 ``-clock`` option.
