@@ -70,7 +70,9 @@ the committed files.
 | `make synth`, `make tile-final`, `make top-final` | synthesis and the layout of each level |
 | `make metrics`, `make gate` | flat timing, utilization, SLVT, skew; scan shift and four-state simulations |
 
-The test command is `make ci`, which `.ci/run` calls. It runs the testbench
+The test command is `make ci`, which `.ci/run` calls. In a fresh clone of
+commit `130b13e` with an empty home folder it passed all 13 steps in about
+15 minutes. It runs the testbench
 with mutants and coverage at both levels, synthesis, the tile through scan
 stitching, equivalence of that netlist with the RTL, the early constraint
 check of both levels and the layout check.
