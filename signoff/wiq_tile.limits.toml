@@ -23,3 +23,8 @@ period_ns = 1.176
 name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
+
+# Outline at RTL freeze: 1,334 sites by 268 rows (72.036 x 72.36 um), 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5213.0

@@ -69,3 +69,8 @@ output_pct = [0.0, 50.0]
 [[goal]]
 figure = "bench_issue_rate"
 min = 8.0
+
+# Outline at RTL freeze: 5,966 sites by 626 rows (322.164 x 169.02 um), channels and bands under 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 54453.0
