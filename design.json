@@ -4,6 +4,7 @@
     "rtl/wiq_pkg.sv",
     "rtl/wiq_clock_gate.sv",
     "rtl/wiq_sync.sv",
+    "rtl/wiq_scan_mux.sv",
     "rtl/wiq_entry.sv",
     "rtl/wiq_alloc.sv",
     "rtl/wiq_select.sv",

@@ -3,6 +3,7 @@
   "files": [
     "rtl/wiq_pkg.sv",
     "rtl/wiq_clock_gate.sv",
+    "rtl/wiq_scan_mux.sv",
     "rtl/wiq_entry.sv",
     "rtl/wiq_alloc.sv",
     "rtl/wiq_select.sv",

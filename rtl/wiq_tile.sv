@@ -53,7 +53,12 @@ module wiq_tile
     rst_q <= rst;
   end
 
-  assign rst_tile = scan_mode ? rst : rst_q;
+  wiq_scan_mux u_rst_bypass (
+    .scan_mode  (scan_mode),
+    .functional (rst_q),
+    .test       (rst),
+    .out        (rst_tile)
+  );
 
   // Copy the age order
   always_ff @(posedge clk) begin

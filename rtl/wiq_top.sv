@@ -42,8 +42,12 @@ module wiq_top
 
   // resets
   logic rst_sync;
+  logic rst_pin;
+  logic rst_synced;
   logic rst_int;
   logic reg_rst_sync;
+  logic reg_rst_pin;
+  logic reg_rst_synced;
   logic reg_rst_int;
 
   // vector row
@@ -118,7 +122,15 @@ module wiq_top
     .q   (rst_sync)
   );
 
-  assign rst_int = scan_mode ? ~rst_n : ~rst_sync;
+  assign rst_pin = ~rst_n;
+  assign rst_synced = ~rst_sync;
+
+  wiq_scan_mux u_rst_bypass (
+    .scan_mode  (scan_mode),
+    .functional (rst_synced),
+    .test       (rst_pin),
+    .out        (rst_int)
+  );
 
   wiq_sync u_reg_rst_sync (
     .clk (reg_clk),
@@ -126,7 +138,15 @@ module wiq_top
     .q   (reg_rst_sync)
   );
 
-  assign reg_rst_int = scan_mode ? ~reg_rst_n : ~reg_rst_sync;
+  assign reg_rst_pin = ~reg_rst_n;
+  assign reg_rst_synced = ~reg_rst_sync;
+
+  wiq_scan_mux u_reg_rst_bypass (
+    .scan_mode  (scan_mode),
+    .functional (reg_rst_synced),
+    .test       (reg_rst_pin),
+    .out        (reg_rst_int)
+  );
 
   // control the vector row
   wiq_vec_ctrl u_vec_ctrl (

@@ -20,6 +20,10 @@ module wiq_vec_ctrl
   logic                 iso_sync;
   logic                 row_hold_q;
   logic [HOLD_BITS-1:0] count_q;
+  logic                 clamp_held;
+  logic                 clamp_enable;
+  logic                 row_rst_held;
+  logic                 row_clk_run;
   logic                 row_clk_en;
 
   // synchronize the isolation request
@@ -46,12 +50,36 @@ module wiq_vec_ctrl
 
   // The clamp takes the raw pwr_vec_iso so that it closes before the
   // synchronizer has seen the request and before the rail can drop.
-  assign clamp_pass = ~(scan_mode ? pwr_vec_iso : (pwr_vec_iso | row_off));
+  assign clamp_held = pwr_vec_iso | row_off;
 
-  assign row_rst = scan_mode ? rst_int : (rst_int | row_off);
+  wiq_scan_mux u_clamp_bypass (
+    .scan_mode  (scan_mode),
+    .functional (clamp_held),
+    .test       (pwr_vec_iso),
+    .out        (clamp_enable)
+  );
+
+  assign clamp_pass = ~clamp_enable;
+
+  // hold the row in reset while it is off, except in scan mode
+  assign row_rst_held = rst_int | row_off;
+
+  wiq_scan_mux u_row_rst_bypass (
+    .scan_mode  (scan_mode),
+    .functional (row_rst_held),
+    .test       (rst_int),
+    .out        (row_rst)
+  );
 
   // gate the row clock, one gate per vector tile
-  assign row_clk_en = scan_mode | ~iso_sync;
+  assign row_clk_run = ~iso_sync;
+
+  wiq_scan_mux u_row_clk_bypass (
+    .scan_mode  (scan_mode),
+    .functional (row_clk_run),
+    .test       (1'b1),
+    .out        (row_clk_en)
+  );
 
   wiq_clock_gate u_row_gate4 (
     .clk         (clk),

@@ -9,54 +9,6 @@ read_verilog $netlist
 link_design $design
 set block [ord::get_db_block]
 
-# Return the input net of the inverter that drives a net, or NULL
-proc inverted_from {net} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match INV* [[$inst getMaster] getName]]} {
-      return [[$inst findITerm A] getNet]
-    }
-  }
-  return NULL
-}
-
-# Drop the consensus term that synthesis gave the scan bypass muxes of the resets.
-# (A1+A2)(B1+B2)(A2+B2) with A1 the inverse of B1 equals (A1+A2)(B1+B2). Without the third
-# term the case analysis on scan_mode cuts rst_n off every register but its synchronizer, as
-# the crossing check requires; with it rst_n reaches about 1,000 registers in func.
-set or_and [[ord::get_db] findMaster OA22x2_ASAP7_75t_L]
-set simplified 0
-foreach inst [$block getInsts] {
-  if {![string match OA222x* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set pins {}
-  foreach pin {A1 A2 B1 B2 C1 C2 Y} {
-    dict set pins $pin [[$inst findITerm $pin] getNet]
-  }
-  dict with pins {
-    foreach {a_free a_shared b_free b_shared} [list $A1 $A2 $B1 $B2 $A2 $A1 $B1 $B2 $A1 $A2 $B2 $B1 $A2 $A1 $B2 $B1] {
-      set shared [lsort [list [$a_shared getName] [$b_shared getName]]]
-      if {$shared ne [lsort [list [$C1 getName] [$C2 getName]]] || ![llength [lsearch -all -inline $shared *rst_n]]} {
-        continue
-      }
-      if {[inverted_from $a_free] ne $b_free && [inverted_from $b_free] ne $a_free} {
-        continue
-      }
-      set name [$inst getName]
-      odb::dbInst_destroy $inst
-      set inst [odb::dbInst_create $block $or_and $name]
-      foreach {pin net} [list A1 $a_free A2 $a_shared B1 $b_free B2 $b_shared Y $Y] {
-        [$inst findITerm $pin] connect $net
-      }
-      incr simplified
-      puts "floorplan: $name is now [$or_and getName], without the consensus of [join $shared { and }]"
-      break
-    }
-  }
-}
-puts "floorplan: $simplified reset bypass muxes simplified"
-
 # Stack the outline from the bands and tile rows
 set column_pitch [expr {$tile_sites + $channel_sites}]
 set die_sites [expr {2 * $margin_sites + 4 * $tile_sites + 3 * $channel_sites}]
