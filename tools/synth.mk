@@ -3,9 +3,9 @@
 GATESYN ?= gatesyn
 SYNTH_DIR ?= build/synth
 
-TILE_RTL := rtl/wiq_pkg.sv rtl/wiq_clock_gate.sv rtl/wiq_sync.sv rtl/wiq_entry.sv rtl/wiq_alloc.sv \
+TILE_RTL := rtl/wiq_pkg.sv rtl/wiq_clock_gate.sv rtl/wiq_sync.sv rtl/wiq_scan_mux.sv rtl/wiq_entry.sv rtl/wiq_alloc.sv \
             rtl/wiq_select.sv rtl/wiq_readout.sv rtl/wiq_tile.sv
-TOP_RTL := rtl/wiq_pkg.sv rtl/wiq_clock_gate.sv rtl/wiq_sync.sv rtl/wiq_tile.sv rtl/wiq_dispatch.sv \
+TOP_RTL := rtl/wiq_pkg.sv rtl/wiq_clock_gate.sv rtl/wiq_sync.sv rtl/wiq_scan_mux.sv rtl/wiq_tile.sv rtl/wiq_dispatch.sv \
            rtl/wiq_group_alloc.sv rtl/wiq_group_count.sv rtl/wiq_credit.sv rtl/wiq_regport.sv \
            rtl/wiq_vec_ctrl.sv rtl/wiq_clamp.sv rtl/wiq_top.sv
 

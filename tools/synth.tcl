@@ -35,7 +35,7 @@ read_lef $kit/lef/asap7_tech_1x_201209.lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.
 flow_source $kit/setRC.tcl
 
 # Read the RTL
-set common [list $package rtl/wiq_clock_gate.sv rtl/wiq_sync.sv]
+set common [list $package rtl/wiq_clock_gate.sv rtl/wiq_sync.sv rtl/wiq_scan_mux.sv]
 if {$level eq "tile"} {
     read_rtl -top wiq_tile {*}$common rtl/wiq_entry.sv rtl/wiq_alloc.sv rtl/wiq_select.sv \
         rtl/wiq_readout.sv rtl/wiq_tile.sv
@@ -54,9 +54,9 @@ set_keep_registers
 
 # Keep the kit-cell wrappers and the clamps
 if {$level eq "tile"} {
-    set_keep_hierarchy -in_place wiq_clock_gate
+    set_keep_hierarchy -in_place {wiq_clock_gate wiq_scan_mux}
 } else {
-    set_keep_hierarchy -in_place {wiq_clock_gate wiq_sync wiq_clamp}
+    set_keep_hierarchy -in_place {wiq_clock_gate wiq_sync wiq_scan_mux wiq_clamp}
 }
 
 # Read the functional constraints
@@ -64,7 +64,7 @@ puts "synth: reading constraints/${top}_func.sdc"
 read_sdc -read_dir /opt/signoff constraints/${top}_func.sdc
 
 # Keep the clock gates, synchronizer flops and clamps as placed
-set fixed [get_cells -quiet -hierarchical {*u_icg *u_stage1 *u_stage2}]
+set fixed [get_cells -quiet -hierarchical {*u_icg *u_stage1 *u_stage2 *u_bypass_inv *u_bypass_ao}]
 if {$level eq "top"} {
     set fixed [concat $fixed [get_cells {u_clamp4 u_clamp5 u_clamp6 u_clamp7}]]
 }

@@ -28,7 +28,7 @@ gatesyn ref --top wiq_tile --threads 4 \
     --lib "$work/in/lib/seq.lib" --lib "$work/in/lib/invbuf.lib" --lib "$work/in/lib/simple.lib" \
     --lib "$work/in/lib/ao.lib" --lib "$work/in/lib/oa.lib" \
     --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v" \
-    rtl/wiq_pkg.sv rtl/wiq_clock_gate.sv rtl/wiq_sync.sv rtl/wiq_entry.sv rtl/wiq_alloc.sv \
+    rtl/wiq_pkg.sv rtl/wiq_clock_gate.sv rtl/wiq_sync.sv rtl/wiq_scan_mux.sv rtl/wiq_entry.sv rtl/wiq_alloc.sv \
     rtl/wiq_select.sv rtl/wiq_readout.sv rtl/wiq_tile.sv
 echo "eqcheck: reference written, findings:"
 awk '{print $1}' "$work/in/ref.findings" | sort | uniq -c
