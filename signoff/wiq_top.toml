@@ -98,6 +98,28 @@ to = ["u_reg_rst_sync.u_stage1"]
 modes = ["func", "vecoff"]
 reason = "the register port reset is asynchronous at its pin and reaches only its own two-flop synchronizer on reg_clk"
 
+# Isolation request (Whirligig-IQ interface, Vector row)
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_vec_iso"]
+to = ["u_vec_ctrl.u_iso_sync.u_stage1"]
+modes = ["func"]
+reason = "the power controller raises pwr_vec_iso at any time in func, and the row logic reads it only through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["pwr_vec_iso"]
+to = ["u_group_count.count_q", "u_group_count.occ_q", "u_credit.withheld_q", "u_credit.cred_q"]
+modes = ["func"]
+reason = "clamped issue reports of banks 4 to 7: the row is empty when pwr_vec_iso rises and row_off keeps the clamps closed when it falls"
+
+[[crossing]]
+scheme = "other"
+from = ["pwr_vec_iso"]
+to = ["u_tile5.scan_in", "u_tile6.scan_in", "u_tile7.scan_in"]
+modes = ["func"]
+reason = "scan chain between vector tiles; the tiles take scan_in only with scan_en high, which func holds low"
+
 # Register port handshake between reg_clk and clk (Whirligig-IQ interface, Register port)
 [[crossing]]
 scheme = "synchroniser"
