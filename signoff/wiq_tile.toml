@@ -1,10 +1,18 @@
 include = "signoff/wiq_tile.limits.toml"
 design = "designs/wiq_tile.json"
 
+# Power is signed off at the slow corner, the corner of every target, where the drop is the
+# larger. The Makefile runs power and ir again with power_corner = "TT" for the record.
+[vars]
+power_corner = "SS"
+
 [files]
 synth = "build/synth/wiq_tile/synth.v"
 def = "build/tile/9_final.def"
 gds = "build/tile/wiq_tile.gds"
+
+[power]
+corner = "$power_corner"
 
 [[mode]]
 name = "func"

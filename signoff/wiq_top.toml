@@ -1,6 +1,12 @@
 include = "signoff/wiq_top.limits.toml"
 design = "design.json"
 
+# Power is signed off at the slow corner, where the drop is the larger. The Makefile runs power
+# and ir again with power_corner = "TT" and the tile's typical run for the record.
+[vars]
+power_corner = "SS"
+tile_report = "build/signoff_tile/report.json"
+
 [files]
 synth = "build/synth/wiq_top/synth.v"
 def = "build/top/10_final.def"
@@ -8,46 +14,47 @@ gds = "build/top/wiq_top.gds"
 
 # The feed points are those that flow/top/bumps.tcl finds on the M9 straps under each bump's
 # pad. VDD and VSS are fed over the middle band and the south row, and VDD_VEC and VSS over the
-# vector row alone.
+# vector row alone, with VDD_VEC over every vector tile column.
 [power]
 workload = "test=workload"
+corner = "$power_corner"
 sources.VDD = [
-  ["M9", 38.000, 26.300], ["M9", 38.000, 32.300], ["M9", 38.000, 38.300],
   ["M9", 30.000, 26.300], ["M9", 30.000, 32.300], ["M9", 30.000, 38.300],
-  ["M9", 142.000, 26.300], ["M9", 142.000, 32.300], ["M9", 142.000, 38.300],
+  ["M9", 38.000, 26.300], ["M9", 38.000, 32.300], ["M9", 38.000, 38.300],
   ["M9", 134.000, 26.300], ["M9", 134.000, 32.300], ["M9", 134.000, 38.300],
-  ["M9", 238.000, 26.300], ["M9", 238.000, 32.300], ["M9", 238.000, 38.300],
+  ["M9", 142.000, 26.300], ["M9", 142.000, 32.300], ["M9", 142.000, 38.300],
   ["M9", 230.000, 26.300], ["M9", 230.000, 32.300], ["M9", 230.000, 38.300],
+  ["M9", 238.000, 26.300], ["M9", 238.000, 32.300], ["M9", 238.000, 38.300],
   ["M9", 86.000, 76.300], ["M9", 86.000, 82.300], ["M9", 86.000, 88.300],
-  ["M9", 190.000, 76.300], ["M9", 190.000, 82.300], ["M9", 190.000, 88.300],
   ["M9", 182.000, 76.300], ["M9", 182.000, 82.300], ["M9", 182.000, 88.300],
+  ["M9", 190.000, 76.300], ["M9", 190.000, 82.300], ["M9", 190.000, 88.300],
   ["M9", 286.000, 76.300], ["M9", 286.000, 82.300], ["M9", 286.000, 88.300],
 ]
 sources.VSS = [
-  ["M9", 90.000, 26.300], ["M9", 90.000, 32.300], ["M9", 90.000, 38.300],
   ["M9", 82.000, 26.300], ["M9", 82.000, 32.300], ["M9", 82.000, 38.300],
+  ["M9", 90.000, 26.300], ["M9", 90.000, 32.300], ["M9", 90.000, 38.300],
   ["M9", 186.000, 26.300], ["M9", 186.000, 32.300], ["M9", 186.000, 38.300],
-  ["M9", 290.000, 26.300], ["M9", 290.000, 32.300], ["M9", 290.000, 38.300],
   ["M9", 282.000, 26.300], ["M9", 282.000, 32.300], ["M9", 282.000, 38.300],
-  ["M9", 42.000, 76.300], ["M9", 42.000, 82.300], ["M9", 42.000, 88.300],
+  ["M9", 290.000, 26.300], ["M9", 290.000, 32.300], ["M9", 290.000, 38.300],
   ["M9", 34.000, 76.300], ["M9", 34.000, 82.300], ["M9", 34.000, 88.300],
-  ["M9", 138.000, 76.300], ["M9", 138.000, 82.300], ["M9", 138.000, 88.300],
+  ["M9", 42.000, 76.300], ["M9", 42.000, 82.300], ["M9", 42.000, 88.300],
   ["M9", 130.000, 76.300], ["M9", 130.000, 82.300], ["M9", 130.000, 88.300],
-  ["M9", 242.000, 76.300], ["M9", 242.000, 82.300], ["M9", 242.000, 88.300],
+  ["M9", 138.000, 76.300], ["M9", 138.000, 82.300], ["M9", 138.000, 88.300],
   ["M9", 234.000, 76.300], ["M9", 234.000, 82.300], ["M9", 234.000, 88.300],
-  ["M9", 90.000, 126.300], ["M9", 90.000, 132.300], ["M9", 90.000, 138.300],
+  ["M9", 242.000, 76.300], ["M9", 242.000, 82.300], ["M9", 242.000, 88.300],
   ["M9", 82.000, 126.300], ["M9", 82.000, 132.300], ["M9", 82.000, 138.300],
-  ["M9", 186.000, 126.300], ["M9", 186.000, 132.300], ["M9", 186.000, 138.300],
-  ["M9", 290.000, 126.300], ["M9", 290.000, 132.300], ["M9", 290.000, 138.300],
-  ["M9", 282.000, 126.300], ["M9", 282.000, 132.300], ["M9", 282.000, 138.300],
+  ["M9", 90.000, 126.300], ["M9", 90.000, 132.300], ["M9", 90.000, 138.300],
+  ["M9", 234.000, 126.300], ["M9", 234.000, 132.300], ["M9", 234.000, 138.300],
+  ["M9", 242.000, 126.300], ["M9", 242.000, 132.300], ["M9", 242.000, 138.300],
 ]
 sources.VDD_VEC = [
-  ["M9", 38.000, 126.300], ["M9", 38.000, 132.300], ["M9", 38.000, 138.300],
   ["M9", 30.000, 126.300], ["M9", 30.000, 132.300], ["M9", 30.000, 138.300],
-  ["M9", 142.000, 126.300], ["M9", 142.000, 132.300], ["M9", 142.000, 138.300],
+  ["M9", 38.000, 126.300], ["M9", 38.000, 132.300], ["M9", 38.000, 138.300],
   ["M9", 134.000, 126.300], ["M9", 134.000, 132.300], ["M9", 134.000, 138.300],
-  ["M9", 238.000, 126.300], ["M9", 238.000, 132.300], ["M9", 238.000, 138.300],
-  ["M9", 230.000, 126.300], ["M9", 230.000, 132.300], ["M9", 230.000, 138.300],
+  ["M9", 142.000, 126.300], ["M9", 142.000, 132.300], ["M9", 142.000, 138.300],
+  ["M9", 182.000, 126.300], ["M9", 182.000, 132.300], ["M9", 182.000, 138.300],
+  ["M9", 190.000, 126.300], ["M9", 190.000, 132.300], ["M9", 190.000, 138.300],
+  ["M9", 286.000, 126.300], ["M9", 286.000, 132.300], ["M9", 286.000, 138.300],
 ]
 
 [[mode]]
@@ -76,6 +83,7 @@ name = "wiq_tile"
 lef = "build/top/tile/wiq_tile.lef"
 gds = "build/tile/wiq_tile.gds"
 lib = { slow = "build/tile/views/wiq_tile_ss.lib", typical = "build/tile/views/wiq_tile_tt.lib", fast = "build/tile/views/wiq_tile_ff.lib" }
+report = "$tile_report"
 
 [[inserted]]
 hold = { scan_en = 0 }

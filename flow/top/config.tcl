@@ -94,6 +94,7 @@ set strap(M7) {width 0.544 pitch 10.8 offset 2.2}
 # the widest strap that M8 takes, brings it to about 1.5%.
 set strap(M8) {width 2.0 pitch 6.0 offset 1.0}
 set strap(M9) {width 1.6 pitch 8.0 offset 2.0}
+set bump_pitch 50.0
 
 # Placement
 set wakeup_tile_budget 662
