@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 8
 STAMPS := build/stamps
 
-.PHONY: all vectors bench function ci early tile-placed check-layout signoff signoff-tile signoff-top final-checks clean FORCE
+.PHONY: all vectors bench function ci early tile-placed check-layout signoff signoff-tile signoff-top final-checks cells drop clean FORCE
 
 all: synth tile
 
@@ -51,17 +51,38 @@ check-layout: build/tile/3_stitched.def
 # Rebuild every level from the RTL to GDS and sign it off
 signoff: signoff-tile signoff-top final-checks
 
+# SIGNOFF_FLAGS takes --release for the release bars, or --record to renew runs/signoff.csv.
+# Power and drop are run again at the typical corner for the record, with the tile's own
+# typical run under the top.
+SIGNOFF_FLAGS ?=
+TYPICAL = --only power,ir -D power_corner=TT
+
 signoff-tile: vectors synth
 	$(MAKE) tile-final tile-gds tile-views
-	signoff run signoff/wiq_tile.toml -j $(THREADS) --out build/signoff_tile
+	signoff run signoff/wiq_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff_tile
+	signoff run signoff/wiq_tile.toml -j $(THREADS) $(TYPICAL) --out build/signoff_tile_tt
 
 signoff-top: vectors synth signoff-tile
 	$(MAKE) top-final top-gds top-views
-	signoff run signoff/wiq_top.toml -j $(THREADS) --out build/signoff_top
+	signoff run signoff/wiq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff_top
+	signoff run signoff/wiq_top.toml -j $(THREADS) $(TYPICAL) -D tile_report=build/signoff_tile_tt/report.json \
+	  --out build/signoff_top_tt
 
 # Run the project's own checks on the final layouts of both levels
 final-checks:
-	$(MAKE) -k metrics gate check-layout top-route-check GATE_TILE_NETLIST=build/tile/9_final.v GATE_TOP_DB=build/top/10_final.odb
+	$(MAKE) -k metrics cells drop gate check-layout top-route-check \
+	  GATE_TILE_NETLIST=build/tile/9_final.v GATE_TOP_DB=build/top/10_final.odb
+
+# Count the placed instances of both levels beside the synthesized cells
+cells:
+	$(PYTHON) scripts/metrics/cell_count.py --tile build/signoff_tile/layout/final.def \
+	  --top build/signoff_top/layout/final.def --tile-synth build/synth/wiq_tile/synth.v \
+	  --top-synth build/synth/wiq_top/synth.v --tile-lef build/tile/views/wiq_tile.lef
+
+# Add each tile's own drop to the top's drop at its pins, at both power corners
+drop:
+	$(PYTHON) scripts/metrics/ir_tiles.py --top build/signoff_top --tile build/signoff_tile
+	$(PYTHON) scripts/metrics/ir_tiles.py --top build/signoff_top_tt --tile build/signoff_tile_tt
 
 # Continuous integration
 ci:

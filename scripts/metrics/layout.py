@@ -164,3 +164,11 @@ def row_height(layout, masters):
     if len(heights) != 1:
         raise MissingInput(f"{layout.path}: standard cells of {len(heights)} heights")
     return heights.pop()
+
+
+def verdict(say, failures):
+    """Print each failure and the last line, and return the exit status."""
+    for failure in failures:
+        say(f"FAIL: {failure}")
+    say("FAIL" if failures else "PASS")
+    return 1 if failures else 0
