@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 8
 STAMPS := build/stamps
 
-.PHONY: all vectors bench function ci early tile-placed check-layout signoff signoff-tile signoff-top final-checks cells drop clean FORCE
+.PHONY: all vectors bench function ci early tile-placed check-layout signoff signoff-tile signoff-top final-checks cells drop handoff handoff-prepare clean FORCE
 
 all: synth tile
 
@@ -14,6 +14,7 @@ include tools/pnr_tile.mk
 include tools/pnr_top.mk
 include tools/metrics.mk
 include tools/gatesim.mk
+include tools/handoff.mk
 
 # Regenerate the bench vectors when the model, the cases or the sizes change
 VECTOR_INPUTS := $(wildcard model/*.py) $(wildcard tests/cases/*.json) rtl/wiq_pkg.sv
@@ -83,6 +84,17 @@ cells:
 drop:
 	$(PYTHON) scripts/metrics/ir_tiles.py --top build/signoff_top --tile build/signoff_tile
 	$(PYTHON) scripts/metrics/ir_tiles.py --top build/signoff_top_tt --tile build/signoff_tile_tt
+
+# Check the signed-off layouts of both levels against the commit, and take its constraints, UPF
+# and pin order
+HANDOFF_COMMIT ?= HEAD
+
+handoff-prepare:
+	$(PYTHON) scripts/handoff.py prepare --commit $(HANDOFF_COMMIT)
+
+# Collect the hand-off views of both levels from the signed-off layouts, which are never rebuilt here
+handoff: handoff-sdc
+	$(PYTHON) scripts/handoff.py collect
 
 # Continuous integration
 ci:
