@@ -1,0 +1,25 @@
+# Hand-off constraints with laypnr
+
+HANDOFF_WORK ?= build/handoff_work
+HANDOFF_THREADS ?= 4
+HANDOFF_PNR_RUN = laypnr -threads $(HANDOFF_THREADS) -no_init -exit
+HANDOFF_CONSTRAINTS = $(HANDOFF_WORK)/repo/constraints
+HANDOFF_SDC = $(foreach mode,func shift,$(HANDOFF_WORK)/sdc/wiq_tile_$(mode).sdc) \
+              $(foreach mode,func vecoff shift,$(HANDOFF_WORK)/sdc/wiq_top_$(mode).sdc)
+
+.PHONY: handoff-sdc
+
+# One session a mode, on the final database with sign-off's extraction, after the sources are checked
+$(HANDOFF_WORK)/sdc/wiq_tile_%.sdc: handoff-prepare flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_WORK)/logs
+	HANDOFF_LEVEL=tile HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) \
+	HANDOFF_SPEF=build/signoff_tile/parasitics/SS.spef HANDOFF_SDC=$@ \
+	  $(HANDOFF_PNR_RUN) -log $(HANDOFF_WORK)/logs/wiq_tile_$*.log flow/handoff_sdc.tcl
+
+$(HANDOFF_WORK)/sdc/wiq_top_%.sdc: handoff-prepare flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_WORK)/logs
+	HANDOFF_LEVEL=top HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) \
+	HANDOFF_SPEF=build/signoff_top/parasitics/SS.spef HANDOFF_SDC=$@ \
+	  $(HANDOFF_PNR_RUN) -log $(HANDOFF_WORK)/logs/wiq_top_$*.log flow/handoff_sdc.tcl
+
+handoff-sdc: $(HANDOFF_SDC)
