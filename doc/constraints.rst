@@ -63,17 +63,24 @@ Modes
 ====== ===== ======================================================= ==============
 Mode   Level Case analysis                                           Clocks
 ====== ===== ======================================================= ==============
-func   both  scan_mode 0, scan_en 0, pwr_vec_iso 0 (top)             1176 and 4000
+func   both  scan_mode 0, scan_en 0                                  1176 and 4000
 vecoff top   scan_mode 0, scan_en 0, pwr_vec_iso 1                   1176 and 4000
 shift  both  scan_mode 1, scan_en 1, and at the top pwr_vec_iso 0,   10000 each
              rst_n 1, reg_rst_n 1
 ====== ===== ======================================================= ==============
 
-``pwr_vec_iso`` is static in every mode. It changes only while the vector
-row is empty, and vecoff times the block with the clamps closed. The path
-from ``pwr_vec_iso`` through the clamps is therefore never timed, which is
-intended, because the clamps must close before the rail drops and not within
-a cycle.
+``pwr_vec_iso`` is live in func, because the power controller raises it in
+mission operation before the rail drops. It is asynchronous, so it gets an
+input delay of 0 for the port check, a maximum delay of one core period
+(1176 ps) on its whole fan-out and no hold check, as the resets do. The
+fan-out is its two-flop synchronizer and, through the clamp enable, the
+clamped issue reports of banks 4 to 7 into the group counts and credit
+counters. The first is a synchronizer crossing and the second a qualified
+one, because those reports are zero whenever the enable moves (the
+specification's off and on sequences). One period is enough, because the
+clamps only have to close before the rail drops, which the integration
+notes put several cycles after ``pwr_vec_iso`` rises. vecoff times the
+block with the clamps closed.
 
 Top port budgets
 ----------------

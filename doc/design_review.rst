@@ -37,8 +37,9 @@ Findings
      - serious
      - Only VDD and VDD_VEC are split. VSS runs unbroken across the block.
      - The top grid joins VSS in metal across the split, and the layout
-       check's supply test fails when the joins are removed. LVS of the top
-       at sign-off: not run yet.
+       check's supply test fails when the joins are removed. The top's LVS
+       and grid checks at sign-off (runs/signoff_wiq_top.txt) pass with one
+       VSS net, and the drop record (runs/ir.rst) reads VSS at every tile.
    * - R3
      - An op sent to bank 4 while the row is still held in reset after
        ``pwr_vec_iso`` falls is written into a tile in reset and never
@@ -48,8 +49,7 @@ Findings
        governs drops, count clearing and ``cred_vec_hold``. The clamps open
        only when the row's reset ends.
      - Testbench run ``vecrow``. Four-state off and on simulation of the
-       placed top netlist (gate simulation record). The final netlist's run
-       is still to come.
+       final netlists of both levels (runs/gate_sims.rst).
    * - R4
      - "Withheld while a bank holds more than its limit" either never binds
        or never releases, and the off sequence waits for credits that never
@@ -103,8 +103,8 @@ Findings
      - Budgets are stated net of uncertainty, and the tile's budgets derive
        from the net figures.
      - The constraints document and the port budgets of the SDC. Flat timing
-       across the hierarchy ran on a routed trial of the top only
-       (measurement record); the signed-off run is still to come.
+       across both levels on the signed-off layouts, at SS and FF
+       (runs/metrics.rst).
    * - R11
      - 72 um is 266.7 rows, and a 12 um band is 44.4 rows.
      - minor
@@ -138,3 +138,63 @@ Findings
        three live groups. The sixteenth group is only a spare.
      - Testbench run ``groups`` (peak of 15 live groups with ``cred_hold``
        high).
+
+Review of the changes after the first sign-off
+----------------------------------------------
+
+Four changes after the first sign-off were reviewed in the same way, on the
+requirements, the plan and the specification: the vector row's bump
+assignment, ``pwr_vec_iso`` left live in mode func, a wrapper for the
+scan-mode bypasses, and a ``cred_hold`` reserve of one free group. The first
+three are in the plan and the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R15
+     - With VDD_VEC bumps at 34, 138, 238 and 286 um and VSS at 86 and
+       186 um, no VSS bump lies east of 186 um in the vector row. Tile 7's
+       ground current then crosses about 98 um of M8, which estimates VSS at
+       tile 7 near 2.0 to 2.1% against the top's 1.9%.
+     - serious
+     - VDD_VEC over every vector tile column (36, 136, 186 and 286 um) and
+       VSS at 86 and 236 um, so every vector tile centre is within one pitch
+       of a VSS bump. The power grid stage stops on an assignment that
+       breaks either rule.
+     - Top drop at the slow and the typical corner, VDD_VEC and VSS at each
+       tile, tiles 4 and 7 named (runs/ir.rst).
+   * - R16
+     - With ``pwr_vec_iso`` live in func, the clamped issue reports of
+       banks 4 to 7 reach about 244 flops of the group counts and credit
+       counters. The crossing check sees an unlisted asynchronous path at
+       each of them and fails.
+     - serious
+     - These paths are a qualified crossing. The row is empty when
+       ``pwr_vec_iso`` rises, and ``row_off`` keeps the clamps closed when
+       it falls. The whole fan-out of ``pwr_vec_iso`` is bounded by one core
+       period.
+     - The crossing check in func at sign-off. The testbench asserts that
+       no issue report leaves banks 4 to 7 in a cycle in which the clamp
+       enable changes.
+   * - R17
+     - The kit's 7.5-track library has AO22 and OA22 but no multiplexer, and
+       synthesis gave the reset bypasses a consensus term that the top
+       floorplan stage removed by editing the netlist.
+     - minor
+     - ``wiq_scan_mux`` is an inverter on ``scan_mode`` and an AO22, kept
+       through synthesis. The netlist edit is gone.
+     - Equivalence and the crossing check's reset items at sign-off, with
+       the edit removed.
+
+The ``cred_hold`` reserve of one free group was found without fault. An op
+kept in cycle N with no open group needs ``cred_hold`` low in N-1, so a group
+was free in N-1, and none was allocated in N-1. The case would let all 16
+groups be live (R14). It is not in the design, because after RTL freeze it
+must go in as an ECO with its own sign-off configuration, and the reference
+model and the ``groups`` run must change with it.

@@ -32,12 +32,26 @@ Supplies
 The block has three supply nets: VDD (always on), VDD_VEC (banks 4 to 7,
 switched off-chip) and VSS (shared). Both positive supplies are at the same
 voltage, so no level shifters are needed. The block's M9 straps sit under a
-bump array of 50 um pitch. Bumps over the vector row must carry only VDD_VEC
-and VSS, and bumps over the middle band and the south row only VDD and VSS.
+bump array of 50 um pitch, and the package must connect each bump to the
+net in the table below. Positions are the pad centres in the block's own
+coordinates (origin at the south-west corner), with 16 um pads. The middle
+band and the south row carry a checkerboard of VDD and VSS. Over the vector
+row the assignment is the block's own, with a VDD_VEC bump above every
+vector tile column and VSS within one pitch of every vector tile centre.
+
+====== ====== ======= ====== ======= ======= ======= =======
+Row    y (um) x = 36  x = 86 x = 136 x = 186 x = 236 x = 286
+====== ====== ======= ====== ======= ======= ======= =======
+vector 132.3  VDD_VEC VSS    VDD_VEC VDD_VEC VSS     VDD_VEC
+middle 82.3   VSS     VDD    VSS     VDD     VSS     VDD
+south  32.3   VDD     VSS    VDD     VSS     VDD     VSS
+====== ====== ======= ====== ======= ======= ======= =======
+
+The file ``flow/top/bumps.csv`` holds the same map with exact positions.
 The static drop inside the block is held to 1.9% of the supply at the top
-level and 0.5% in each tile. The core's grid and package must keep their
-own share so that the total stays within 3% at 1.25 times the power of the
-full-issue workload.
+level and 0.5% in each tile, at the workload's power at the slow corner. The
+core's grid and package must keep their own share so that the total stays
+within 3% at 1.25 times the power of the full-issue workload.
 
 Clocks and resets
 -----------------

@@ -346,10 +346,11 @@ Off sequence:
    return).
 #. Rename stops dispatching to banks 4 to 7 and waits until all their
    credits are back, so the row is empty.
-#. The power controller raises ``pwr_vec_iso``. The clamps close at once.
-   Two to three cycles later ``cred_vec_hold`` rises, the row's clock stops
-   and its counts read zero.
-#. The regulator drops VDD_VEC.
+#. The power controller raises ``pwr_vec_iso`` and holds it high. The
+   clamps close at once. Two to three cycles later ``cred_vec_hold`` rises,
+   the row's clock stops and its counts read zero.
+#. The regulator drops VDD_VEC, at the earliest four ``clk`` cycles after
+   ``pwr_vec_iso`` rose.
 
 On sequence:
 
@@ -361,10 +362,20 @@ On sequence:
    low, and the row is out of reset when it arrives.
 
 Ops sent to banks 4 to 7 while ``cred_vec_hold`` is high are dropped and
-their credits returned, so rename's counters stay correct. If ``pwr_vec_iso``
-rises while the row still holds ops, those ops are lost, and so are their
-credits (an op reported just before the clamp closed returns its credit
-although its ``iss_valid`` is clamped).
+their credits returned, so rename's counters stay correct. Ops sent after
+``pwr_vec_iso`` has risen and before ``cred_vec_hold`` is high are lost with
+their credits.
+
+The row must be empty when ``pwr_vec_iso`` rises, and ``pwr_vec_iso`` must
+then stay high for at least four ``clk`` cycles and low for at least four.
+It is asynchronous, and the clamps take it without a synchronizer, so an
+issue report that meets a closing clamp reaches the credit and group count
+flops of its bank in an unknown state. Raising ``pwr_vec_iso`` while the row
+still holds ops is therefore a sequence error. Those ops are lost, and
+whether an op reported in the cycle in which the clamp closes returns its
+credit is not defined. The group counts of banks 4 to 7 are cleared while
+``cred_vec_hold`` is high, so only rename's credit count of those banks can
+be wrong afterwards, until ``rst_n``.
 
 Outcomes where requests meet
 ----------------------------

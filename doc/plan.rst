@@ -17,26 +17,37 @@ timing budgets and test.
 Levels
 ------
 
-===== ======== ============ ================================= ===============
-Level Module   Sign-off     Placements                        Planned size
-===== ======== ============ ================================= ===============
-top   wiq_top  wiq_top      1                                 10,000 cells
-tile  wiq_tile wiq_tile     8, ``u_tile0`` to ``u_tile7``     23,000 cells
-===== ======== ============ ================================= ===============
+===== ======== ============ ============================= ============ ============
+Level Module   Sign-off     Placements                    First plan   Corrected
+===== ======== ============ ============================= ============ ============
+top   wiq_top  wiq_top      1                             10,000 cells 9,773 cells
+tile  wiq_tile wiq_tile     8, ``u_tile0`` to ``u_tile7`` 23,000 cells 18,303 cells
+===== ======== ============ ============================= ============ ============
 
 ENTRIES, the entries per bank, is set once in ``rtl/wiq_pkg.sv`` from the
 first synthesis so that the tile comes nearest 23,000 cells. One entry costs
 about 434 cells, so 23,000 cells would need about 51 entries. The nearest
 value in the accepted range of 24 to 40 is ENTRIES = 40, at 18,303 cells
-(14,726 at 32). The top has 9,773 cells of its own, close to its plan of
-10,000, with no function missing. The counts are recorded in the first
-synthesis run record (runs/). The other
+(14,726 at 32). The planned tile size is corrected to that figure, and
+nothing is added to reach 23,000. The top has 9,773 cells of its own, close
+to its plan of 10,000, with no function missing. The counts are recorded in
+the first synthesis run record (runs/).
+
+Placement, clock trees and repair add cells, so the block's size as placed
+instances is counted on the final layouts, taps and fill left out, by
+``make cells``. The figures of the signed-off layouts are in the README's
+table, about 8 x 21,700 + 18,300 = 192,000 against the requirement's
+195,000. The other
 parameters are fixed: BANKS 8, GROUPS 16, TAG_BITS 10, WAKE_BUSES 12,
 payload index 9 bits, op class 3 bits. A dispatched op is 44 bits.
 
 There are no memories. Entries, matrices and counters are flip-flops. Clock
 gates and synchronizers are instantiated through ``wiq_clock_gate`` and
-``wiq_sync``, the only modules that name kit cells.
+``wiq_sync``. Each scan-mode bypass of an internal reset or clock enable is
+a ``wiq_scan_mux``, an inverter on ``scan_mode`` and an AO22, since the kit
+has no multiplexer cell. These three are the only modules that name kit
+cells, and synthesis keeps their cells, so case analysis on ``scan_mode``
+cuts the bypassed leg exactly.
 
 Pipeline
 --------
@@ -151,6 +162,8 @@ wiq_vec_ctrl    ``pwr_vec_iso`` synchronizer, reset-hold flag and counter,
 wiq_clamp       AND gates that force every output of one vector tile to zero,
                 kept as its own hierarchy with dont_touch cells.
 wiq_sync        Two-flop synchronizer of kit flops.
+wiq_scan_mux    Scan-mode bypass of a reset or clock enable, an inverter and
+                an AO22 of the kit.
 wiq_clock_gate  Integrated clock gate with a test enable.
 wiq_top         The units, eight tiles, wakeup and issue distribution, the
                 core reset synchronizer.
@@ -180,15 +193,21 @@ age copy and other data registers are not.
 ====== =================================== ======================================
 Mode   Case analysis                       Clocks
 ====== =================================== ======================================
-func   scan_mode 0, scan_en 0,             clk 1.176 ns, reg_clk 4.0 ns
-       pwr_vec_iso 0
+func   scan_mode 0, scan_en 0              clk 1.176 ns, reg_clk 4.0 ns
 vecoff scan_mode 0, scan_en 0,             as func
        pwr_vec_iso 1
 shift  scan_mode 1, scan_en 1,             clk 10 ns, reg_clk 10 ns
        pwr_vec_iso 0, rst_n 1, reg_rst_n 1
 ====== =================================== ======================================
 
-The tile has the modes func and shift only.
+The tile has the modes func and shift only. In func, ``pwr_vec_iso`` is
+live and asynchronous, because it rises in that mode before the rail drops.
+It reaches its two-flop synchronizer and, through the clamp enable, the
+clamped issue reports of banks 4 to 7 that feed the group counts and credit
+counters. Those reports form a qualified crossing. The row is empty when
+``pwr_vec_iso`` rises, and row_off keeps the clamps closed when it falls, so
+no report passes a clamp in a cycle in which its enable changes. The whole
+fan-out of ``pwr_vec_iso`` is bounded by one core period.
 
 Power domains
 -------------
@@ -244,6 +263,20 @@ supply mesh has M7 straps every 10.8 um, and M8 and M9 straps under a bump
 array of 50 um pitch. Only VDD and VDD_VEC are split at the vector row, and
 VSS is joined in metal across the split.
 
+VDD and VSS alternate in a checkerboard over the south row and the middle
+band. Over the vector row the assignment is the block's own. Every vector
+tile column has a VDD_VEC bump above it (x = 36, 136, 186 and 286 um), and
+VSS takes the other two sites (86 and 236 um), so every vector tile centre is
+within one pitch of a VSS bump in its row. The power grid stage stops if an
+assignment breaks either rule.
+
+The static drop limit is 3% at 1.25 times the power of the full-issue
+workload, so 2.4% at the workload's own power. It is shared 1.9% to the top
+(bump to tile pin) and 0.5% to the tile (tile pin to cell). The drop is
+analysed at the slow and at the typical corner's power, and the worse
+counts. The top's VDD_VEC drop keeps 15% of its share in hand, at most
+1.6%.
+
 Timing budgets
 --------------
 
@@ -268,6 +301,12 @@ The RTL is frozen. Both levels have been routed and signed off on it, the
 testbench covers every line and branch, and the review table has no open
 item that calls for an RTL change. A later change to the RTL needs a reason
 from a report, a review or a failing test, and is made as an ECO.
+
+One change was made in the RTL after freeze, for review finding R17. The
+scan-mode bypasses of the resets and of the row's clock enable became
+``wiq_scan_mux`` instances, so that the top floorplan stage no longer edits
+the netlist. The change alters no function in any mode, and both levels were
+synthesized, routed and signed off again on it.
 
 ===== ============ ============== ===============
 Level Die width    Die height     Grid
