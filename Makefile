@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 8
 STAMPS := build/stamps
 
-.PHONY: all vectors bench function ci early tile-placed check-layout signoff signoff-tile signoff-top final-checks cells drop handoff handoff-prepare clean FORCE
+.PHONY: all vectors bench function ci early tile-placed check-layout signoff signoff-tile signoff-top final-checks cells drop upf-check upf-check-bad handoff handoff-prepare clean FORCE
 
 all: synth tile
 
@@ -71,7 +71,7 @@ signoff-top: vectors synth signoff-tile
 
 # Run the project's own checks on the final layouts of both levels
 final-checks:
-	$(MAKE) -k metrics cells drop gate check-layout top-route-check \
+	$(MAKE) -k metrics cells drop upf-check upf-check-bad gate check-layout top-route-check \
 	  GATE_TILE_NETLIST=build/tile/9_final.v GATE_TOP_DB=build/top/10_final.odb
 
 # Count the placed instances of both levels beside the synthesized cells
@@ -84,6 +84,17 @@ cells:
 drop:
 	$(PYTHON) scripts/metrics/ir_tiles.py --top build/signoff_top --tile build/signoff_tile
 	$(PYTHON) scripts/metrics/ir_tiles.py --top build/signoff_top_tt --tile build/signoff_tile_tt
+
+# Hold the power intent to the final top netlist and layout
+UPF_NETLIST ?= build/top/10_final.v
+UPF_DEF ?= build/top/10_final.def
+
+upf-check:
+	$(PYTHON) scripts/upf_check.py --netlist $(UPF_NETLIST) --def $(UPF_DEF)
+
+# See the check fail on each bad input
+upf-check-bad:
+	$(PYTHON) scripts/upf_check.py --self-test --netlist $(UPF_NETLIST) --def $(UPF_DEF)
 
 # Check the signed-off layouts of both levels against the commit, and take its constraints, UPF
 # and pin order
