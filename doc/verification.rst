@@ -70,3 +70,25 @@ allocation                                   only matters while group 15 is
                                              allocated. Group 15 never is
                                              (review R14).
 ============================================ ================================
+
+Power intent
+------------
+
+The power intent (``upf/wiq_top.upf``) puts ``u_tile4`` to ``u_tile7`` in
+``PD_VEC`` on the switchable rail ``VDD_VEC`` and the rest of the top in
+``PD_TOP``. No step of the flow reads it, so you hold it to the final top with
+``make upf-check``, where ``UPF_NETLIST`` and ``UPF_DEF`` can name other files.
+A UPF command that the check does not know fails it. The check confirms the
+domains against the netlist and reads the special nets of the DEF, where each
+tile's ``VDD`` must be on the rail of its domain. Every output of a vector tile
+must reach only AND cells of its own clamp (``u_clamp4`` for ``u_tile4``).
+Synthesis drops the name ``u_vec_ctrl/clamp_pass``, so the check follows each
+clamp enable back through buffers and evaluates the gates behind it. With
+``pwr_vec_iso`` high every enable must be 0 in all states of the other inputs,
+and copies of the gate must agree.
+
+``make upf-check-bad`` passes only when the check fails on each of six bad
+inputs. Three are UPF files in ``tests/cases/upf/``, and a bypassed clamp, an
+inverted enable and a tile on the wrong rail are edited from the real netlist
+and DEF at run time. Inputs into ``PD_VEC`` are not checked, and a buffer
+between a tile output and its clamp counts as a missing clamp.
