@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 8
 STAMPS := build/stamps
 
-.PHONY: all vectors bench function ci early tile-placed check-layout signoff signoff-tile signoff-top final-checks cells drop upf-check upf-check-bad handoff handoff-prepare clean FORCE
+.PHONY: all vectors bench function ci early tile-placed check-layout signoff signoff-tile signoff-top final-checks bench-isobusy cells drop upf-check upf-check-bad handoff handoff-prepare clean FORCE
 
 all: synth tile
 
@@ -32,6 +32,18 @@ vectors: build/vectors/.built
 bench: vectors
 	signoff run signoff/wiq_tile.toml --only lock,design,bench --out build/bench/tile
 	signoff run signoff/wiq_top.toml --only lock,design,bench --out build/bench/top
+
+# The isobusy run raises pwr_vec_iso while bank 4 still issues, so the bench must fail it at the
+# clamp check
+BENCH_BINARY ?= build/signoff_top/bench/obj/bench
+ISOBUSY_LOG ?= build/isobusy.log
+
+bench-isobusy:
+	$(BENCH_BINARY) +test=isobusy > $(ISOBUSY_LOG) 2>&1 || true
+	@grep -q '^run isobusy: clk cycle [0-9]*: clamp closed on pwr_vec_iso with issue reports from' $(ISOBUSY_LOG) \
+	  && grep -qx 'BENCH FAIL' $(ISOBUSY_LOG) \
+	  || { cat $(ISOBUSY_LOG); echo "bench-isobusy: the bench did not fail isobusy at the clamp check"; exit 1; }
+	@grep -h '^run isobusy' $(ISOBUSY_LOG)
 
 # Run the testbench with mutants and coverage
 function: vectors

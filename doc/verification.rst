@@ -31,9 +31,10 @@ rst          ``rst_n`` alone in mid-traffic and a dispatch in the first
              allowed cycle (R5)
 regrst       ``reg_rst_n`` alone during a request and an access in the first
              ``reg_clk`` cycle after it (R6)
-vecrow       the vector row off and on sequences with dispatch to banks 4 to
-             7 around every transition, and isolation during ``rst_n`` (R3,
-             R7)
+vecrow       the off and on sequences from a drained row, ops lost and then
+             dropped after the rise, dispatch to banks 4 to 7 in every cycle
+             around the on transition, two pulses of the minimum width, and
+             isolation during ``rst_n`` (R3, R7)
 regs         every register, the snapshot and unlisted addresses
 wakeup       tags on the bus in the dispatch cycle, the write cycle and later,
              every bank filled to 40 entries, group churn
@@ -43,6 +44,22 @@ scan         ``scan_mode`` high with ``scan_en`` low: the reset and clamp
 ============ ================================================================
 
 The twelve runs take about 10 s of simulation together.
+
+The testbench also checks the clamps of the vector row, which the sign-off
+crossing check takes as a qualified crossing. It rebuilds the clamp enable
+from the ports as ``pwr_vec_iso`` or ``cred_vec_hold`` (``pwr_vec_iso`` alone
+in scan mode), and takes the unclamped issue reports of tiles 4 to 7 from
+spare bits of the expected outputs, which the model writes. A run fails if
+``pwr_vec_iso`` moves the clamp in a cycle in which a tile of the row
+reports, or one cycle after. A run also fails if it raises ``pwr_vec_iso``
+and no clamp change on it is checked. Changes on ``cred_vec_hold`` alone are
+timed by ``clk`` and are only counted. The run ``isobusy`` breaks the off
+sequence on purpose and is not among the sign-off runs. ``make
+bench-isobusy`` passes only when the testbench fails it at the clamp check,
+and CI runs it. The check does not test that the row is empty at the rise
+or the minimum high and low times. The ``groups`` run raises ``pwr_vec_iso``
+while ops that are not ready are held in banks 4 to 7, a sequence error whose
+outcome is still defined, because no op is reported as the clamp closes.
 
 Mutants and coverage
 --------------------

@@ -19,6 +19,10 @@ RECYCLE_CYCLES = 40
 INFO_MAGIC = 0x57495101
 INFO_WORDS = 16
 
+# Layout of the expected clk outputs. Layout 1 adds the unclamped issue
+# reports of banks 4 to 7, which no port shows while the clamp is closed.
+CLK_OUT_LAYOUT = 1
+
 DEFAULT_TRAFFIC = {
     "rate": 0.5,
     "banks": list(range(m.BANKS)),
@@ -390,7 +394,7 @@ def encode_clk_inputs(inputs, rng):
     return f"{word:0128x}"
 
 
-def encode_clk_outputs(out, check):
+def encode_clk_outputs(out, check, row_reports):
     fields = [
         (sum(int(v) << b for b, v in enumerate(out.iss_valid)), 8),
         (sum(t << 10 * b for b, t in enumerate(out.iss_dst)), 80),
@@ -400,6 +404,7 @@ def encode_clk_outputs(out, check):
         (int(out.cred_hold), 1),
         (int(out.cred_vec_hold), 1),
         (int(check), 1),
+        (sum(int(v) << k for k, v in enumerate(row_reports)), len(m.ROW_BANKS)),
     ]
     word, shift = 0, 0
     for value, width in fields:
@@ -619,8 +624,9 @@ class Scenario:
                 if valid:
                     self.tags.broadcast(tag, cycle)
 
+            row_reports = [self.model.tiles[bank].report() is not None for bank in m.ROW_BANKS]
             clk_in.append(encode_clk_inputs(inputs, self.rng))
-            clk_out.append(encode_clk_outputs(out, cycle >= check_clk_from))
+            clk_out.append(encode_clk_outputs(out, cycle >= check_clk_from, row_reports))
             report = self.model.clk_edge(inputs)
             if report.group is not None:
                 self.groups_used.add(report.group)
@@ -641,7 +647,7 @@ class Scenario:
         end = self.marks.get("figure_end", 0)
         info = [INFO_MAGIC, cycles, len(reg_in), m.CLK_PERIOD_PS, m.REG_PERIOD_PS, m.REG_FIRST_EDGE_PS,
                 check_clk_from, check_reg_from, start, end, m.ENTRIES, self.issues, self.master.accesses,
-                int(self.scan_mode)]
+                int(self.scan_mode), CLK_OUT_LAYOUT]
         info += [0] * (INFO_WORDS - len(info))
         OUTPUT.mkdir(parents=True, exist_ok=True)
         base = OUTPUT / self.name

@@ -42,6 +42,7 @@ step lock signoff lock
 step vectors make vectors
 step tile-function signoff run signoff/wiq_tile.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/tile_function
 step top-function signoff run signoff/wiq_top.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/top_function
+step bench-isobusy make bench-isobusy BENCH_BINARY=build/ci/top_function/bench/obj/bench ISOBUSY_LOG=build/ci/isobusy.run.log
 step synthesis make synth
 step tile-placement make tile-placed
 step tile-equivalence make equiv-placed

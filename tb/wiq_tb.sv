@@ -101,6 +101,11 @@ module wiq_tb;
   longint issues_checked = 0;
   longint window_issues = 0;
   int reads_checked = 0;
+  int clamp_changes = 0;
+  int clamp_iso_changes = 0;
+  int clamp_row_reports = 0;
+  int clamp_iso_held = 0;
+  bit iso_raised = 1'b0;
 
   event never;
 
@@ -136,6 +141,7 @@ module wiq_tb;
     if (!readable({base, ".info.hex"})) fail({"no vectors at ", base, ".*.hex (run model/gen_vectors.py)"});
     $readmemh({base, ".info.hex"}, info);
     if (info[0] != INFO_MAGIC) fail({"bad vector header in ", base, ".info.hex"});
+    if (info[14] != 1) fail({"vectors at ", base, ".*.hex lack the row issue reports (run model/gen_vectors.py)"});
     clk_cycles = int'(info[1]);
     reg_cycles = int'(info[2]);
     window_start = int'(info[8]);
@@ -223,6 +229,47 @@ module wiq_tb;
     issues_checked += $countones(iss_valid);
   endtask
 
+  // Clamp crossing. The clamp of banks 4 to 7 closes on pwr_vec_iso or cred_vec_hold, and on
+  // pwr_vec_iso alone in scan mode, so it is rebuilt from the ports: the bench may not reach
+  // inside the design, and the clamp net is gone in the netlists. No port shows the issue
+  // reports of tiles 4 to 7 while the clamp is closed, so they come from the vectors.
+  logic clamp_last;
+  logic iso_last;
+
+  task automatic check_clamp(input int n);
+    logic clamp;
+    logic [3:0] reports;
+    string banks;
+    clamp = pwr_vec_iso | (~scan_mode & cred_vec_hold);
+    iso_raised |= pwr_vec_iso === 1'b1;
+
+    // Count only changes between two checked cycles, after the reset has acted.
+    if (clk_out[n][194] && clk_out[n - 1][194] && clamp !== clamp_last) begin
+      clamp_changes++;
+
+      // A change from cred_vec_hold alone is launched by a clk edge, so it is timed.
+      if (pwr_vec_iso === iso_last) begin
+        clamp_row_reports += clk_out[n][198:195] != '0;
+      end else begin
+        clamp_iso_changes++;
+
+        // pwr_vec_iso may move anywhere in the cycle, so the reports taken at both edges around it count.
+        reports = clk_out[n][198:195] | clk_out[n - 1][198:195];
+        if (reports != '0) begin
+          if ($countones(reports) > 1) banks = "banks";
+          else banks = "bank";
+          for (int b = 0; b < 4; b++) if (reports[b]) banks = {banks, $sformatf(" %0d", b + 4)};
+          mismatch($sformatf("clk cycle %0d: clamp %s on pwr_vec_iso with issue reports from %s", n,
+                             clamp ? "closed" : "opened", banks));
+        end
+      end
+    end else if (clk_out[n][194] && pwr_vec_iso !== iso_last) begin
+      clamp_iso_held++;
+    end
+    clamp_last = clamp;
+    iso_last = pwr_vec_iso;
+  endtask
+
   initial begin : clk_side
     wait (loaded);
     apply_clk(0);
@@ -232,6 +279,7 @@ module wiq_tb;
       apply_clk(n);
       #0.1;
       check_clk(n);
+      check_clamp(n);
       if (n >= window_start && n < window_end) window_issues += $countones(iss_valid);
       if (n % 500 == 0)
         $display("run %s: cycle %0d, %0d issues checked, %0d register reads checked", run_name, n,
@@ -286,7 +334,12 @@ module wiq_tb;
     wait (clk_done && reg_done);
     $display("run %s: %0d clk cycles, %0d issues and %0d register reads checked", run_name, clk_cycles,
              issues_checked, reads_checked);
+    $display("run %s: %0d clamp changes checked, %0d on pwr_vec_iso, %0d on cred_vec_hold alone (%0d over issue reports)",
+             run_name, clamp_changes, clamp_iso_changes, clamp_changes - clamp_iso_changes, clamp_row_reports);
+    $display("run %s: %0d pwr_vec_iso edges with the clamp held by cred_vec_hold", run_name, clamp_iso_held);
     if (errors > 0) fail($sformatf("%0d mismatches", errors));
+    if (clamp_changes == 0) fail("no clamp change was checked");
+    if (iso_raised && clamp_iso_changes == 0) fail("pwr_vec_iso was raised, but no clamp change with it was checked");
     if (window_end > window_start)
       $display("FIGURE issue_rate %.3f", real'(window_issues) / real'(window_end - window_start));
     $display("BENCH PASS");
