@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 8
 STAMPS := build/stamps
 
-.PHONY: all vectors bench function ci early tile-placed check-layout signoff signoff-tile signoff-top final-checks bench-isobusy cells drop upf-check upf-check-bad handoff handoff-prepare clean FORCE
+.PHONY: all vectors bench function ci early tile-placed check-layout signoff release signoff-tile signoff-top signoff-typical signoff-typical-tile signoff-typical-top final-checks bench-isobusy cells drop upf-check upf-check-bad handoff handoff-prepare clean FORCE
 
 all: synth tile
 
@@ -62,23 +62,39 @@ check-layout: build/tile/3_stitched.def
 	$(PYTHON) flow/check_layout.py build/tile/3_stitched.def
 
 # Rebuild every level from the RTL to GDS and sign it off
-signoff: signoff-tile signoff-top final-checks
-
 # SIGNOFF_FLAGS takes --release for the release bars, or --record to renew runs/signoff.csv.
-# Power and drop are run again at the typical corner for the record, with the tile's own
-# typical run under the top.
 SIGNOFF_FLAGS ?=
-TYPICAL = --only power,ir -D power_corner=TT
+
+signoff: signoff-tile signoff-top signoff-typical
+	$(MAKE) final-checks
+
+# Sign off both levels with the release bars, from a clean clone, then collect the hand-off
+release:
+	$(MAKE) -j2 signoff SIGNOFF_FLAGS=--release
+	$(MAKE) handoff
 
 signoff-tile: vectors synth
 	$(MAKE) tile-final tile-gds tile-views
 	signoff run signoff/wiq_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff_tile
-	signoff run signoff/wiq_tile.toml -j $(THREADS) $(TYPICAL) --out build/signoff_tile_tt
 
 signoff-top: vectors synth signoff-tile
 	$(MAKE) top-final top-gds top-views
 	signoff run signoff/wiq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff_top
-	signoff run signoff/wiq_top.toml -j $(THREADS) $(TYPICAL) -D tile_report=build/signoff_tile_tt/report.json \
+
+# Run power and drop again at the typical corner for the record, with the tile's own typical
+# run under the top. The tile's run needs only its layout, so make -j2 runs it beside the top.
+TYPICAL = -j 4 --only power,ir -D power_corner=TT
+
+# The top finds a tile run only by its GDS, so the tile's typical run reads it in lvs too
+TYPICAL_TILE = $(TYPICAL),lvs
+
+signoff-typical: signoff-typical-tile signoff-typical-top
+
+signoff-typical-tile: signoff-tile
+	signoff run signoff/wiq_tile.toml $(TYPICAL_TILE) --out build/signoff_tile_tt
+
+signoff-typical-top: signoff-top signoff-typical-tile
+	signoff run signoff/wiq_top.toml $(TYPICAL) -D tile_report=build/signoff_tile_tt/report.json \
 	  --out build/signoff_top_tt
 
 # Run the project's own checks on the final layouts of both levels
