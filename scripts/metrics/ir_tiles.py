@@ -74,14 +74,23 @@ def main():
         tile_corner = corner_of(tile)
         inner = {net: worst_drop(tile, net) for net in ("VDD", "VSS")}
         outer = {net: worst_drop(top, net, set(VECTOR_TILES + SOUTH_TILES)) for net in ("VDD", "VDD_VEC", "VSS")}
-        power = json.loads((top / "report.json").read_text())["figures"].get("power_mw")
+        report = json.loads((top / "report.json").read_text())
+        power = report["figures"]["power_mw"]
+        notes = " ".join(report["checks"]["power"].get("notes", []))
+        tile_power = json.loads((tile / "report.json").read_text())["figures"]["power_mw"]
     except (MissingInput, OSError, ValueError, KeyError) as error:
         say(f"FAIL: {error}")
         return 1
     if corner != tile_corner:
         say(f"FAIL: the top was analysed at {corner} and the tile at {tile_corner}")
         return 1
-    say(f"corner {corner}, block power {power:.1f} mW, top {top}, tile {tile}")
+
+    # The tiles draw the power of the tile's own run, or the top's drop leaves them out
+    counted = re.search(r"each wiq_tile counts with the ([0-9.]+) mW of its own run", notes)
+    if not counted or abs(float(counted[1]) - tile_power) > 0.001 * tile_power + 0.001:
+        say(f"FAIL: the top's power does not count each tile with the {tile_power:.4g} mW of {tile}")
+        return 1
+    say(f"corner {corner}, block power {power:.1f} mW with {tile_power:.3f} mW a tile, top {top}, tile {tile}")
 
     # Add the tile's worst drop to the top's drop at each tile's supply pin
     failures = []
