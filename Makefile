@@ -99,7 +99,7 @@ signoff-typical-top: signoff-top signoff-typical-tile
 
 # Run the project's own checks on the final layouts of both levels
 final-checks:
-	$(MAKE) -k metrics cells drop upf-check upf-check-bad gate check-layout top-route-check \
+	$(MAKE) -k metrics cells drop upf-check upf-check-bad gate gate-offon-bad check-layout top-route-check \
 	  GATE_TILE_NETLIST=build/tile/9_final.v GATE_TOP_DB=build/top/10_final.odb
 
 # Count the placed instances of both levels beside the synthesized cells

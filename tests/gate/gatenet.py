@@ -534,20 +534,91 @@ def command_chains(args):
     print(f"gatenet: chain lengths in {args.plusargs}")
 
 
-def command_flops(args):
+def loads_of(design, module_name):
+    """Maps each bit of a module to the cell input pins that read it."""
+    loads = {}
+    for instance in design.modules[module_name].instances:
+        for pin, bits in instance.pins.items():
+            if design.pin_direction(instance.cell, pin) != "input":
+                continue
+            for bit, _ in design.pin_bits(instance.cell, pin, bits):
+                loads.setdefault(bit, []).append((instance, pin))
+    return loads
+
+
+def buffer_root(design, module_name, bit):
+    """Follows a net back through buffers to the net that the first other cell or a port drives."""
+    drivers = design.drivers[module_name]
+    for _ in range(1000):
+        driver = drivers.get(bit)
+        if driver is None or driver[0] == "port":
+            return bit
+        if driver[0] == "assign":
+            bit = driver[1]
+            continue
+        _, instance, _, _ = driver
+        if not (cell_kind(instance.cell) or "").startswith(("BUF", "HB")):
+            return bit
+        bit = instance.pins["A"][0]
+    raise NetlistError(f"{module_name}: buffer loop at {bit_name(bit)}")
+
+
+def rail_outputs(design, tile):
+    module = design.modules[tile.cell]
+    return [(port, len(module.bits(port))) for port, direction in module.ports.items() if direction == "output"]
+
+
+def find_clamps(design, top, tiles):
+    """Returns the AND cells that read the switched tiles' outputs, as (instance, enable pin)."""
+    loads = loads_of(design, top)
+    clamps = []
+    seen = set()
+    for tile in tiles:
+        for port, _ in rail_outputs(design, tile):
+            for bit, index in design.pin_bits(tile.cell, port, tile.pins.get(port, [])):
+                name = f"{tile.name}.{port}" + ("" if index is None else f"[{index}]")
+                readers = loads.get(bit, [])
+                if not readers:
+                    raise NetlistError(f"{name} reaches no clamp")
+                for instance, pin in readers:
+                    if not (cell_kind(instance.cell) or "").startswith("AND2"):
+                        raise NetlistError(f"{name} reaches {instance.cell} {instance.name}.{pin} without a clamp")
+                    if instance.name in seen:
+                        raise NetlistError(f"clamp cell {instance.name} reads two tile outputs")
+                    seen.add(instance.name)
+                    clamps.append((instance, "B" if pin == "A" else "A"))
+    return clamps
+
+
+def command_offon(args):
     design = Design(args.netlist, [args.cells])
+    top = design.modules[args.top]
     own = design.flops(args.top)
-    tiles = [i for i in design.modules[args.top].instances if i.name in args.rail]
+    gates = [i for i in top.instances if (cell_kind(i.cell) or "").startswith("ICG")]
+    tiles = [i for i in top.instances if i.name in args.rail]
     if len(tiles) != len(args.rail):
         raise NetlistError(f"{args.top} lacks some of {' '.join(args.rail)}")
-    lines = ["// Flop lists of the gate netlist", ""]
+    rail_flops = sum(len(design.flops(t.cell)) for t in tiles)
+    output_bits = sum(width for t in tiles for _, width in rail_outputs(design, t))
 
-    # Count unknown flops of the top
-    lines.append("function automatic int top_unknown_flops(inout string first);")
+    # Check that clamp cells alone read the switched outputs
+    clamps = find_clamps(design, args.top, tiles)
+    enables = {bit_name(instance.pins[pin][0]) for instance, pin in clamps}
+    roots = {bit_name(buffer_root(design, args.top, instance.pins[pin][0])) for instance, pin in clamps}
+    print(f"gatenet: {output_bits} outputs of {' '.join(args.rail)} read by {len(clamps)} clamp cells alone, "
+          f"enabled by {len(enables)} nets buffered from {' and '.join(sorted(roots))}")
+    lines = ["// Lists of the gate netlist for the off and on run", ""]
+
+    # Count unknown registers of the top
+    lines.append("function automatic int top_unknown_registers(inout string first);")
     lines.append("  int count = 0;")
     for flop in own:
         path = sv_path("dut", flop.name)
         lines.append(f"  if ($isunknown({path}.QN)) begin count++; if (first == \"\") first = \"{flop.name}\"; end")
+    for gate in gates:
+        path = sv_path("dut", gate.name)
+        lines.append(f"  if ($isunknown({path}.ENA | {path}.SE)) begin count++; "
+                     f"if (first == \"\") first = \"{gate.name}\"; end")
     lines.append("  return count;")
     lines.append("endfunction")
     lines.append("")
@@ -571,11 +642,60 @@ def command_flops(args):
                 lines.append(f"  force {path}.QN = 1'bx;" if verb == "force" else f"  release {path}.QN;")
         lines.append("endtask")
         lines.append("")
+
+    # Force and release every output of the switched tiles
+    for verb in ("force", "release"):
+        lines.append(f"task automatic {verb}_rail_outputs;")
+        for tile in tiles:
+            for port, _ in rail_outputs(design, tile):
+                path = sv_path(f"dut.{tile.name}", port)
+                lines.append(f"  force {path} = 'x;" if verb == "force" else f"  release {path};")
+        lines.append("endtask")
+        lines.append("")
+
+    # Count the output bits of the switched tiles that are not unknown
+    lines.append("function automatic int rail_known_outputs;")
+    lines.append("  int count = 0;")
+    for tile in tiles:
+        module = design.modules[tile.cell]
+        for port, _ in rail_outputs(design, tile):
+            path = sv_path(f"dut.{tile.name}", port)
+            if port in module.ranges:
+                low, high = sorted(module.ranges[port])
+                lines.append(f"  for (int index = {low}; index <= {high}; index++) "
+                             f"if ({path}[index] !== 1'bx) count++;")
+            else:
+                lines.append(f"  if ({path} !== 1'bx) count++;")
+    lines.append("  return count;")
+    lines.append("endfunction")
+    lines.append("")
+
+    # Count clamp outputs that are not zero
+    lines.append("function automatic int open_clamps(inout string first);")
+    lines.append("  int count = 0;")
+    for instance, _ in clamps:
+        path = sv_path("dut", instance.name)
+        lines.append(f"  if ({path}.Y !== 1'b0) begin count++; if (first == \"\") first = \"{instance.name}\"; end")
+    lines.append("  return count;")
+    lines.append("endfunction")
+    lines.append("")
+
+    # Hold the clamp enables high at the clamp cells, for the bad-input run
+    for verb in ("force", "release"):
+        lines.append(f"task automatic {verb}_clamp_enables;")
+        for instance, pin in clamps:
+            path = sv_path("dut", instance.name)
+            lines.append(f"  force {path}.{pin} = 1'b1;" if verb == "force" else f"  release {path}.{pin};")
+        lines.append("endtask")
+        lines.append("")
     lines.append(f"localparam int TOP_FLOPS = {len(own)};")
-    lines.append(f"localparam int RAIL_FLOPS = {sum(len(design.flops(t.cell)) for t in tiles)};")
+    lines.append(f"localparam int TOP_CLOCK_GATES = {len(gates)};")
+    lines.append(f"localparam int RAIL_FLOPS = {rail_flops};")
+    lines.append(f"localparam int RAIL_OUTPUTS = {output_bits};")
+    lines.append(f"localparam int CLAMP_CELLS = {len(clamps)};")
     Path(args.svh).write_text("\n".join(lines) + "\n")
-    print(f"gatenet: {len(own)} flops of {args.top}, "
-          f"{sum(len(design.flops(t.cell)) for t in tiles)} in {' '.join(args.rail)}, written to {args.svh}")
+    print(f"gatenet: {len(own)} flops and {len(gates)} clock gates of {args.top}, "
+          f"{rail_flops} flops in {' '.join(args.rail)}, written to {args.svh}")
 
 
 def main():
@@ -593,12 +713,12 @@ def main():
     chains.add_argument("--count", required=True, type=int)
     chains.add_argument("--plusargs", required=True)
 
-    flops = commands.add_parser("flops", help="write the flop lists of the off and on run")
-    flops.add_argument("netlist", nargs="+")
-    flops.add_argument("--top", required=True)
-    flops.add_argument("--cells", required=True)
-    flops.add_argument("--rail", nargs="+", required=True)
-    flops.add_argument("--svh", required=True)
+    offon = commands.add_parser("offon", help="write the flop, output and clamp lists of the off and on run")
+    offon.add_argument("netlist", nargs="+")
+    offon.add_argument("--top", required=True)
+    offon.add_argument("--cells", required=True)
+    offon.add_argument("--rail", nargs="+", required=True)
+    offon.add_argument("--svh", required=True)
 
     args = parser.parse_args()
     try:
@@ -607,7 +727,7 @@ def main():
         elif args.command == "chains":
             command_chains(args)
         else:
-            command_flops(args)
+            command_offon(args)
     except (NetlistError, OSError) as error:
         print(f"gatenet: FAIL: {error}")
         return 1
