@@ -15,7 +15,7 @@ export GATE_CELLS GATE_SEED GATE_THREADS PYTHON
 GATESIM = tools/gatesim.sh
 GATE_TOP_FILES = $(GATE_TOP_NETLIST) $(GATE_TILE_NETLIST)
 
-.PHONY: gate gate-scan-tile gate-scan-top gate-reset-tile gate-reset-top gate-offon
+.PHONY: gate gate-scan-tile gate-scan-top gate-reset-tile gate-reset-top gate-offon gate-offon-bad
 
 gate: gate-scan-tile gate-reset-tile gate-scan-top gate-reset-top gate-offon
 
@@ -45,3 +45,7 @@ gate-reset-top: $(GATE_CELLS) $(GATE_TOP_FILES)
 
 gate-offon: $(GATE_CELLS) $(GATE_TOP_FILES)
 	$(GATESIM) offon $(GATE_DIR)/offon $(GATE_TOP_FILES)
+
+# Succeeds only when the off and on run fails with the clamp enables held open
+gate-offon-bad: $(GATE_CELLS) $(GATE_TOP_FILES)
+	$(GATESIM) offon-bad $(GATE_DIR)/offon_bad $(GATE_TOP_FILES)

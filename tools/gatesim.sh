@@ -4,7 +4,7 @@
 set -euo pipefail
 
 if [ $# -lt 3 ]; then
-  echo "usage: tools/gatesim.sh scan-tile|scan-top|reset-tile|reset-top|offon RUN_DIR NETLIST..." >&2
+  echo "usage: tools/gatesim.sh scan-tile|scan-top|reset-tile|reset-top|offon|offon-bad RUN_DIR NETLIST..." >&2
   exit 2
 fi
 check=$1
@@ -45,13 +45,14 @@ case $check in
   reset-tile | reset-top)
     bench=reset_${check#reset-}_tb
     ;;
-  offon)
+  offon | offon-bad)
     bench=offon_tb
-    if ! "$python" tests/gate/gatenet.py flops "${netlists[@]}" --top wiq_top --cells "$cells" \
-      --rail u_tile4 u_tile5 u_tile6 u_tile7 --svh "$run_dir/rail_flops.svh"; then
-      echo "gatesim: $check FAIL: no flop lists"
+    if ! "$python" tests/gate/gatenet.py offon "${netlists[@]}" --top wiq_top --cells "$cells" \
+      --rail u_tile4 u_tile5 u_tile6 u_tile7 --svh "$run_dir/offon_net.svh"; then
+      echo "gatesim: $check FAIL: no flop and clamp lists"
       exit 1
     fi
+    [ "$check" = offon-bad ] && extra=(+bad=clamp_open)
     ;;
   *)
     echo "gatesim: unknown check $check" >&2
@@ -77,8 +78,25 @@ status=${PIPESTATUS[0]}
 set -e
 seconds=$(($(date +%s) - start))
 
+last=$(tail -n 1 "$run_dir/sim.log")
+
+# Pass the bad-input run only when the bench failed it for unknowns that passed the open clamps
+if [ "$check" = offon-bad ]; then
+  opened='^offon: bad input clamp_open: .*, [1-9][0-9]* clamp outputs not zero'
+  reason='^offon: while the clamps were closed: .* checked, [1-9][0-9]* unknown, [1-9][0-9]* cycles with registers'
+  if [ "$status" -eq 1 ] && [ "$last" = FAIL ] && grep -q "$opened" "$run_dir/sim.log" \
+    && grep -q "$reason" "$run_dir/sim.log"; then
+    echo "gatesim: $check PASS in $seconds s, the bench failed on unknowns past the open clamps"
+  else
+    echo "gatesim: $check FAIL (exit $status) in $seconds s, the bench did not fail for the open clamps:"
+    tail -n 4 "$run_dir/sim.log"
+    exit 1
+  fi
+  exit 0
+fi
+
 # Pass only on a clean exit whose last line is PASS
-if [ "$status" -eq 0 ] && [ "$(tail -n 1 "$run_dir/sim.log")" = "PASS" ]; then
+if [ "$status" -eq 0 ] && [ "$last" = "PASS" ]; then
   echo "gatesim: $check PASS in $seconds s, log $run_dir/sim.log"
 else
   echo "gatesim: $check FAIL (exit $status) in $seconds s, last lines of $run_dir/sim.log:"
