@@ -1,28 +1,28 @@
 name,figure,value
 wiq_tile,bench_issue_rate,8
-wiq_tile,cell_area_um2,3047.82
+wiq_tile,cell_area_um2,3069.35
 wiq_tile,core_area_um2,5212.52
 wiq_tile,die_area_um2,5212.52
 wiq_tile,excepted_endpoints,0
 wiq_tile,exceptions,4
-wiq_tile,hold_slack_ns,0.008012
+wiq_tile,hold_slack_ns,0.007073
 wiq_tile,period_ns,1.176
-wiq_tile,power_mw,8.56663
-wiq_tile,setup_slack_ns,0.034385
-wiq_tile,synth_cells,18303
+wiq_tile,power_mw,7.40269
+wiq_tile,setup_slack_ns,0.036934
+wiq_tile,synth_cells,18317
 wiq_tile,timed_endpoints,8900
-wiq_tile,wire_length_um,185612
+wiq_tile,wire_length_um,187908
 wiq_top,bench_issue_rate,8
-wiq_top,cell_area_um2,2393.23
+wiq_top,cell_area_um2,2445.49
 wiq_top,core_area_um2,30618.5
 wiq_top,die_area_um2,54452.2
-wiq_top,excepted_endpoints,2222
-wiq_top,exceptions,18
-wiq_top,hold_slack_ns,0.016808
+wiq_top,excepted_endpoints,2926
+wiq_top,exceptions,19
+wiq_top,hold_slack_ns,0.016791
 wiq_top,max_delays_ns,15.176
 wiq_top,period_ns,1.176
-wiq_top,power_mw,78.3716
-wiq_top,setup_slack_ns,0.052175
-wiq_top,synth_cells,9773
+wiq_top,power_mw,67.7911
+wiq_top,setup_slack_ns,0.051374
+wiq_top,synth_cells,9905
 wiq_top,timed_endpoints,16549
-wiq_top,wire_length_um,302718
+wiq_top,wire_length_um,306437
