@@ -83,7 +83,7 @@ signoff-top: vectors synth signoff-tile
 
 # Run power and drop again at the typical corner for the record, with the tile's own typical
 # run under the top. The tile's run needs only its layout, so make -j2 runs it beside the top.
-TYPICAL = -j 4 --only power,ir -D power_corner=TT
+TYPICAL = -j 4 -D power_corner=TT --only power,ir
 
 # The top finds a tile run only by its GDS, so the tile's typical run reads it in lvs too
 TYPICAL_TILE = $(TYPICAL),lvs
