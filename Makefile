@@ -38,7 +38,7 @@ bench: vectors
 BENCH_BINARY ?= build/signoff_top/bench/obj/bench
 ISOBUSY_LOG ?= build/isobusy.log
 
-bench-isobusy:
+bench-isobusy: vectors
 	$(BENCH_BINARY) +test=isobusy > $(ISOBUSY_LOG) 2>&1 || true
 	@grep -q '^run isobusy: clk cycle [0-9]*: clamp closed on pwr_vec_iso with issue reports from' $(ISOBUSY_LOG) \
 	  && grep -qx 'BENCH FAIL' $(ISOBUSY_LOG) \
@@ -99,7 +99,7 @@ signoff-typical-top: signoff-top signoff-typical-tile
 
 # Run the project's own checks on the final layouts of both levels
 final-checks:
-	$(MAKE) -k metrics cells drop upf-check upf-check-bad gate gate-offon-bad check-layout top-route-check \
+	$(MAKE) -k metrics cells drop upf-check upf-check-bad bench-isobusy gate gate-offon-bad check-layout top-route-check \
 	  GATE_TILE_NETLIST=build/tile/9_final.v GATE_TOP_DB=build/top/10_final.odb
 
 # Count the placed instances of both levels beside the synthesized cells

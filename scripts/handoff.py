@@ -199,8 +199,23 @@ def prepare(revision):
     if problems:
         fail(problems)
     export_repo_files(sha)
+    problems = pin_order_current()
+    if problems:
+        fail(problems)
     write_if_changed(COMMIT_FILE, (version + "\n").encode())
     say(f"sources ready at commit {version}")
+
+
+def pin_order_current():
+    """The committed pin order must be the one that the final top layout gives."""
+    written = WORK / "pin_order_from_layout.rst"
+    command = [sys.executable, "flow/top/pin_order.py", str(FINAL_DEF["wiq_top"]), "-o", str(written)]
+    if subprocess.run(command, stdout=subprocess.DEVNULL).returncode != 0 or not written.is_file():
+        return [f"the pin order could not be written from {FINAL_DEF['wiq_top']}"]
+    if written.read_bytes() != (REPO_COPY / "doc/pin_order.rst").read_bytes():
+        return [f"doc/pin_order.rst differs from the pin order of {FINAL_DEF['wiq_top']}; write it again with make top-pin-order"]
+    say(f"doc/pin_order.rst equals the pin order of {FINAL_DEF['wiq_top']}")
+    return []
 
 
 def instances(netlist):
