@@ -10,21 +10,24 @@ and the implementation in the specification.
 Views
 -----
 
+``make handoff`` collects the views of both signed-off levels into
+``build/handoff/`` with a manifest of each file's size, SHA-256 and commit.
+The README's Hand-off section lists the files.
+
 =================== ============================================================
 View                Contents
 =================== ============================================================
 GDS                 ``wiq_top`` with the tile merged, and ``wiq_tile`` alone
-LEF                 abstract of ``wiq_top`` (pins on M4 to M7, supplies on M9)
-Liberty             ``wiq_top`` timing views at SS, TT and FF
+LEF                 abstracts of ``wiq_top`` (signal pins on M4 and M7,
+                    supplies on M9) and of ``wiq_tile``
+Liberty             timing views of both levels at SS, TT and FF
 netlist             signed-off Verilog netlists of ``wiq_top`` and ``wiq_tile``
-SPEF                extracted parasitics of both levels
-SDC                 constraints of the modes func, vecoff and shift
-UPF                 ``upf/wiq_top.upf``, domains PD_TOP and PD_VEC
-pin order           the pin table of the top placement record (runs/)
+SPEF                extracted parasitics of both levels, one file per corner
+SDC                 constraints of the modes func, vecoff and shift (tile: func
+                    and shift), with every port budget resolved
+UPF                 ``wiq_top.upf``, domains PD_TOP and PD_VEC
+pin order           ``pin_order.rst``, the pins of each die edge in order
 =================== ============================================================
-
-``make views`` builds them from a clean checkout. The README states which
-views have been built and signed off so far.
 
 Supplies
 --------
@@ -57,11 +60,32 @@ Clocks and resets
 -----------------
 
 ``clk`` (850 MHz) and ``reg_clk`` (250 MHz) are asynchronous to each other.
+The block's clock trees are built inside it, so the core's tree ends at the
+``clk`` and ``reg_clk`` pins. Balance the core's registers that talk to the
+block against the block's mean register arrival, from which every port
+budget is counted.
+
+=========================== ============ ============
+Insertion delay from clk    SS           FF
+=========================== ============ ============
+top registers (mean)        327 ps       199 ps
+tile ``clk`` pins           161 ps       97 ps
+inside the tile             159 ps       93 ps
+tile registers (mean)       319 ps       191 ps
+``reg_clk`` registers       84 ps        49 ps
+=========================== ============ ============
+
+So the block's registers are clocked about 325 ps after its ``clk`` pin at
+SS (195 ps at FF), with 16 ps of skew among the top's registers and 24 ps
+inside a tile. These figures come from the measurement record (runs/) of the
+release run.
+
 Both resets are asynchronous at the pin and synchronized inside. Hold
 ``rst_n`` low for at least four ``clk`` cycles and ``reg_rst_n`` for at least
-four ``reg_clk`` cycles. After ``rst_n``, rename must restart its credit
-counters at ENTRIES for every bank and may dispatch once ``cred_hold`` has
-been low for one cycle.
+four ``reg_clk`` cycles, with both clocks running. A reset of one domain
+alone leaves the other running, as the interface document describes. After
+``rst_n``, rename must restart its credit counters at ENTRIES for every bank
+and may dispatch once ``cred_hold`` has been low for one cycle.
 
 Rename and the execution clusters
 ---------------------------------
@@ -77,18 +101,69 @@ wakeup pins in the middle of the south edge.
 Vector row power sequence
 -------------------------
 
-The power controller drives ``pwr_vec_iso``. It must raise it before the
-regulator drops VDD_VEC and lower it only after VDD_VEC is back. Follow the
-off and on sequences of the interface document: write the limits of banks 4
-to 7 back to ENTRIES and let rename drain those banks before raising
-``pwr_vec_iso``. The isolation clamps are part of the block and sit in the
-always-on logic, so the core needs no isolation cells of its own at the
-block's outputs.
+The power controller drives ``pwr_vec_iso``, and the isolation clamps are
+part of the block, in the always-on logic, so the core needs no isolation
+cells of its own at the block's outputs. Follow the off and on sequences of
+the interface document.
+
+=============================================== ===========================
+Step                                            Timing
+=============================================== ===========================
+rename drains banks 4 to 7 (all credits back)   before ``pwr_vec_iso`` rises
+``pwr_vec_iso`` rises                           asynchronous to ``clk``
+clamps closed                                   within one ``clk`` period
+``cred_vec_hold`` high, row clock stopped       2 to 3 ``clk`` cycles later
+VDD_VEC may fall                                at least 4 ``clk`` cycles
+                                                (4.7 ns) after the rise
+VDD_VEC back within its tolerance               before ``pwr_vec_iso`` falls
+``pwr_vec_iso`` falls                           any time after that
+row reset, then clamps and ``cred_vec_hold``    10 to 11 ``clk`` cycles after
+open                                            the fall
+=============================================== ===========================
+
+So ``pwr_vec_iso`` must lead the rail's fall by at least four ``clk`` cycles
+and trail its return by the regulator's settling time, with no further
+margin needed by the block, because the row is held in reset for 8 cycles
+after the row clock restarts. ``pwr_vec_iso`` must stay high and low for at
+least four cycles each. ``clk`` must run throughout. Raising ``pwr_vec_iso``
+while banks 4 to 7 still hold ops is a sequence error (interface document,
+Vector row).
 
 Test
 ----
 
-The block has eleven scan chains (interface document, Scan), shifted at up
-to 100 MHz in mode shift with ``scan_mode`` and ``scan_en`` high. Chains 4
-to 7 lie in the vector row, so VDD_VEC must be on, and ``pwr_vec_iso`` low,
-while you shift them.
+The block has eleven scan chains, shifted at up to 100 MHz (10 ns) in mode
+shift with ``scan_mode`` and ``scan_en`` high, ``rst_n`` and ``reg_rst_n``
+high and ``pwr_vec_iso`` low. Both clock pins carry the shift clock. Chains
+4 to 7 lie in the vector row, so VDD_VEC must be on while you shift them.
+Scan inputs and outputs are budgeted at 40% of the shift period each. The
+ports sit on the east edge. The ASAP7 scan flop has only an inverted
+output, so chains 8 and 10 invert from ``scan_in`` to ``scan_out``.
+
+======= ========================== ===================== ======
+Chain   Contents                   Shifted on            Flops
+======= ========================== ===================== ======
+0       chain 0 of tiles 0 to 3    ``clk`` (VDD)         2,192
+1 to 3  chains 1 to 3 of tiles     ``clk`` (VDD)         2,188
+        0 to 3
+4       chain 0 of tiles 4 to 7    ``clk`` (VDD_VEC)     2,192
+5 to 7  chains 1 to 3 of tiles     ``clk`` (VDD_VEC)     2,188
+        4 to 7
+8, 9    the top's ``clk`` flops    ``clk`` (VDD)         689, 690
+10      the top's ``reg_clk``      ``reg_clk`` (VDD)     49
+        flops
+======= ========================== ===================== ======
+
+Synchronizer flops are on no chain. Outside scan mode ``scan_out`` carries
+the last flop of each chain, which can be unknown after reset, so you must
+not use it there.
+
+Pin order
+---------
+
+The pin order for rename and the execution clusters is in
+``doc/pin_order.rst``, written from the final layout. Dispatch and credit
+pins are on the north edge above their bank's column, issue pins on the
+south edge below it, and the wakeup buses in the middle of the south edge.
+The register port, clocks, resets and ``pwr_vec_iso`` are on the west edge,
+and scan on the east edge.

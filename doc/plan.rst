@@ -35,9 +35,9 @@ the first synthesis run record (runs/).
 
 Placement, clock trees and repair add cells, so the block's size as placed
 instances is counted on the final layouts, taps and fill left out, by
-``make cells``. The figures of the signed-off layouts are in the README's
-table, about 8 x 21,700 + 18,300 = 192,000 against the requirement's
-195,000. The other
+``make cells``. The release layouts have 8 x 22,123 + 18,416 = 195,400
+placed instances against the requirement's 195,000 (204,120 with taps), and
+156,441 cells at synthesis. The other
 parameters are fixed: BANKS 8, GROUPS 16, TAG_BITS 10, WAKE_BUSES 12,
 payload index 9 bits, op class 3 bits. A dispatched op is 44 bits.
 

@@ -18,10 +18,14 @@ tile, ENTRIES 40              global route +33.0    0     -11.5  9        n/a 2,
 top, first floorplan          global route n/a      n/a   n/a    19,030   n/a n/a     top_place.rst
 top, wakeup by column         global route +2.7     0     +27.5  13       n/a n/a     top_place.rst
 tile, routed                  route        +24.1    0     +8.3   4        0   3,071   tile_route.rst
-tile, sign-off                sign-off     +34.4    0     +8.0   n/a      0   3,048   signoff_wiq_tile.txt
+tile, sign-off                sign-off     +34.4    0     +8.0   n/a      0   3,048   tile_route.rst
 top, routed                   route        +26.7    0     +5.4   10       0   2,364   top_route.rst
 top, sign-off                 sign-off     +51.7    0     +7.7   n/a      0   2,297   clean_rebuild.rst
-top, ECO hold margin 15 ps    sign-off     +52.2    0     +16.8  n/a      0   2,393   signoff_wiq_top.txt
+top, ECO hold margin 15 ps    sign-off     +52.2    0     +16.8  n/a      0   2,393   clean_rebuild.rst
+tile, rehearsal ``0401aae``   sign-off     +36.9    0     +7.1   n/a      0   3,069   closure.rst
+top, rehearsal ``0401aae``    sign-off     +51.4    0     +16.8  n/a      0   2,445   closure.rst
+tile, release 1.0 ``4dd1439`` sign-off     +36.9    0     +7.1   n/a      0   3,069   release.rst
+top, release 1.0 ``4dd1439``  sign-off     +51.4    0     +16.8  n/a      0   2,445   release.rst
 ============================= ============ ======== ===== ====== ======== === ======= ============================
 
 The first synthesis slacks are the synthesis tool's own estimate. The
@@ -38,11 +42,14 @@ Record               Contents
 synth_first.rst      first synthesis at full size, cell counts, the choice of ENTRIES
 tile_place.rst       tile floorplan, pins, grid, placement and global route
 tile_route.rst       tile clock tree, routing, ECO stage, GDS, views and sign-off
-signoff_wiq_tile.txt the check lines of the tile's full sign-off run
+signoff_wiq_tile.txt the check lines of the tile's release sign-off run
 top_place.rst        top floorplan, grid, pins, placement and middle band congestion
 top_route.rst        top clock trees, routing, ECO stage, GDS, views, IR and sign-off
-signoff_wiq_top.txt  the check lines of the top's full sign-off run
+signoff_wiq_top.txt  the check lines of the top's release sign-off run
 clean_rebuild.rst    make signoff from a clean clone, and the faults it found
 gate_sims.rst        scan shift, four-state reset and off and on simulations
 metrics.rst          flat timing, utilization, SLVT share, skew and insertion delay
+closure.rst          the changes for review R15 to R17 and the clean rehearsal run
+ir.rst               the static drop of both levels at SS and TT, added up
+release.rst          the release run of 1.0 from a clean clone
 ==================== =============================================================

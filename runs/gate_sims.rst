@@ -13,10 +13,11 @@ Running the checks
 ------------------
 
 The targets are in the make include in ``tools/``, where the simulator is
-named::
+named, and ``make final-checks`` runs ``gate`` and ``gate-offon-bad`` on the
+final netlists::
 
-    make -f tools/gatesim.mk gate
-    make -f tools/gatesim.mk gate-offon GATE_TILE_NETLIST=build/tile/9_final.v
+    make gate GATE_TILE_NETLIST=build/tile/9_final.v GATE_TOP_DB=build/top/10_final.odb
+    make gate-offon-bad GATE_TILE_NETLIST=build/tile/9_final.v GATE_TOP_DB=build/top/10_final.odb
 
 Every check takes its netlists as make variables, so you can rerun it on
 the final netlists as they appear. The testbenches and the netlist script
@@ -29,12 +30,13 @@ The kit has Verilog models for RVT cells only. The design uses LVT and
 SLVT cells with the same functions, so a renamed copy of the models is
 written to ``build/gatesim/`` at run time.
 
-Signed-off netlists
--------------------
+Release netlists
+----------------
 
-``make final-checks`` ran every check on the netlists of the signed-off
-layouts: the tile's ``9_final.v`` and the top written from its
-``10_final`` database (with the ECO hold margin of 15 ps). All five pass.
+``make release`` of commit ``4dd1439`` ran every check on the netlists of
+the released layouts, the tile's ``build/tile/9_final.v`` and the top
+written from ``build/top/10_final.odb`` into ``build/gatesim/wiq_top.v``,
+with the tile netlist in ``u_tile0`` to ``u_tile7``. All six pass.
 
 =============== =============================================================
 Check           Result
@@ -45,26 +47,30 @@ scan, top       11 chains (2,192 and 2,188 flops through the tiles, 689, 690
 reset, tile     every output known after reset
 reset, top      every output known after reset, ``cred_hold`` low 3 cycles and
                 ``cred_vec_hold`` 10 cycles after ``rst_n`` rises
-off and on      1,439 cycles; no unknown left the clamps while tiles 4 to 7
-                were unknown, and all eight banks issued again after the row
-                came back (230 s)
+off and on      1,442 cycles; no unknown at any output or top register while
+                the clamps were closed, and all eight banks issued again after
+                the row reset (333 s)
+off and on, bad the clamps held open while the tiles are unknown: the
+                testbench fails as it must (321 s)
 =============== =============================================================
 
 Netlists
 --------
 
-======== ================================== ====================================
-Level    Netlist                            State
-======== ================================== ====================================
-tile     ``build/tile/3_stitched.v``        placed, chains stitched, no clock
-                                            tree
-tile     ``build/tile/9_final.v``           routed, with clock tree (second run)
-top      ``build/gatesim/wiq_top.v``        written from ``build/top/5_groute``
-                                            (placed, global route, no clock
-                                            tree)
-======== ================================== ====================================
+The last runs simulated these netlists.
 
-At the top, the tile netlist is linked into ``u_tile0`` to ``u_tile7``.
+======== ======================================== ==============================
+Level    Netlist                                  State
+======== ======================================== ==============================
+tile     ``build/tile/9_final.v``                 routed, clock tree, ECO, fill
+                                                  (release ``4dd1439``)
+top      ``build/gatesim/wiq_top.v``, written     routed, clock trees, ECO with
+         from ``build/top/10_final.odb``          the hold margin, fill (release
+                                                  ``4dd1439``)
+======== ======================================== ==============================
+
+Earlier runs used the stitched tile ``3_stitched.v`` and the top's global
+route ``5_groute`` before the layouts were final.
 
 Scan shift
 ----------
@@ -141,41 +147,99 @@ The testbench acts as rename with a credit counter per bank. It sends ops at
 random to all eight banks, a quarter of them with a second source that is
 woken on a wakeup bus up to 5 cycles later. Every issued op is matched by
 destination tag against the ops that its bank holds, with its payload index
-and op class. In every cycle it checks all outputs, and all 1,438 flops of
-``wiq_top`` (including the synchronizers), for unknown values. The run
-follows the off and on sequences of the interface.
+and op class. The run follows the off and on sequences of the interface.
 
 #. 400 cycles of traffic with ``LIMIT_4`` to ``LIMIT_7`` at 24 and
    ``LIMIT_1`` at 30.
 #. The limits return to ENTRIES. Banks 4 to 7 get no more ops and drain.
-#. ``pwr_vec_iso`` rises between clock edges. 0.1 ns later every output pin
-   of ``u_tile4`` to ``u_tile7`` is forced unknown. The rail is taken down
-   as well: every flop output in those tiles is forced unknown, the tiles'
+#. ``pwr_vec_iso`` rises between clock edges. 0.1 ns later every output of
+   ``u_tile4`` to ``u_tile7`` is forced unknown. The rail is taken down as
+   well. Every flop output in those tiles is forced unknown, the tiles'
    clocks are pulsed once, and the flop forces are released, so the flops
    hold unknown state.
-#. 200 cycles with traffic on banks 0 to 3. For 20 of them ops are also
-   sent to banks 4 to 7, which must be dropped with their credits returned
-   and counted in ``SNAP_DROPPED``.
-#. The output forces are released (rail back), and ``pwr_vec_iso`` falls.
+#. 200 cycles with traffic on banks 0 to 3. For 20 of them ops are also sent
+   to banks 4 to 7, which must be dropped with their credits returned and
+   counted in ``SNAP_DROPPED``.
+#. The output forces are released (rail back), and 4 cycles later
+   ``pwr_vec_iso`` falls.
 #. 400 cycles of traffic on all eight banks, then a full drain.
 
-============================================ =================================
-Figure                                       Result
-============================================ =================================
-``cred_vec_hold`` high after ``pwr_vec_iso`` 2 cycles
-flops of tiles 4 to 7 unknown, rail down     7,260 of 8,756
-ops dropped, ``SNAP_DROPPED``                59, reads 59
-``cred_vec_hold`` low after ``pwr_vec_iso``  10 cycles
-flops of tiles 4 to 7 unknown after the      6,668 (entry fields and sources
-row reset                                    that are not reset)
-ops issued by banks 0 to 7 (seed 1)          995, 1,024, 1,002, 973, 784, 791,
-                                             797, 816, all matched
-unknown values on outputs or top flops       none in 1,439 cycles
-============================================ =================================
+Before each run ``gatenet.py`` reads the netlists and writes the lists that
+the testbench uses. The 128 outputs of the switched tiles are taken from the
+tile's ports, and the run fails unless each of them is read by an AND clamp
+cell and by nothing else. The registers of the top are its 1,438 flops,
+synchronizers included, and the 4 row clock gates, whose enable is checked.
+The clamps are closed while ``pwr_vec_iso`` or ``cred_vec_hold`` is high.
 
-Seeds 2 and 3 pass as well, and so does seed 1 with the routed tile netlist.
-A run took 34 to 74 s, and up to six minutes while a sign-off run shared the
-machine. The scan and reset checks take one or two seconds each.
+================================================ =============================
+Check                                            When
+================================================ =============================
+every register of the top known                  every cycle
+every output known, ``reg_rdata`` and            every cycle and after every
+``scan_out`` included                            output change, clamps closed
+outputs of banks 4 to 7 and all 128 clamp cell   clamps closed
+outputs at zero
+``rst`` of each of tiles 4 to 7 high at 2 or     rail back to clamps open
+more row clock edges
+at least 20 ops issued by every bank             after the row came back
+================================================ =============================
+
+Bits of ``scan_out`` from chains 0 to 3 and 8 to 10 that are unknown before
+the off are excused, because those chains end on data flops without reset.
+In the release run they were bits 0 and 2.
+
+================================================ ==============================
+Figure (release netlists, seed 1)                Result
+================================================ ==============================
+cycles checked                                   1,442
+cycles with the clamps closed                    282
+cycles with ``pwr_vec_iso`` high                 273
+cycles with the tile outputs forced unknown      269
+outputs of tiles 4 to 7 unknown, rail down       128 of 128
+flops of tiles 4 to 7 unknown, rail down         7,306 of 8,756
+``cred_vec_hold`` high after ``pwr_vec_iso``     2 cycles
+rises
+ops dropped, ``SNAP_DROPPED``                    55, reads 55
+``cred_vec_hold`` low after ``pwr_vec_iso``      10 cycles
+falls
+row clock edges with the row reset, each tile    8
+first issue after ``pwr_vec_iso`` falls, banks   17, 16, 16, 15 cycles
+4 to 7
+output samples checked with the clamps closed    568
+unknown outputs, unknown top registers or open   none
+clamps while the clamps were closed
+================================================ ==============================
+
+==== ==== ==== ==== ==== ==== ==== ==== ====
+Ops issued after the row came back, by bank
+---------------------------------------------
+Seed 0    1    2    3    4    5    6    7
+==== ==== ==== ==== ==== ==== ==== ==== ====
+1    279  272  293  292  275  271  270  278
+==== ==== ==== ==== ==== ==== ==== ==== ====
+
+By the end of the drain every kept op was issued: 4,056 of the 4,056 sent
+to banks 0 to 3, and 3,130 of the 3,185 sent to banks 4 to 7, whose other 55
+were the drops. Only seed 1 was run on the release netlists. Seed 2 passed
+on the netlists of the first sign-off (1,439 cycles, 56 drops).
+
+With the clamps held open
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gate-offon-bad`` runs the same testbench with ``+bad=clamp_open``.
+While the tile outputs are forced unknown, the enable pin of every clamp
+cell is held high, which is the clamp enable held low. The run ends when the
+rail is back. The target passes only when the testbench fails with unknown
+outputs and unknown registers of the top while the clamps should be closed.
+On the release netlists it failed as required::
+
+    offon: cycles: 1021 checked, 269 with the clamps closed, 269 with pwr_vec_iso high, 269 with the tile outputs forced unknown
+    offon: while the clamps were closed: 543 output samples checked, 542 unknown, 264 cycles with registers of wiq_top unknown, 269 cycles with clamp outputs not zero
+    offon: 2962 errors
+    FAIL
+
+The one sample that stayed known was taken after ``pwr_vec_iso`` rose and
+before the tiles went unknown.
 
 Seen to fail
 ------------
@@ -208,8 +272,6 @@ wrong). The simulator's own messages of these runs are in
 Not checked
 -----------
 
-- The top netlist is the placed one, without clock tree or hold repair.
-  The checks must be repeated on the final netlists of both levels.
 - The cells run without delays. A race between clock branches of different
   depth would show as compare errors, and none appeared, also with the
   clock tree of ``9_final.v``. Timing itself is left to sign-off.
@@ -221,6 +283,8 @@ Not checked
   count these cycles and do not fail them. If the chip needs quiet scan
   outputs, the chain order or a gate on ``scan_out`` must change.
 - The rail model is the forces above. The cell models have no supply pins,
-  and 1,496 flops of tiles 4 to 7 keep a known value through the pulse (the
-  age copy reloads the top's order). Isolation while the row still holds
-  ops, and ``pwr_vec_iso`` during ``rst_n``, are not run.
+  and 1,450 flops of tiles 4 to 7 keep a known value through the pulse (the
+  age copy reloads the top's order). ``pwr_vec_iso`` during ``rst_n`` is not
+  run here (the testbench's ``vecrow`` run covers it on RTL and netlists).
+- The clamp enable is simulated without delays, so a glitch on it is left
+  to timing.

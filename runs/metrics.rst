@@ -104,26 +104,41 @@ of it. Insertion delay, the spread with derates, the largest leaf fanout and
 the offset of the tiles' registers from the top's are printed without a
 limit.
 
-Signed-off layouts
-------------------
+Release layouts
+---------------
 
-``make final-checks`` ran every measurement on the layouts of both levels'
-full sign-off runs (``build/signoff_tile`` and ``build/signoff_top``, the top
-with the ECO hold margin of 15 ps). All four pass. The sections after this
-one describe the first runs, on earlier layouts.
+``make release`` of commit ``4dd1439`` ran every measurement on the layouts
+of both levels' release sign-off runs (``build/signoff_tile`` and
+``build/signoff_top``). All six pass. The figures equal those of the clean
+rehearsal run of ``0401aae`` (closure record). The sections after this one
+describe the first runs, on earlier layouts.
 
 =================== ============================================== ======
 Measurement         Figures                                        Result
 =================== ============================================== ======
-utilization         tile 51.7% at the floorplan, channels 10.044   PASS
-                    um, bands 11.88 um
-SLVT share          tile 2.0%, top 18.2%, block 3.5%               PASS
-clock skew          tile 20.0 ps (151.3 ps insertion), top clk     PASS
-                    15.0 ps (342.4 ps), reg_clk 1.8 ps (77.5 ps);
-                    tiles' registers 6.8 ps from the top's mean
-flat timing         setup +68.8 ps at SS, hold +26.4 ps at SS and  PASS
-                    +8.0 ps at FF, func and vecoff
+utilization         tile 51.7% at the floorplan and 59.3% final,   PASS
+                    channels 10.044 um, bands 11.88 um
+SLVT share          tile 1.5% (327 of 22,123), top 15.7% (2,889    PASS
+                    of 18,416), block 2.8%
+clock skew          tile 23.5 ps at SS (158.5 ps insertion), 20.0  PASS
+                    ps at FF (93.4 ps); top clk 16.2 ps (326.8
+                    ps), 14.5 ps at FF (199.1 ps); reg_clk 3.4 ps
+                    (84.3 ps); tile pins at 160.7 ps, tiles'
+                    registers 7.6 ps before the top's mean
+flat timing         setup +68.8 ps at SS, hold +22.2 ps at SS and  PASS
+                    +5.2 ps at FF, func and vecoff
+placed instances    tile 22,123 (22,929 with taps), top 18,416     PASS
+                    (20,688), block 195,400 (204,120); synthesized
+                    18,317, 9,905 and 156,441
+drop sums           SS and TT, every tile within the shares and    PASS
+                    the 3% at 1.25 times the power (runs/ir.rst)
 =================== ============================================== ======
+
+Flat hold at FF (+5.2 ps) is 1.9 ps below the tile's own figure (+7.1 ps).
+The cause was not traced further, since both are positive. ``make cells`` counts
+logic cells of each final layout, with taps beside them and fill left out,
+and fails if the top does not hold eight tiles. ``make drop`` is described
+in the IR record.
 
 Results
 -------
