@@ -100,7 +100,7 @@ the committed files.
 sign-off run compares its main figures.
 
 The test command is `make ci`, which `.ci/run` calls. In a fresh clone of
-commit `7689661` with an empty home folder it passed all 14 steps in 12
+commit `c23e440` with no home folder set it passed all 14 steps in 12
 minutes. It runs the testbench with mutants and coverage at both levels, the
 bad off sequence, synthesis, the tile through scan stitching, equivalence of
 that netlist with the RTL, the early constraint check of both levels and the
