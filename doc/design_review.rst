@@ -134,10 +134,14 @@ Findings
        raised below two free groups, at most 15 of the 16 groups are ever
        live under legal traffic.
      - minor
-     - None. The reserve of two is safe, and sustained issue needs about
-       three live groups. The sixteenth group is only a spare.
-     - Testbench run ``groups`` (peak of 15 live groups with ``cred_hold``
-       high).
+     - Release 1.0 kept the reserve of two, which is safe, since sustained
+       issue needs about three live groups. Release 1.1 raises ``cred_hold``
+       only when no group is free (ECO 1, reviewed below), so all 16 groups
+       can be live.
+     - Testbench run ``groups`` on the patched RTL (peak of 16 live groups,
+       ``FIGURE live_groups``, and its directed cases at the last free
+       group), the reset case in run ``rst``, and the same bench failing on
+       the RTL of release 1.0. ECO 1 sign-off (runs/, ECO 1 record).
 
 Review of the changes after the first sign-off
 ----------------------------------------------
@@ -194,7 +198,8 @@ three are in the plan and the design.
 
 The ``cred_hold`` reserve of one free group was found without fault. An op
 kept in cycle N with no open group needs ``cred_hold`` low in N-1, so a group
-was free in N-1, and none was allocated in N-1. The case would let all 16
-groups be live (R14). It is not in the design, because after RTL freeze it
-must go in as an ECO with its own sign-off configuration, and the reference
-model and the ``groups`` run must change with it.
+was free in N-1, and none was allocated in N-1. The case lets all 16 groups be
+live (R14). Because it came after RTL freeze, it went in as ECO 1 of release
+1.1: an RTL patch applied to a copy, a scripted ECO stage on the routed top of
+release 1.0 and a sign-off configuration of its own, with the reference model
+and the ``groups`` run changed with it.

@@ -129,10 +129,14 @@ ops of up to four consecutive cycles.
   the cycle in which the op's ``iss_valid`` is high. While ``row_off`` is high
   the counts of banks 4 to 7 read as zero and are cleared.
 - ``cred_hold`` is high in cycle N if the core reset was active in cycle N-1,
-  or if fewer than two groups are free in cycle N. It is therefore high in
-  reset, high in the first cycle after the internal reset ends and low from
-  the second cycle on. This reserve guarantees a group for a cycle that
-  rename has already committed.
+  or if no group is free in cycle N. It is therefore high in reset, high in
+  the first cycle after the internal reset ends and low from the second cycle
+  on. One free group is enough in reserve for a cycle that rename has already
+  committed: an op kept in cycle N that finds no open group saw ``cred_hold``
+  low in N-1, so a group was free in N-1, and no group was allocated in N-1,
+  or it would still be open in N. All 16 groups can therefore be live at
+  once. Release 1.0 raised ``cred_hold`` while fewer than two groups were
+  free, so at most 15 groups were ever live there.
 
 Age order is a total order of the groups. After reset a higher-numbered group
 counts as older than a lower-numbered one; each allocation makes the

@@ -264,6 +264,8 @@ def main():
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--top", default="wiq_top")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--check", action="store_true",
+                        help="only compare: fail unless every register's next state already matches")
     args = parser.parse_args()
 
     functions, outputs = read_functions(args.libs)
@@ -334,7 +336,9 @@ def main():
         d_layout = layout.cells[register][1]["D"]
         same = patched_words.word(d_patched) == layout_words.word(d_layout)
         print(f"eco_cone: {register}: next state {'unchanged' if same else 'changed'}")
-        if same:
+        if same or args.check:
+            if not same:
+                registers.append({"name": register, "pin": "D", "net": None})
             continue
         registers.append({"name": register, "pin": "D", "net": place(d_patched)})
 
@@ -358,6 +362,10 @@ def main():
     for master, count in sorted(masters.items()):
         print(f"eco_cone:   {count:4d} {master}")
     print(f"eco_cone: wrote {args.out}")
+    if args.check:
+        differ = len(changed) + len(registers)
+        print(f"eco_cone: check {'FAIL' if differ else 'PASS'}, {differ} registers whose next state differs")
+        return 1 if differ else 0
     return 1 if changed else 0
 
 
