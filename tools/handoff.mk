@@ -7,7 +7,7 @@ HANDOFF_CONSTRAINTS = $(HANDOFF_WORK)/repo/constraints
 HANDOFF_SDC = $(foreach mode,func shift,$(HANDOFF_WORK)/sdc/wiq_tile_$(mode).sdc) \
               $(foreach mode,func vecoff shift,$(HANDOFF_WORK)/sdc/wiq_top_$(mode).sdc)
 
-.PHONY: handoff-sdc
+.PHONY: handoff-sdc handoff-eco1-sdc
 
 # One session a mode, on the final database with sign-off's extraction, after the sources are checked
 $(HANDOFF_WORK)/sdc/wiq_tile_%.sdc: handoff-prepare flow/handoff_sdc.tcl
@@ -23,3 +23,27 @@ $(HANDOFF_WORK)/sdc/wiq_top_%.sdc: handoff-prepare flow/handoff_sdc.tcl
 	  $(HANDOFF_PNR_RUN) -log $(HANDOFF_WORK)/logs/wiq_top_$*.log flow/handoff_sdc.tcl
 
 handoff-sdc: $(HANDOFF_SDC)
+
+# Release 1.1: the tile of release 1.0 beside the ECO top, in a work folder of its own
+# TOP_RESULTS points the top's session at the ECO's results, where load.tcl would otherwise read
+# the top of release 1.0.
+HANDOFF_ECO1_WORK ?= build/handoff_eco1_work
+HANDOFF_ECO1_TOP = build/eco1/top
+HANDOFF_ECO1_CONSTRAINTS = $(HANDOFF_ECO1_WORK)/repo/constraints
+HANDOFF_ECO1_SDC = $(foreach mode,func shift,$(HANDOFF_ECO1_WORK)/sdc/wiq_tile_$(mode).sdc) \
+                   $(foreach mode,func vecoff shift,$(HANDOFF_ECO1_WORK)/sdc/wiq_top_$(mode).sdc)
+
+$(HANDOFF_ECO1_WORK)/sdc/wiq_tile_%.sdc: handoff-eco1-prepare flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_ECO1_WORK)/logs
+	HANDOFF_LEVEL=tile HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(HANDOFF_ECO1_CONSTRAINTS) \
+	HANDOFF_SPEF=build/signoff_tile/parasitics/SS.spef HANDOFF_SDC=$@ \
+	  $(HANDOFF_PNR_RUN) -log $(HANDOFF_ECO1_WORK)/logs/wiq_tile_$*.log flow/handoff_sdc.tcl
+
+$(HANDOFF_ECO1_WORK)/sdc/wiq_top_%.sdc: handoff-eco1-prepare flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_ECO1_WORK)/logs
+	TOP_RESULTS=$(abspath $(HANDOFF_ECO1_TOP)) \
+	HANDOFF_LEVEL=top HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(HANDOFF_ECO1_CONSTRAINTS) \
+	HANDOFF_SPEF=build/signoff_eco1/parasitics/SS.spef HANDOFF_SDC=$@ \
+	  $(HANDOFF_PNR_RUN) -log $(HANDOFF_ECO1_WORK)/logs/wiq_top_$*.log flow/handoff_sdc.tcl
+
+handoff-eco1-sdc: $(HANDOFF_ECO1_SDC)
