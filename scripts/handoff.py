@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import dataclasses
 import hashlib
 import json
 import re
@@ -12,26 +13,12 @@ import sys
 from dataclasses import dataclass
 from pathlib import Path
 
-HANDOFF = Path("build/handoff")
-WORK = Path("build/handoff_work")
-REPO_COPY = WORK / "repo"
-COMMIT_FILE = REPO_COPY / "COMMIT"
-SDC_DIR = WORK / "sdc"
 CORNERS = ("ss", "tt", "ff")
-MODES = {
-    "wiq_tile": ("func", "shift"),
-    "wiq_top": ("func", "vecoff", "shift"),
-}
 MODE_NAMES = {
     "func": "the functional mode",
     "vecoff": "the mode with the vector row isolated",
     "shift": "the scan shift mode",
 }
-SIGNOFF = {"wiq_tile": Path("build/signoff_tile"), "wiq_top": Path("build/signoff_top")}
-FINAL_DEF = {"wiq_tile": Path("build/tile/9_final.def"), "wiq_top": Path("build/top/10_final.def")}
-GDS = {"wiq_tile": Path("build/tile/wiq_tile.gds"), "wiq_top": Path("build/top/wiq_top.gds")}
-LEF = {"wiq_tile": Path("build/top/tile/wiq_tile.lef"), "wiq_top": Path("build/top/views/wiq_top.lef")}
-VIEWS = {"wiq_tile": Path("build/tile/views"), "wiq_top": Path("build/top/views")}
 REPO_FILES = ("upf/wiq_top.upf", "doc/pin_order.rst")
 
 # None of these may stand in a hand-off SDC, which must read without the project and the sign-off helper
@@ -44,11 +31,79 @@ SDC_FORBIDDEN = (
 )
 
 
+@dataclass(frozen=True)
+class Level:
+    design: str
+    config: str
+    release: str
+    modes: tuple
+    signoff: Path
+    final_def: Path
+    gds: Path
+    lef: Path
+    views: Path
+
+
+@dataclass(frozen=True)
+class Release:
+    name: str
+    levels: tuple
+    folder: Path
+    work: Path
+    pin_order_fix: str
+    copies: tuple = ()
+    previous: str = ""
+
+    @property
+    def top(self):
+        return next(level for level in self.levels if level.design == "wiq_top")
+
+    @property
+    def repo_copy(self):
+        return self.work / "repo"
+
+    @property
+    def commit_file(self):
+        return self.repo_copy / "COMMIT"
+
+    @property
+    def sdc_dir(self):
+        return self.work / "sdc"
+
+    # Files that both releases share carry both names
+    @property
+    def shared(self):
+        return f"{self.previous} and {self.name}" if self.previous else self.name
+
+
+# Sources of each release
+TILE = Level("wiq_tile", "wiq_tile", "1.0", ("func", "shift"), Path("build/signoff_tile"),
+             Path("build/tile/9_final.def"), Path("build/tile/wiq_tile.gds"),
+             Path("build/top/tile/wiq_tile.lef"), Path("build/tile/views"))
+TOP = Level("wiq_top", "wiq_top", "1.0", ("func", "vecoff", "shift"), Path("build/signoff_top"),
+            Path("build/top/10_final.def"), Path("build/top/wiq_top.gds"),
+            Path("build/top/views/wiq_top.lef"), Path("build/top/views"))
+ECO1_TOP = Level("wiq_top", "wiq_top-eco1", "1.1", ("func", "vecoff", "shift"), Path("build/signoff_eco1"),
+                 Path("build/eco1/top/10_final.def"), Path("build/eco1/top/wiq_top.gds"),
+                 Path("build/eco1/top/views/wiq_top.lef"), Path("build/eco1/top/views"))
+
+# Release 1.1 is signed off on the patched copy of the sources, so the copy is held to the
+# sign-off record as it stands, like a layout.
+RELEASES = {
+    "1.0": Release("1.0", (TILE, TOP), Path("build/handoff"), Path("build/handoff_work"),
+                   "write it again with make top-pin-order"),
+    "1.1": Release("1.1", (TILE, ECO1_TOP), Path("build/handoff_eco1"), Path("build/handoff_eco1_work"),
+                   "ECO 1 must keep the pin order of release 1.0", copies=(Path("build/eco1/src"),),
+                   previous="1.0"),
+}
+
+
 @dataclass
 class Item:
     target: str
     source: Path
     purpose: str
+    release: str
 
 
 def say(text):
@@ -73,28 +128,34 @@ def git(*args):
     return subprocess.run(["git", *args], check=True, capture_output=True, text=True).stdout
 
 
-def items():
+def items(release):
     found = []
-    for design, modes in MODES.items():
-        signoff = SIGNOFF[design]
-        found.append(Item(f"{design}/{design}.gds", GDS[design],
-                          "Layout, with the kit's cells" + (" and the tiles' layout" if design == "wiq_top" else "")))
-        found.append(Item(f"{design}/{design}.lef", LEF[design],
-                          "Abstract with open M3 pins, as the top is routed and signed off against it"
-                          if design == "wiq_tile" else "Abstract for placing and routing the core"))
+    for level in release.levels:
+        design = level.design
+        signoff = level.signoff
+
+        def add(target, source, purpose):
+            found.append(Item(f"{design}/{target}", source, purpose, level.release))
+
+        add(f"{design}.gds", level.gds,
+            "Layout, with the kit's cells" + (" and the tiles' layout" if design == "wiq_top" else ""))
+        add(f"{design}.lef", level.lef,
+            "Abstract with open M3 pins, as the top is routed and signed off against it"
+            if design == "wiq_tile" else "Abstract for placing and routing the core")
         for corner in CORNERS:
-            found.append(Item(f"{design}/{design}_{corner}.lib", VIEWS[design] / f"{design}_{corner}.lib",
-                              f"Timing model at the {corner.upper()} corner"))
-        found.append(Item(f"{design}/{design}.v", signoff / "layout/final.v",
-                          "Netlist of the final layout, as sign-off read it"))
+            add(f"{design}_{corner}.lib", level.views / f"{design}_{corner}.lib",
+                f"Timing model at the {corner.upper()} corner")
+        add(f"{design}.v", signoff / "layout/final.v", "Netlist of the final layout, as sign-off read it")
         for corner in CORNERS:
-            found.append(Item(f"{design}/{design}_{corner}.spef", signoff / f"parasitics/{corner.upper()}.spef",
-                              f"Parasitics of the final layout for the {corner.upper()} corner"))
-        for mode in modes:
-            found.append(Item(f"{design}/{design}_{mode}.sdc", SDC_DIR / f"{design}_{mode}.sdc",
-                              f"Constraints of {MODE_NAMES[mode]}, with propagated clocks"))
-    found.append(Item("wiq_top.upf", REPO_COPY / "upf/wiq_top.upf", "Power intent of the core"))
-    found.append(Item("pin_order.rst", REPO_COPY / "doc/pin_order.rst", "Pin order of the core on each die edge"))
+            add(f"{design}_{corner}.spef", signoff / f"parasitics/{corner.upper()}.spef",
+                f"Parasitics of the final layout for the {corner.upper()} corner")
+        for mode in level.modes:
+            add(f"{design}_{mode}.sdc", release.sdc_dir / f"{design}_{mode}.sdc",
+                f"Constraints of {MODE_NAMES[mode]}, with propagated clocks")
+    found.append(Item("wiq_top.upf", release.repo_copy / "upf/wiq_top.upf", "Power intent of the core",
+                      release.shared))
+    found.append(Item("pin_order.rst", release.repo_copy / "doc/pin_order.rst",
+                      "Pin order of the core on each die edge", release.shared))
     return found
 
 
@@ -108,11 +169,13 @@ def missing(paths):
     return problems
 
 
-def read_report(design):
-    path = SIGNOFF[design] / "report.json"
+def read_report(level):
+    path = level.signoff / "report.json"
     if not path.is_file():
-        return None, [f"{path} is missing, so {design} has no sign-off"]
+        return None, [f"{path} is missing, so {level.config} has no sign-off"]
     report = json.loads(path.read_text())
+    if report.get("name") != level.config:
+        return report, [f"{path} is the sign-off of {report.get('name')}, not of {level.config}"]
     if report.get("verdict") != "PASS":
         return report, [f"{path} gives the verdict {report.get('verdict')}, not PASS"]
     return report, []
@@ -132,28 +195,29 @@ def committed(revision, name):
     return result.stdout if result.returncode == 0 else None
 
 
-def export_repo_files(revision):
+def export_repo_files(release, revision):
     names = git("ls-tree", "-r", "--name-only", revision, "constraints").split() + list(REPO_FILES)
     changed = 0
     for name in names:
         data = committed(revision, name)
         if data is None:
             fail([f"{name} is not in commit {revision}"])
-        changed += write_if_changed(REPO_COPY / name, data)
-    say(f"exported {len(names)} files of {revision[:12]} into {REPO_COPY}, {changed} changed")
+        changed += write_if_changed(release.repo_copy / name, data)
+    say(f"exported {len(names)} files of {revision[:12]} into {release.repo_copy}, {changed} changed")
 
 
 # Check that the layouts drawn on and the commit's sources are those that sign-off recorded
-def signed_off_inputs(reports, revision):
-    layout = drawn_sources() | set(FINAL_DEF.values())
+def signed_off_inputs(release, reports, revision):
+    layout = drawn_sources(release) | final_defs(release)
     problems = []
     checked = 0
-    for design, report in reports.items():
-        for name, recorded in report["inputs"].items():
+    for level in release.levels:
+        for name, recorded in reports[level.config]["inputs"].items():
             if name.startswith("build/"):
-                if Path(name) not in layout:
+                path = Path(name)
+                if path not in layout and not any(path.is_relative_to(copy) for copy in release.copies):
                     continue
-                digest = sha256(name) if Path(name).is_file() else None
+                digest = sha256(name) if path.is_file() else None
                 where = name
             else:
                 data = committed(revision, name)
@@ -163,13 +227,17 @@ def signed_off_inputs(reports, revision):
             if digest is None:
                 problems.append(f"{where} is missing")
             elif digest != recorded:
-                problems.append(f"{where} differs from the file that {design} was signed off with")
+                problems.append(f"{where} differs from the file that {level.config} was signed off with")
     say(f"{checked} inputs compared with the sign-off records")
     return problems
 
 
-def drawn_sources():
-    return {item.source for item in items() if not item.source.is_relative_to(WORK)}
+def drawn_sources(release):
+    return {item.source for item in items(release) if not item.source.is_relative_to(release.work)}
+
+
+def final_defs(release):
+    return {level.final_def for level in release.levels}
 
 
 # The commit, marked dirty where it is HEAD and the work tree has changes
@@ -179,42 +247,43 @@ def describe(revision):
     return sha, sha + ("-dirty" if dirty else "")
 
 
-def prepare(revision):
+def prepare(release, revision):
     reports = {}
     problems = []
-    for design in MODES:
-        report, found = read_report(design)
+    for level in release.levels:
+        report, found = read_report(level)
         problems += found
         if report is not None:
-            reports[design] = report
-    sources = sorted(drawn_sources() | set(FINAL_DEF.values()), key=str)
-    sources += [path.with_suffix(".odb") for path in FINAL_DEF.values()]
+            reports[level.config] = report
+    sources = sorted(drawn_sources(release) | final_defs(release), key=str)
+    sources += [level.final_def.with_suffix(".odb") for level in release.levels]
     problems += missing(sources)
     if problems:
         fail(problems)
     say(f"{len(sources)} files of the layouts and their sign-off present, sign-off PASS at both levels")
 
     sha, version = describe(revision)
-    problems = signed_off_inputs(reports, sha)
+    problems = signed_off_inputs(release, reports, sha)
     if problems:
         fail(problems)
-    export_repo_files(sha)
-    problems = pin_order_current()
+    export_repo_files(release, sha)
+    problems = pin_order_current(release)
     if problems:
         fail(problems)
-    write_if_changed(COMMIT_FILE, (version + "\n").encode())
+    write_if_changed(release.commit_file, (version + "\n").encode())
     say(f"sources ready at commit {version}")
 
 
-def pin_order_current():
+def pin_order_current(release):
     """The committed pin order must be the one that the final top layout gives."""
-    written = WORK / "pin_order_from_layout.rst"
-    command = [sys.executable, "flow/top/pin_order.py", str(FINAL_DEF["wiq_top"]), "-o", str(written)]
+    final_def = release.top.final_def
+    written = release.work / "pin_order_from_layout.rst"
+    command = [sys.executable, "flow/top/pin_order.py", str(final_def), "-o", str(written)]
     if subprocess.run(command, stdout=subprocess.DEVNULL).returncode != 0 or not written.is_file():
-        return [f"the pin order could not be written from {FINAL_DEF['wiq_top']}"]
-    if written.read_bytes() != (REPO_COPY / "doc/pin_order.rst").read_bytes():
-        return [f"doc/pin_order.rst differs from the pin order of {FINAL_DEF['wiq_top']}; write it again with make top-pin-order"]
-    say(f"doc/pin_order.rst equals the pin order of {FINAL_DEF['wiq_top']}")
+        return [f"the pin order could not be written from {final_def}"]
+    if written.read_bytes() != (release.repo_copy / "doc/pin_order.rst").read_bytes():
+        return [f"doc/pin_order.rst differs from the pin order of {final_def}; {release.pin_order_fix}"]
+    say(f"doc/pin_order.rst equals the pin order of {final_def}")
     return []
 
 
@@ -242,17 +311,17 @@ def check_sdc(path, netlist_names):
     return problems, len(pins)
 
 
-def collect():
-    entries = items()
-    problems = missing([item.source for item in entries] + [COMMIT_FILE])
+def collect(release):
+    entries = items(release)
+    problems = missing([item.source for item in entries] + [release.commit_file])
     if problems:
         fail(problems)
 
     # Check the constraints against the netlists that go with them
-    for design, modes in MODES.items():
-        netlist_names = instances(SIGNOFF[design] / "layout/final.v")
-        for mode in modes:
-            path = SDC_DIR / f"{design}_{mode}.sdc"
+    for level in release.levels:
+        netlist_names = instances(level.signoff / "layout/final.v")
+        for mode in level.modes:
+            path = release.sdc_dir / f"{level.design}_{mode}.sdc"
             found, pins = check_sdc(path, netlist_names)
             problems += found
             if not found:
@@ -261,57 +330,92 @@ def collect():
         fail(problems)
 
     # Copy into a fresh folder
-    if HANDOFF.exists():
-        shutil.rmtree(HANDOFF)
-    version = COMMIT_FILE.read_text().strip()
+    folder = release.folder
+    if folder.exists():
+        shutil.rmtree(folder)
+    version = release.commit_file.read_text().strip()
     rows = []
     for item in entries:
-        target = HANDOFF / item.target
+        target = folder / item.target
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(item.source, target)
         digest = sha256(target)
         if digest != sha256(item.source):
             fail([f"{target} differs from {item.source} after the copy"])
-        rows.append({"file": item.target, "size_bytes": target.stat().st_size, "sha256": digest,
-                     "commit": version, "source": str(item.source), "purpose": item.purpose})
+        row = {"file": item.target, "size_bytes": target.stat().st_size, "sha256": digest, "commit": version}
+        if release.previous:
+            row["release"] = item.release
+        row.update({"source": str(item.source), "purpose": item.purpose})
+        rows.append(row)
         say(f"copied {item.source} to {target}")
 
     # Write the manifest in both forms
-    with open(HANDOFF / "MANIFEST.csv", "w", newline="") as stream:
+    with open(folder / "MANIFEST.csv", "w", newline="") as stream:
         writer = csv.DictWriter(stream, fieldnames=list(rows[0]))
         writer.writeheader()
         writer.writerows(rows)
     width = max(len(row["file"]) for row in rows)
-    lines = [
-        "Whirligig-IQ hand-off",
-        "",
+    lines = ["Whirligig-IQ hand-off" + (f", release {release.name}" if release.previous else ""), ""]
+    if release.previous:
+        lines += [
+            f"Release {release.name} changes only wiq_top. The files of wiq_tile are those of",
+            f"release {release.previous}, and the UPF and pin order are the same in both releases.",
+            "",
+        ]
+    lines += [
         f"Commit: {version}",
         f"Files: {len(rows)}, {sum(row['size_bytes'] for row in rows)} bytes",
         "",
     ]
     for row in rows:
+        origin = "from "
+        if release.previous:
+            origin = ("releases " if row["release"] == release.shared else "release ") + f"{row['release']}, from "
         lines.append(f"{row['file']:<{width}}  {row['size_bytes']:>11}  {row['sha256']}")
-        lines.append(f"{'':<{width}}  {row['purpose']} (from {row['source']})")
-    (HANDOFF / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
+        lines.append(f"{'':<{width}}  {row['purpose']} ({origin}{row['source']})")
+    (folder / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
 
     # Read the manifest back against the copies
-    problems = verify(HANDOFF)
+    problems = verify(folder, release)
     if problems:
         fail(problems)
-    say(f"PASS, {len(rows)} files in {HANDOFF}, commit {version}")
+    say(f"PASS, {len(rows)} files in {folder}, commit {version}")
 
 
-def verify(folder):
+# A manifest without a release column is one of release 1.0
+def manifest_release(rows, fields):
+    if "release" not in fields:
+        return RELEASES["1.0"]
+    labels = {row["release"] for row in rows}
+    named = [release for release in RELEASES.values() if release.previous and release.name in labels]
+    return named[-1] if named else None
+
+
+def verify(folder, release=None):
     problems = []
     manifest = folder / "MANIFEST.csv"
     if not manifest.is_file():
         return [f"{manifest} is missing"]
     with open(manifest, newline="") as stream:
-        rows = list(csv.DictReader(stream))
-    expected = {item.target for item in items()}
+        reader = csv.DictReader(stream)
+        rows = list(reader)
+        fields = reader.fieldnames or []
+    if release is None:
+        release = manifest_release(rows, fields)
+        if release is None:
+            return [f"{manifest} names no release of the hand-off"]
+    expected = {item.target: item.release for item in items(release)}
     listed = {row["file"] for row in rows}
-    problems += [f"{name} is not in {manifest}" for name in sorted(expected - listed)]
-    problems += [f"{name} in {manifest} is not expected" for name in sorted(listed - expected)]
+    problems += [f"{name} is not in {manifest}" for name in sorted(expected.keys() - listed)]
+    problems += [f"{name} in {manifest} is not expected" for name in sorted(listed - expected.keys())]
+    if release.previous:
+        if "release" not in fields:
+            problems.append(f"{manifest} has no release column")
+        else:
+            problems += [f"{row['file']} in {manifest} is of release {row['release']}, not {expected[row['file']]}"
+                         for row in rows if row["file"] in expected and row["release"] != expected[row["file"]]]
+    elif "release" in fields:
+        problems.append(f"{manifest} has a release column, which the hand-off of release {release.name} has not")
     for row in rows:
         path = folder / row["file"]
         if not path.is_file():
@@ -328,19 +432,29 @@ def main():
     parser.add_argument("step", choices=("prepare", "collect", "verify"),
                         help="prepare: check and export the sources; collect: copy and write the manifest; "
                              "verify: check a hand-off folder against its manifest")
+    parser.add_argument("--release", choices=sorted(RELEASES),
+                        help="release to prepare or collect, 1.0 unless given; verify reads it from the manifest")
     parser.add_argument("--commit", default="HEAD", help="commit whose sources were signed off, for prepare")
-    parser.add_argument("--folder", type=Path, default=HANDOFF, help="hand-off folder for verify")
+    parser.add_argument("--work", type=Path, help="work folder of prepare and collect, by default the release's own")
+    parser.add_argument("--folder", type=Path,
+                        help="hand-off folder that collect writes and verify checks, by default the release's own")
     args = parser.parse_args()
+
+    release = RELEASES[args.release or "1.0"]
+    if args.work:
+        release = dataclasses.replace(release, work=args.work)
+    if args.folder:
+        release = dataclasses.replace(release, folder=args.folder)
     try:
         if args.step == "prepare":
-            prepare(args.commit)
+            prepare(release, args.commit)
         elif args.step == "collect":
-            collect()
+            collect(release)
         else:
-            problems = verify(args.folder)
+            problems = verify(release.folder, RELEASES[args.release] if args.release else None)
             if problems:
                 fail(problems)
-            say(f"PASS, {args.folder} matches its manifest")
+            say(f"PASS, {release.folder} matches its manifest")
     except subprocess.CalledProcessError as error:
         fail([f"git {' '.join(error.cmd[1:])} stopped: {error.stderr.strip()}"])
     except (OSError, ValueError, KeyError) as error:
