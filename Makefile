@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 8
 STAMPS := build/stamps
 
-.PHONY: all vectors bench function ci early tile-placed check-layout signoff release signoff-tile signoff-top signoff-typical signoff-typical-tile signoff-typical-top final-checks bench-isobusy cells drop upf-check upf-check-bad handoff handoff-prepare clean FORCE
+.PHONY: all vectors bench function ci early tile-placed check-layout signoff release release-1.0 signoff-tile signoff-top signoff-typical signoff-typical-tile signoff-typical-top final-checks bench-isobusy cells drop upf-check upf-check-bad handoff handoff-prepare handoff-eco1 handoff-eco1-prepare clean FORCE
 
 all: synth tile
 
@@ -68,10 +68,17 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-tile signoff-top signoff-typical
 	$(MAKE) final-checks
 
-# Sign off both levels with the release bars, from a clean clone, then collect the hand-off
-release:
+# Release 1.0: both levels with the release bars, from a clean clone, then its hand-off
+release-1.0:
 	$(MAKE) -j2 signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
+
+# Release 1.1: the tile of release 1.0 and the ECO top, with the release bars, from a clean
+# clone. The frozen layouts must rebuild to the release run's DEFs.
+release:
+	$(MAKE) -j2 signoff-eco SIGNOFF_FLAGS=--release
+	$(MAKE) eco1-frozen-check
+	$(MAKE) handoff-eco1
 
 signoff-tile: vectors synth
 	$(MAKE) tile-final tile-gds tile-views
@@ -103,15 +110,21 @@ final-checks:
 	  GATE_TILE_NETLIST=build/tile/9_final.v GATE_TOP_DB=build/top/10_final.odb
 
 # Count the placed instances of both levels beside the synthesized cells
+CELLS_TOP ?= build/signoff_top/layout/final.def
+CELLS_TOP_SYNTH ?= build/synth/wiq_top/synth.v
+
 cells:
 	$(PYTHON) scripts/metrics/cell_count.py --tile build/signoff_tile/layout/final.def \
-	  --top build/signoff_top/layout/final.def --tile-synth build/synth/wiq_tile/synth.v \
-	  --top-synth build/synth/wiq_top/synth.v --tile-lef build/tile/views/wiq_tile.lef
+	  --top $(CELLS_TOP) --tile-synth build/synth/wiq_tile/synth.v \
+	  --top-synth $(CELLS_TOP_SYNTH) --tile-lef build/tile/views/wiq_tile.lef
 
 # Add each tile's own drop to the top's drop at its pins, at both power corners
+DROP_TOP ?= build/signoff_top
+DROP_TOP_TT ?= build/signoff_top_tt
+
 drop:
-	$(PYTHON) scripts/metrics/ir_tiles.py --top build/signoff_top --tile build/signoff_tile
-	$(PYTHON) scripts/metrics/ir_tiles.py --top build/signoff_top_tt --tile build/signoff_tile_tt
+	$(PYTHON) scripts/metrics/ir_tiles.py --top $(DROP_TOP) --tile build/signoff_tile
+	$(PYTHON) scripts/metrics/ir_tiles.py --top $(DROP_TOP_TT) --tile build/signoff_tile_tt
 
 # Hold the power intent to the final top netlist and layout
 UPF_NETLIST ?= build/top/10_final.v
@@ -127,13 +140,122 @@ upf-check-bad:
 # Check the signed-off layouts of both levels against the commit, and take its constraints, UPF
 # and pin order
 HANDOFF_COMMIT ?= HEAD
+HANDOFF_DIR ?= build/handoff
 
 handoff-prepare:
-	$(PYTHON) scripts/handoff.py prepare --commit $(HANDOFF_COMMIT)
+	$(PYTHON) scripts/handoff.py prepare --commit $(HANDOFF_COMMIT) --work $(HANDOFF_WORK)
 
 # Collect the hand-off views of both levels from the signed-off layouts, which are never rebuilt here
 handoff: handoff-sdc
-	$(PYTHON) scripts/handoff.py collect
+	$(PYTHON) scripts/handoff.py collect --work $(HANDOFF_WORK) --folder $(HANDOFF_DIR)
+
+# Release 1.1: the ECO top beside the tile of release 1.0, checked and collected in the same way
+HANDOFF_ECO1_DIR ?= build/handoff_eco1
+
+handoff-eco1-prepare:
+	$(PYTHON) scripts/handoff.py prepare --release 1.1 --commit $(HANDOFF_COMMIT) --work $(HANDOFF_ECO1_WORK)
+
+handoff-eco1: handoff-eco1-sdc
+	$(PYTHON) scripts/handoff.py collect --release 1.1 --work $(HANDOFF_ECO1_WORK) --folder $(HANDOFF_ECO1_DIR)
+
+# ECO 1 on release 1.0: the patched copy of the sources
+# The released RTL, testbench, model and cases stay as they are. The copy takes the RTL patch and
+# the testbench patch, and the release copy takes the testbench patch alone, so that the new
+# expectations can be seen to fail on the RTL of release 1.0.
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_RELEASE_SRC := $(ECO1)/release_src
+ECO1_RTL_PATCH := eco/eco1_rtl.patch
+ECO1_BENCH_PATCH := eco/eco1_bench.patch
+ECO1_SOURCES := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard model/*.py) $(wildcard tests/cases/*.json) \
+                $(wildcard constraints/*.sdc) $(wildcard eco/*.patch) scripts/eco_copy.sh
+
+.PHONY: eco1-src eco1-vectors eco1-bench eco1-bench-release
+
+$(STAMPS)/eco1_inputs: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ECO1_SOURCES)
+
+# Synthesis of the copy follows its RTL alone
+$(STAMPS)/eco1_rtl: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(wildcard rtl/*.sv) $(ECO1_RTL_PATCH)
+
+$(ECO1_SRC)/.applied: $(STAMPS)/eco1_inputs
+	bash scripts/eco_copy.sh $(ECO1_SRC) $(ECO1_RTL_PATCH) $(wildcard $(ECO1_BENCH_PATCH))
+	@touch $@
+
+$(ECO1_RELEASE_SRC)/.applied: $(STAMPS)/eco1_inputs
+	bash scripts/eco_copy.sh $(ECO1_RELEASE_SRC) $(wildcard $(ECO1_BENCH_PATCH))
+	@touch $@
+
+eco1-src: $(ECO1_SRC)/.applied $(ECO1_RELEASE_SRC)/.applied
+
+# Vectors from the patched model and cases, which the benches of both copies read
+ECO1_VECTORS := $(ECO1)/vectors
+
+$(ECO1_VECTORS)/.built: $(ECO1_SRC)/.applied
+	rm -rf $(ECO1_VECTORS)
+	$(PYTHON) $(ECO1_SRC)/model/gen_vectors.py --out $(ECO1_VECTORS)
+	@touch $@
+
+eco1-vectors: $(ECO1_VECTORS)/.built
+
+# The patched bench on the patched RTL
+eco1-bench: eco1-vectors
+	signoff run signoff/wiq_top_eco1.toml --only lock,design,bench --out $(ECO1)/bench
+
+# The patched bench on the RTL of release 1.0 must fail: each run at its first cycle with exactly
+# one group free, where release 1.0 raises cred_hold, and the groups and rst runs must get there.
+# Every run without such a cycle must pass, which shows that the bench patch alone changes nothing
+# else.
+ECO1_RELEASE_BENCH := $(ECO1)/bench_release
+
+eco1-bench-release: eco1-src eco1-vectors
+	signoff run signoff/wiq_top_eco1_release.toml --only design,bench --out $(ECO1_RELEASE_BENCH) \
+	  > $(ECO1_RELEASE_BENCH).log 2>&1 || true
+	$(PYTHON) scripts/eco1_release_check.py --design designs/wiq_top_eco1_release.json \
+	  --logs $(ECO1_RELEASE_BENCH)/bench --vectors $(ECO1_VECTORS) --must-fail groups rst \
+	  || { tail -n 30 $(ECO1_RELEASE_BENCH).log; exit 1; }
+
+include tools/eco.mk
+
+# Sign off the ECO top beside the tile of release 1.0, run power and drop again at TT, and run
+# the project's own checks on the ECO layout
+ECO1_SIGNOFF := build/signoff_eco1
+ECO1_SIGNOFF_TT := build/signoff_eco1_tt
+
+.PHONY: signoff-eco eco1-signoff eco1-signoff-typical eco1-checks eco1-frozen-check eco1-cone-check eco1-layout-check
+
+signoff-eco: eco1-signoff eco1-signoff-typical
+	$(MAKE) eco1-checks
+
+eco1-signoff: eco1-vectors signoff-tile
+	$(MAKE) eco
+	signoff run signoff/wiq_top_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF)
+
+eco1-signoff-typical: eco1-signoff signoff-typical-tile
+	signoff run signoff/wiq_top_eco1.toml $(TYPICAL) -D tile_report=build/signoff_tile_tt/report.json \
+	  --out $(ECO1_SIGNOFF_TT)
+
+# The layouts that make signoff builds must equal those of the release 1.0 run
+eco1-frozen-check:
+	sha256sum -c eco/release_1.0_defs.sha256
+
+# Simulate the final ECO netlist against the patched synthesis at every register
+eco1-cone-check:
+	$(PYTHON) scripts/eco_cone.py --patched $(ECO1_SYNTH)/synth.v --layout $(ECO1_TOP)/10_final.v \
+	  --libs $(FLOW_HOME)/platforms/asap7/lib/NLDM --register $(ECO1_REGISTERS) --check --out $(ECO1)/cone_check.json
+
+eco1-checks:
+	$(MAKE) -k metrics cells drop upf-check upf-check-bad bench-isobusy gate gate-offon-bad eco1-layout-check eco1-cone-check \
+	  TOP_SIGNOFF=$(ECO1_SIGNOFF) METRICS_DIR=$(ECO1)/metrics CELLS_TOP=$(ECO1_SIGNOFF)/layout/final.def \
+	  CELLS_TOP_SYNTH=$(ECO1_SYNTH)/synth.v DROP_TOP=$(ECO1_SIGNOFF) DROP_TOP_TT=$(ECO1_SIGNOFF_TT) \
+	  UPF_NETLIST=$(ECO1_TOP)/10_final.v UPF_DEF=$(ECO1_TOP)/10_final.def \
+	  BENCH_BINARY=$(ECO1_SIGNOFF)/bench/obj/bench ISOBUSY_LOG=$(ECO1)/isobusy.log \
+	  GATE_DIR=$(ECO1)/gatesim GATE_TILE_NETLIST=build/tile/9_final.v GATE_TOP_DB=$(ECO1_TOP)/10_final.odb
+
+eco1-layout-check:
+	$(PYTHON) flow/check_layout.py $(ECO1_TOP)/10_final.def --level top --settings flow/top/config.tcl \
+	  --limits signoff/wiq_top.limits.toml --regions $(ECO1_TOP)/9_eco_regions.rpt
 
 # Continuous integration
 ci:

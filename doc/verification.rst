@@ -88,6 +88,142 @@ allocation                                   only matters while group 15 is
                                              (review R14).
 ============================================ ================================
 
+ECO 1
+-----
+
+ECO 1 of release 1.1 raises ``cred_hold`` only when no group is free (the
+interface document, Dispatch groups; design review, R14). The testbench, model
+and cases of release 1.0 stay as they are, and ``eco/eco1_bench.patch``
+changes a copy of them. ``make eco1-src`` puts that copy in ``build/eco1/src``
+beside the patched RTL, and in ``build/eco1/release_src`` beside the RTL of
+release 1.0. ``make eco1-vectors`` writes the vectors of the copy to
+``build/eco1/vectors``, which the testbench of both copies reads, and ``make
+eco1-bench`` runs the twelve runs on the patched RTL.
+
+What the patch changes:
+
+- The model raises ``cred_hold`` in cycle N after a core reset in N-1, or when
+  no group is free in N. It asserts in every cycle that ``cred_hold`` outside
+  reset is high exactly when no group is free, and stops on an op kept with
+  no open group and no free group. With the reserve of two put back, the
+  assertion stops the ``groups`` run at its first cycle with one group free.
+- The testbench counts the live groups itself, from the free-group map of
+  ``SNAP_GROUPS`` as the register port reads it after a snapshot. The map
+  reads zero from a core reset until the next snapshot, so such reads are not
+  counted. A run whose vectors ask for it prints ``FIGURE live_groups N``,
+  the highest count it read, and fails if it read no map. Only ``groups``
+  asks. The sign-off configuration of ECO 1 holds ``bench_live_groups`` to at
+  least 16. The check was seen to fail on vectors that ask for the figure and
+  take no snapshot, and on vectors whose only free-group read comes before any
+  snapshot.
+- The generator takes an output folder, can hold a share of the cycles on
+  held tags, and can free groups at random intervals. Its rename takes an op
+  kept after ``rst_n`` falls as lost in the reset, so that no later op waits
+  on its tag.
+- The generator watches each directed case below. It prints a line with the
+  cycle in which the case happened, and stops with an error when the phase
+  times out without it. It was seen to stop on the ``groups`` case with the
+  group release that leads to (a) and (b) taken out, and on the ``rst`` case
+  with its reset trigger taken out.
+- ``groups`` now peaks at 16 live groups with ``cred_hold`` high, and each
+  of its two sweeps frees each of the 16 groups as the single free group
+  (group 15 is never allocated on release 1.0). ``rst`` releases the ops
+  blocked around its last reset before its last traffic phase. In release
+  1.0 they never woke, and no op issued or was kept from cycle 1418 to the
+  end of the run at cycle 1716. ``regs`` writes a limit above ENTRIES to
+  every bank, since each bank has its own comparator and release 1.0 wrote
+  such values to banks 2, 4 and 6 alone.
+
+These are the directed cases, with the cycle in which ``make eco1-vectors``
+reached each one. No run keeps an op without a group, since the model would
+stop there.
+
+====== ============ ==========================================================
+Run    Cycle        Case
+====== ============ ==========================================================
+groups 6497         (a) the last free group is allocated in the cycle after
+                    ``cred_hold`` was low, the ops of the next cycle join it,
+                    and ``cred_hold`` is high after it
+groups 6888         (a) as before, with a second group freed at the edge of
+                    the allocation, so the group takes ops in all four of its
+                    cycles
+groups 6907 to 7145 (a) each of the 16 groups freed at the edge that allocates
+                    the last free group, so that it is the one free group and
+                    ``cred_hold`` stays low
+groups 6497         (b) a dispatch in the first cycle after ``cred_hold``
+                    falls, with exactly one group free
+groups 7151 to 7700 (c) random traffic at full occupancy: 446 of 550 cycles
+                    with all 16 groups live, 40 allocations of the last free
+                    group
+rst    1767         (d) ``rst_n`` low in the cycle that allocates the last
+                    free group, the ops of the next cycle joining it before
+                    the internal reset clears it
+rst    1820         (d) ops that meet one free group in the first cycle of
+                    the internal reset, and are ignored
+groups 8717         bank 0 filled to 35 entries, group 15 younger than every
+                    other group in entries 33 and 34, both released together
+====== ============ ==========================================================
+
+``make eco1-bench`` passed all twelve runs on the patched RTL, with
+``bench_live_groups`` 16 and ``bench_issue_rate`` 8.000, in 14.2 s of
+simulation.
+
+On the RTL of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco1-bench-release`` builds the same testbench on the RTL of release
+1.0 (``signoff/wiq_top_eco1_release.toml``, design and bench only), and
+``scripts/eco1_release_check.py`` reads its run logs. Both RTLs give the same
+outputs until the first cycle in which exactly one group is free outside
+reset. There release 1.0 raises ``cred_hold``, so the testbench must stop in
+that cycle, with ``cred_hold`` expected 0 and got 1. The generator writes that
+cycle beside the vectors. A run without such a cycle must pass, and
+``groups`` and ``rst`` must fail. The check was seen to fail on the logs of
+the patched RTL. Its run gave:
+
+========== ============================================================
+Run        Result on the RTL of release 1.0
+========== ============================================================
+groups     FAIL at clk cycle 199: ``cred_hold`` expected 0, got 1
+rst        FAIL at clk cycle 775, the same
+random_2   FAIL at clk cycle 2281, the same
+limits     FAIL at clk cycle 1121, the same
+regs       FAIL at clk cycle 4857, the same
+wakeup     FAIL at clk cycle 2478, the same
+others     PASS: workload, random_1, regrst, vecrow, dropped and scan never
+           have one group free
+========== ============================================================
+
+Each directed case needs one free group, and each run stops at its first, so
+none of the directed cases is seen to fail on its own there. With the error
+limit raised, ``groups`` on release 1.0 reads 15 live groups (free map
+``8000``) wherever the patched RTL reads 16.
+
+Mutants and coverage of ECO 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/wiq_top_eco1.toml -j 8 --only
+lock,design,bench,mutants,coverage --out build/eco1/function`` passed: 29 of
+30 mutants caught in the full draw and 20 of 20 in control logic, lines
+283 of 283 and branches 97 of 97 covered, with no exclusion. The survivor is
+the inverted clock of the payload clock gate of entry 0 of tile 4, which the
+ports cannot show (see above). The four drawn mutants of the new hold logic
+(``none_idle`` stuck at 1, its reduction stuck at 0, the hold select
+inverted, the hold's reset value) were caught.
+
+The first run of that command, before the ``regs`` limits and the bank 0
+case were added, caught 28 of 30 and 19 of 20. It left two more survivors:
+the clamp of a limit above ENTRIES in bank 0, and entry 34 of tile 0 taken as
+a member of group 13 while it holds group 15. Both are caught now.
+
+The draw holds few terms of the hold logic. So each term was also faulted in
+a scratch copy of the patched RTL, outside the project, and the twelve runs
+were run on each until one failed: each bit of both free maps stuck at 0 and
+at 1 inside the test for no free group, and both tests stuck, 68 faults in
+all. Before the case in which each group is freed at the edge of the last
+allocation was added, the map after an allocation with bit 0 or bit 1 stuck
+at 0 survived. Now all 68 are caught.
+
 Power intent
 ------------
 
