@@ -234,11 +234,12 @@ class Layout:
 # Context shared by the checks
 
 class Context:
-    def __init__(self, layout, settings, masters, limits):
+    def __init__(self, layout, settings, masters, limits, regions=None):
         self.layout = layout
         self.settings = settings
         self.masters = masters
         self.limits = limits
+        self.regions = regions
 
     def number(self, name):
         return float(self.settings[name])
@@ -868,7 +869,7 @@ def supplies(context):
 @check("top", "middle_band_routes")
 def middle_band_routes(context):
     # The global route writes its overflow by band and row beside its DEF
-    report = Path(context.layout.path).with_name("5_groute_regions.rpt")
+    report = context.regions or Path(context.layout.path).with_name("5_groute_regions.rpt")
     if not report.exists():
         yield f"no {report.name} beside {context.layout.path}, so the middle band's routes cannot be judged"
         return
@@ -921,6 +922,8 @@ def main():
     parser.add_argument("--settings", default="flow/tile/settings.tcl")
     parser.add_argument("--limits", default="signoff/wiq_tile.limits.toml")
     parser.add_argument("--checks", help="comma-separated names; default all of the level")
+    parser.add_argument("--regions", type=Path, help="overflow report by band and row; default 5_groute_regions.rpt "
+                        "beside the DEF")
     args = parser.parse_args()
 
     try:
@@ -935,7 +938,7 @@ def main():
         print(f"FAIL: cannot run the checks: {error}")
         return 2
 
-    context = Context(layout, settings, masters, limits)
+    context = Context(layout, settings, masters, limits, args.regions)
     selected = CHECKS[args.level]
     if args.checks:
         names = args.checks.split(",")

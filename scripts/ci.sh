@@ -43,6 +43,9 @@ step vectors make vectors
 step tile-function signoff run signoff/wiq_tile.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/tile_function
 step top-function signoff run signoff/wiq_top.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/top_function
 step bench-isobusy make bench-isobusy BENCH_BINARY=build/ci/top_function/bench/obj/bench ISOBUSY_LOG=build/ci/isobusy.run.log
+step eco1-copy make eco1-src eco1-vectors
+step eco1-bench signoff run signoff/wiq_top_eco1.toml -j 8 --only lock,design,bench --out build/ci/eco1_bench
+step eco1-bench-release make eco1-bench-release
 step synthesis make synth
 step tile-placement make tile-placed
 step tile-equivalence make equiv-placed
@@ -50,6 +53,8 @@ step tile-views make tile-views
 step tile-abstract make build/top/tile/wiq_tile.lef
 step tile-early signoff run signoff/wiq_tile.toml -j 8 --early build/tile/3_stitched.def --out build/ci/tile_early
 step top-early signoff run signoff/wiq_top.toml -j 8 --early build/synth/wiq_top/synth.v --out build/ci/top_early
+step eco1-synthesis make eco1-synth
+step eco1-early-check signoff run signoff/wiq_top_eco1.toml -j 8 --early build/eco1/synth/wiq_top/synth.v --out build/ci/eco1_early
 step layout-check python3 flow/check_layout.py build/tile/3_stitched.def
 
 echo "ci: failed steps:${failures:- none}"

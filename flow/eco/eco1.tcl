@@ -251,7 +251,10 @@ note [format "repaired: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_s
 global_route -start_incremental
 set rerouted [destroy_changed_wires $before]
 note "$rerouted nets to route again"
-global_route -end_incremental
+set congestion_file [file join $results 9_eco_congestion.rpt]
+global_route -end_incremental -congestion_report_file $congestion_file
+set overflow [report_overflow $congestion_file [file join $results 9_eco_regions.rpt]]
+note "$overflow tracks of overflow after the incremental route"
 set drc_report [file join $results 9_eco_drc.rpt]
 detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1 {*}$route_options
 set violations [drc_count $drc_report]
@@ -291,7 +294,7 @@ write_spef [file join $results 9_eco.spef]
 read_spef [file join $results 9_eco.spef]
 rebudget_wakeup
 report_trees 9_eco
-report_stage 9_eco "0, $violations violations"
+report_stage 9_eco "$overflow, $violations violations"
 report_interfaces [file join $results 9_eco_interfaces.rpt]
 report_checks -path_delay max -to [get_pins {u_group_alloc.cred_hold_q*/D}] -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > [file join $results 9_eco_cred_hold.rpt]
