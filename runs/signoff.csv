@@ -26,3 +26,18 @@ wiq_top,setup_slack_ns,0.051374
 wiq_top,synth_cells,9905
 wiq_top,timed_endpoints,16549
 wiq_top,wire_length_um,306437
+wiq_top-eco1,bench_issue_rate,8
+wiq_top-eco1,bench_live_groups,16
+wiq_top-eco1,cell_area_um2,2440.87
+wiq_top-eco1,core_area_um2,30618.5
+wiq_top-eco1,die_area_um2,54452.2
+wiq_top-eco1,excepted_endpoints,2926
+wiq_top-eco1,exceptions,19
+wiq_top-eco1,hold_slack_ns,0.016791
+wiq_top-eco1,max_delays_ns,15.176
+wiq_top-eco1,period_ns,1.176
+wiq_top-eco1,power_mw,67.7931
+wiq_top-eco1,setup_slack_ns,0.051088
+wiq_top-eco1,synth_cells,9882
+wiq_top-eco1,timed_endpoints,16549
+wiq_top-eco1,wire_length_um,308076
