@@ -26,6 +26,9 @@ tile, rehearsal ``0401aae``   sign-off     +36.9    0     +7.1   n/a      0   3,
 top, rehearsal ``0401aae``    sign-off     +51.4    0     +16.8  n/a      0   2,445   closure.rst
 tile, release 1.0 ``4dd1439`` sign-off     +36.9    0     +7.1   n/a      0   3,069   release.rst
 top, release 1.0 ``4dd1439``  sign-off     +51.4    0     +16.8  n/a      0   2,445   release.rst
+top, ECO 1 stage, first run   route        -27.2    -27.2 +17.5  n/a      0   n/a     eco1.rst
+top, ECO 1 stage              route        +18.5    0     +17.5  11       0   n/a     eco1.rst
+top, ECO 1                    sign-off     +51.1    0     +16.8  n/a      0   2,441   eco1.rst
 ============================= ============ ======== ===== ====== ======== === ======= ============================
 
 The first synthesis slacks are the synthesis tool's own estimate. The
@@ -52,4 +55,5 @@ metrics.rst          flat timing, utilization, SLVT share, skew and insertion de
 closure.rst          the changes for review R15 to R17 and the clean rehearsal run
 ir.rst               the static drop of both levels at SS and TT, added up
 release.rst          the release run of 1.0 from a clean clone
+eco1.rst             ECO 1 on the routed top of release 1.0: cone, stage, sign-off and checks
 ==================== =============================================================
