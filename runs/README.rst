@@ -29,6 +29,8 @@ top, release 1.0 ``4dd1439``  sign-off     +51.4    0     +16.8  n/a      0   2,
 top, ECO 1 stage, first run   route        -27.2    -27.2 +17.5  n/a      0   n/a     eco1.rst
 top, ECO 1 stage              route        +18.5    0     +17.5  11       0   n/a     eco1.rst
 top, ECO 1                    sign-off     +51.1    0     +16.8  n/a      0   2,441   eco1.rst
+tile, release 1.1 ``525f362`` sign-off     +36.9    0     +7.1   n/a      0   3,069   release_1.1.rst
+top, release 1.1 ``525f362``  sign-off     +51.1    0     +16.8  n/a      0   2,441   release_1.1.rst
 ============================= ============ ======== ===== ====== ======== === ======= ============================
 
 The first synthesis slacks are the synthesis tool's own estimate. The
@@ -39,21 +41,23 @@ the sign-off command recorded, with the run that recorded them.
 Records
 -------
 
-==================== =============================================================
-Record               Contents
-==================== =============================================================
-synth_first.rst      first synthesis at full size, cell counts, the choice of ENTRIES
-tile_place.rst       tile floorplan, pins, grid, placement and global route
-tile_route.rst       tile clock tree, routing, ECO stage, GDS, views and sign-off
-signoff_wiq_tile.txt the check lines of the tile's release sign-off run
-top_place.rst        top floorplan, grid, pins, placement and middle band congestion
-top_route.rst        top clock trees, routing, ECO stage, GDS, views, IR and sign-off
-signoff_wiq_top.txt  the check lines of the top's release sign-off run
-clean_rebuild.rst    make signoff from a clean clone, and the faults it found
-gate_sims.rst        scan shift, four-state reset and off and on simulations
-metrics.rst          flat timing, utilization, SLVT share, skew and insertion delay
-closure.rst          the changes for review R15 to R17 and the clean rehearsal run
-ir.rst               the static drop of both levels at SS and TT, added up
-release.rst          the release run of 1.0 from a clean clone
-eco1.rst             ECO 1 on the routed top of release 1.0: cone, stage, sign-off and checks
-==================== =============================================================
+======================== ========================================================================
+Record                   Contents
+======================== ========================================================================
+synth_first.rst          first synthesis at full size, cell counts, the choice of ENTRIES
+tile_place.rst           tile floorplan, pins, grid, placement and global route
+tile_route.rst           tile clock tree, routing, ECO stage, GDS, views and sign-off
+signoff_wiq_tile.txt     the check lines of the tile's release sign-off run
+top_place.rst            top floorplan, grid, pins, placement and middle band congestion
+top_route.rst            top clock trees, routing, ECO stage, GDS, views, IR and sign-off
+signoff_wiq_top.txt      the check lines of the top's release sign-off run
+clean_rebuild.rst        make signoff from a clean clone, and the faults it found
+gate_sims.rst            scan shift, four-state reset and off and on simulations
+metrics.rst              flat timing, utilization, SLVT share, skew and insertion delay
+closure.rst              the changes for review R15 to R17 and the clean rehearsal run
+ir.rst                   the static drop of both levels at SS and TT, added up
+release.rst              the release run of 1.0 from a clean clone
+eco1.rst                 ECO 1 on the routed top of release 1.0: cone, stage, sign-off and checks
+release_1.1.rst          the release run of 1.1 from a clean clone
+signoff_wiq_top_eco1.txt the check lines of the ECO top's release sign-off run
+======================== ========================================================================

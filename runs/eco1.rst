@@ -40,15 +40,15 @@ cut are the cells to add. The result is 37 cells, listed in
 the final netlist against the patched synthesis, so a false match cannot pass
 unseen.
 
-============================================= =========
-Cone of ``cred_hold_q``                       Cells
-============================================= =========
+============================================== =========
+Cone of ``cred_hold_q``                        Cells
+============================================== =========
 patched synthesis, back to registers and ports 344
-matched gate for gate against release 1.0     165 new
-matched by function against the 1.0 layout    37 new
-1.0 layout, back to registers and ports       564
-1.0 layout, cells that fed only this register 83
-============================================= =========
+matched gate for gate against release 1.0      165 new
+matched by function against the 1.0 layout     37 new
+1.0 layout, back to registers and ports        564
+1.0 layout, cells that fed only this register  83
+============================================== =========
 
 The ECO stage
 -------------
