@@ -98,6 +98,14 @@ and sees about 10 fF. Dispatch and credit pins are on the north edge above
 each bank's column, issue pins on the south edge below each column, and the
 wakeup pins in the middle of the south edge.
 
+Release 1.1 changes only when ``cred_hold`` rises: when no dispatch group is
+free, where release 1.0 raised it while fewer than two were free. Rename's
+rule is the same in both, no dispatch in the cycle after ``cred_hold`` is
+high, so rename needs no change and simply sees the hold less often. The
+pins, their order, the clocking and the power sequence of release 1.1 are
+those of release 1.0, and only the top's own views differ (the manifest of
+the hand-off gives the release of each file).
+
 Vector row power sequence
 -------------------------
 
