@@ -65,8 +65,7 @@ the GDS merge and the views of release 1.0 run on it unchanged. It
 5. starts each new cell at the middle of the cells it connects to, and
    legalizes the new cells with every other cell locked,
 6. times every mode at SS and FF on estimated wires and repairs the new cells
-   alone, with every cell and net of release 1.0 held (it found nothing to
-   repair),
+   alone, with every cell and net of release 1.0 held,
 7. routes the nets whose pins changed again (global route incremental, then
    detailed route), and
 8. saves ``9_eco`` before extraction and times the result.
@@ -75,6 +74,10 @@ The frozen final stage then refills the rows and extracts, and the frozen
 views and GDS scripts run on ``build/eco1/top``. ``make eco`` runs the whole
 sequence, building the 1.0 databases first where they are missing. The stage
 takes about two minutes with four threads.
+
+The repair worked on the 60 endpoints below its 20 ps margin (worst +6.2 ps
+on estimated wires) and took its changes back, because timed in full they
+ended worse than they began. No cell was resized or buffered.
 
 The new cells find no room next to ``cred_hold_q``, which sits in the channel
 between tiles 1 and 2 (x = 156.5 um, y = 44.0 um). Legalization put twelve of

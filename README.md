@@ -180,8 +180,8 @@ These weaknesses are known and stay open.
   group free, which comes before them. The testbench counts live groups
   only at snapshot reads, so a peak between two reads is not seen.
 - The ECO stage repairs the new cells alone, with every cell of release 1.0
-  held, but that step found nothing to repair in ECO 1 and has not been seen
-  to change a cell.
+  held. In ECO 1 the repair took its changes back, as they timed worse, so
+  that step has not been seen to change a cell.
 - The new cells of ECO 1 found no room beside `cred_hold_q` and lie up to
   40 um away in the south band. The path into it keeps +73 ps at SS, against
   +145 ps in release 1.0.
