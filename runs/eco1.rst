@@ -75,7 +75,7 @@ views and GDS scripts run on ``build/eco1/top``. ``make eco`` runs the whole
 sequence, building the 1.0 databases first where they are missing. The stage
 takes about two minutes with four threads.
 
-The router's and synthesis's own messages of the stage are kept in the tools
+The tool messages of the stage are kept in the tools
 folder (``logs/eco1.txt``). The repair worked on the 60 endpoints below its
 20 ps margin (worst +6.2 ps
 on estimated wires) and took its changes back, because timed in full they
