@@ -75,11 +75,11 @@ views and GDS scripts run on ``build/eco1/top``. ``make eco`` runs the whole
 sequence, building the 1.0 databases first where they are missing. The stage
 takes about two minutes with four threads.
 
-The tool messages of the stage are kept in the tools
-folder (``logs/eco1.txt``). The repair worked on the 60 endpoints below its
-20 ps margin (worst +6.2 ps
-on estimated wires) and took its changes back, because timed in full they
-ended worse than they began. No cell was resized or buffered.
+The tool messages of the stage are kept in the tools folder
+(``logs/eco1.txt``). The repair worked on the 60 endpoints below its 20 ps
+margin (worst +6.2 ps on estimated wires) and took its changes back, because
+timed in full they ended worse than they began. No cell was resized or
+buffered.
 
 The new cells find no room next to ``cred_hold_q``, which sits in the channel
 between tiles 1 and 2 (x = 156.5 um, y = 44.0 um). Legalization put twelve of
