@@ -229,6 +229,15 @@ File                        SHA-256 of the release run of ``4dd1439``
 the build. It was seen to fail with the ECO top's DEF in place of the 1.0
 top's (``build/top/10_final.def: FAILED``).
 
+``make release-1.0 THREADS=8``, the release recipe of 1.0, was also run in a
+fresh clone of ``757dcb9`` (the sources of release 1.1 with its records),
+beside the folder of locked limits and with an empty build folder. Both
+levels of release 1.0 gave SIGNOFF PASS with the release bars (28 checks at
+the tile, 30 at the top), both final DEFs matched the digests above, every
+check of ``make final-checks`` passed (flat setup +68.8 ps, hold +5.2 ps at
+FF, as in release 1.0) and ``make handoff`` collected its 25 files, in 46
+minutes.
+
 What failed on the way
 ----------------------
 

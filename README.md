@@ -69,7 +69,9 @@ row. Every figure below comes from that run.
 Release 1.0 is commit `4dd1439` (`runs/release.rst`). Its top is the start
 of ECO 1. `make signoff` still rebuilds it, and `make release-1.0` runs its
 release recipe. The release run of 1.1 rebuilt its final layouts to the
-release run's DEFs byte for byte, as `eco/release_1.0_defs.sha256` records.
+release run's DEFs byte for byte, as `eco/release_1.0_defs.sha256` records,
+and `make release-1.0` in a fresh clone of `757dcb9` signed off both levels
+of 1.0 again with the release bars and the same DEFs (`runs/eco1.rst`).
 
 ## Hand-off
 
