@@ -135,7 +135,7 @@ the committed files.
 sign-off run compares its main figures.
 
 The test command is `make ci`, which `.ci/run` calls. In a fresh clone of
-commit `8459d69` with no home folder set it passed all 19 steps in 14
+commit `f5409b5` with no home folder set it passed all 19 steps in 13
 minutes. It runs the testbench with mutants and coverage at both levels of
 release 1.0, the bad off sequence, the ECO testbench on the patched copy
 (lock, design and bench of the ECO configuration) and on the RTL of 1.0,
