@@ -71,9 +71,12 @@ the GDS merge and the views of release 1.0 run on it unchanged. It
 8. saves ``9_eco`` before extraction and times the result.
 
 The frozen final stage then refills the rows and extracts, and the frozen
-views and GDS scripts run on ``build/eco1/top``. ``make eco`` runs the whole
-sequence, building the 1.0 databases first where they are missing. The stage
-takes about two minutes with four threads.
+views and GDS scripts run on ``build/eco1/top``. The views are written one
+corner a session, so each keeps its own delays. In the views that the release
+run of 1.1 handed off, the smallest entry of any clock-to-output table of the
+top reads 173.4 ps at SS, 126.2 ps at TT and 98.0 ps at FF. ``make eco`` runs
+the whole sequence, building the 1.0 databases first where they are missing.
+The stage takes about two minutes with four threads.
 
 The tool messages of the stage are kept in the tools folder
 (``logs/eco1.txt``). The repair worked on the 60 endpoints below its 20 ps
@@ -100,8 +103,10 @@ Before and after
 ----------------
 
 The 1.0 column is the release run of ``4dd1439``. The ECO column is the
-sign-off run of the ECO configuration on the layout of ``make eco``. Slack is
-the worst of each mode and corner in ps.
+sign-off run of the ECO configuration on the layout of ``make eco``. Power
+and drop at TT come from each configuration's run at the typical corner
+(``-D power_corner=TT --only power,ir``). Slack is the worst of each mode and
+corner in ps, and drop is the top's share at the workload's power.
 
 =========================== ================== ==================
 Figure                      Release 1.0        ECO 1
@@ -112,11 +117,22 @@ cells resized, moved        n/a                0, 0
 nets rerouted               n/a                248
 placed cells (top)          18,416             18,370
 cell area (top)             2,445.5 um2        2,440.9 um2
-setup func, vecoff at SS    +51.4              +51.1
-setup func, vecoff at FF    +326.2             +311.4
+setup func at SS            +51.4              +51.1
+setup vecoff at SS          +51.4              +51.1
 setup shift at SS           +5,287.0           +5,286.7
-hold every mode at SS       +43.6              +43.6
-hold every mode at FF       +16.8              +16.8
+setup func at FF            +326.2             +311.4
+setup vecoff at FF          +326.2             +311.4
+setup shift at FF           +5,561.8           +5,561.7
+hold func at SS             +43.6              +43.6
+hold vecoff at SS           +43.6              +43.6
+hold shift at SS            +43.6              +43.6
+hold func at FF             +16.8              +16.8
+hold vecoff at FF           +16.8              +16.8
+hold shift at FF            +16.8              +16.8
+power at SS, TT             67.791, 78.848 mW  67.793, 78.851 mW
+drop VDD at SS, TT          1.605%, 1.503%     1.605%, 1.503%
+drop VDD_VEC at SS, TT      1.079%, 1.022%     1.079%, 1.022%
+drop VSS at SS, TT          1.699%, 1.526%     1.699%, 1.526%
 ``cred_hold_q`` D at SS     +144.6             +73.2
 ``cred_hold_q`` D at FF     +334.5             +311.4
 clock skew (clk, top)       16.2               16.2

@@ -51,6 +51,16 @@ in the layers that the decks read. The views (``wiq_tile.lef`` and
 written from 9_final with its SPEF, one corner a session, from the
 constraints without ``set_driving_cell``.
 
+Each view carries its own corner's delays. With several corners in one
+session, the fast view would take the slow clock-to-output and hide hold
+misses at the top. In the views that the release run of 1.1 handed off
+(commit ``525f362``), which equal by SHA-256 those that ``make
+release-1.0`` handed off from ``757dcb9``, the rising arc from ``clk`` to
+``iss_valid`` at the smallest slew and load reads 231.3 ps at SS, 168.4 ps
+at TT and 132.0 ps at FF. Over the 64 clock-to-output arcs of the 32 timed
+outputs, the tables span 218 to 541 ps at SS, 160 to 372 ps at TT and 126
+to 275 ps at FF.
+
 Timing scenes
 -------------
 
