@@ -1,6 +1,9 @@
 # Whirligig-IQ reference model
 
+import math
+import os
 import re
+import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -28,10 +31,29 @@ COUNT_WRAP = 8
 # Clock plan in picoseconds. The distance between a clk edge and a reg_clk
 # edge moves in steps of 8 ps (the GCD of the two periods) and starts at
 # 1412 ps, so the clocks never share an edge and come no closer than 4 ps.
-CLK_PERIOD_PS = 1176
+# The clk period is taken from WIQ_CLK_PERIOD_PS, 1176 ps when it is unset.
+CLK_PERIOD_SETTING = os.environ.get("WIQ_CLK_PERIOD_PS", "1176")
+CLK_PERIOD_PS = int(CLK_PERIOD_SETTING) if CLK_PERIOD_SETTING.isdigit() else 0
 CLK_FIRST_EDGE_PS = CLK_PERIOD_PS // 2
 REG_PERIOD_PS = 4000
 REG_FIRST_EDGE_PS = 2000
+
+
+def closest_edges_ps(clk_period):
+    """Least distance between a clk edge and a reg_clk edge, over all edges."""
+    step = math.gcd(clk_period, REG_PERIOD_PS)
+    offset = (clk_period // 2 - REG_FIRST_EDGE_PS) % step
+    return min(offset, step - offset)
+
+
+# Refuse an odd clk period, because the bench toggles clk every half period
+# at 1 ps resolution and an odd period would drift. Refuse a period whose
+# edges can meet those of reg_clk, because the model cannot order them.
+if CLK_PERIOD_PS <= 0 or CLK_PERIOD_PS % 2:
+    sys.exit(f"WIQ_CLK_PERIOD_PS={CLK_PERIOD_SETTING!r}: the clk period must be a positive even number of ps")
+if closest_edges_ps(CLK_PERIOD_PS) == 0:
+    sys.exit(f"WIQ_CLK_PERIOD_PS={CLK_PERIOD_SETTING!r}: clk edges would coincide with reg_clk edges "
+             f"(period {REG_PERIOD_PS} ps, first edge at {REG_FIRST_EDGE_PS} ps)")
 
 # Register map
 ADDR_ID = 0x00
