@@ -21,7 +21,8 @@ set def_file [need_file [setting CLOCK_DEF build/$level/9_final.def]]
 set spef_file [setting CLOCK_SPEF ""]
 set tile_views [setting CLOCK_TILE_VIEWS build/tile/views]
 set out_file [setting CLOCK_OUT build/metrics/clock/$level.fig]
-set sdc [need_file constraints/${design}_func.sdc]
+set grade [setting WIQ_GRADE ""]
+set sdc [need_file constraints/${design}_func[expr {$grade ne "" ? "_$grade" : ""}].sdc]
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set scene_corners {ss SS ff FF}
 file mkdir [file dirname $out_file]

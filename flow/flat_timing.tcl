@@ -31,7 +31,13 @@ set top_netlist [input FLAT_TOP_NETLIST]
 set top_spef [input FLAT_TOP_SPEF]
 set tile_netlist [input FLAT_TILE_NETLIST]
 set tile_spef [input FLAT_TILE_SPEF]
-set sdc [need_file [file join constraints wiq_top_$mode.sdc]]
+# Take the mode file of a speed grade where one is chosen. Shift keeps its own period.
+set grade [setting WIQ_GRADE ""]
+set sdc_name wiq_top_$mode
+if {$grade ne "" && $mode ne "shift"} {
+  append sdc_name _$grade
+}
+set sdc [need_file [file join constraints $sdc_name.sdc]]
 set out_dir [setting FLAT_OUT build/metrics/flat]
 set tiles [lmap bank {0 1 2 3 4 5 6 7} { string cat u_tile $bank }]
 set kit [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM

@@ -22,7 +22,11 @@ read_spef $::env(HANDOFF_SPEF)
 # Each port budget then takes the register nearest the mean clock arrival as its reference pin,
 # as at sign-off's slow corner, and the file written below holds that pin by name.
 set ::clock_tree_built 1
-read_sdc [file join $::env(HANDOFF_CONSTRAINTS) wiq_${level}_$mode.sdc]
+set mode_file wiq_${level}_$mode.sdc
+if {[info exists ::env(WIQ_GRADE)] && $::env(WIQ_GRADE) ne "" && $mode ne "shift"} {
+  set mode_file wiq_${level}_${mode}_$::env(WIQ_GRADE).sdc
+}
+read_sdc [file join $::env(HANDOFF_CONSTRAINTS) $mode_file]
 set_propagated_clock [all_clocks]
 
 # Write the constraints as the timer holds them

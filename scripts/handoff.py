@@ -19,7 +19,14 @@ MODE_NAMES = {
     "vecoff": "the mode with the vector row isolated",
     "shift": "the scan shift mode",
 }
-REPO_FILES = ("upf/wiq_top.upf", "doc/pin_order.rst")
+# Scripts for timing mode shift in plain OpenSTA, which ship at the top of the hand-off
+SHIFT_SCRIPTS = (
+    ("scripts/handoff_liberty.py", "Edit of the kit's clock gate model, without which mode shift leaves "
+                                   "the vector tiles untimed in plain OpenSTA"),
+    ("flow/handoff_shift_check.tcl", "Check in plain OpenSTA that mode shift leaves no endpoint of wiq_top "
+                                     "untimed, with the kit's or the edited clock gate model"),
+)
+REPO_FILES = ("upf/wiq_top.upf", "doc/pin_order.rst") + tuple(name for name, _ in SHIFT_SCRIPTS)
 
 # None of these may stand in a hand-off SDC, which must read without the project and the sign-off helper
 SDC_FORBIDDEN = (
@@ -75,6 +82,11 @@ class Release:
     def shared(self):
         return f"{self.previous} and {self.name}" if self.previous else self.name
 
+    # Every release after 1.0 names its release on each row of the manifest
+    @property
+    def labelled(self):
+        return self.name != "1.0"
+
 
 # Sources of each release
 TILE = Level("wiq_tile", "wiq_tile", "1.0", ("func", "shift"), Path("build/signoff_tile"),
@@ -86,6 +98,12 @@ TOP = Level("wiq_top", "wiq_top", "1.0", ("func", "vecoff", "shift"), Path("buil
 ECO1_TOP = Level("wiq_top", "wiq_top-eco1", "1.1", ("func", "vecoff", "shift"), Path("build/signoff_eco1"),
                  Path("build/eco1/top/10_final.def"), Path("build/eco1/top/wiq_top.gds"),
                  Path("build/eco1/top/views/wiq_top.lef"), Path("build/eco1/top/views"))
+GRADE_TILE = Level("wiq_tile", "wiq_tile-900", "1.2", ("func", "shift"), Path("build/g900/signoff_tile"),
+                   Path("build/g900/tile/9_final.def"), Path("build/g900/tile/wiq_tile.gds"),
+                   Path("build/g900/top/tile/wiq_tile.lef"), Path("build/g900/tile/views"))
+GRADE_TOP = Level("wiq_top", "wiq_top-900", "1.2", ("func", "vecoff", "shift"), Path("build/g900/signoff_top"),
+                  Path("build/g900/top/10_final.def"), Path("build/g900/top/wiq_top.gds"),
+                  Path("build/g900/top/views/wiq_top.lef"), Path("build/g900/top/views"))
 
 # Release 1.1 is signed off on the patched copy of the sources, so the copy is held to the
 # sign-off record as it stands, like a layout.
@@ -95,6 +113,8 @@ RELEASES = {
     "1.1": Release("1.1", (TILE, ECO1_TOP), Path("build/handoff_eco1"), Path("build/handoff_eco1_work"),
                    "ECO 1 must keep the pin order of release 1.0", copies=(Path("build/eco1/src"),),
                    previous="1.0"),
+    "1.2": Release("1.2", (GRADE_TILE, GRADE_TOP), Path("build/handoff_900"), Path("build/handoff_900_work"),
+                   "the 900 MHz grade must keep the pin order of release 1.0", copies=(Path("build/eco1/src"),)),
 }
 
 
@@ -156,6 +176,8 @@ def items(release):
                       release.shared))
     found.append(Item("pin_order.rst", release.repo_copy / "doc/pin_order.rst",
                       "Pin order of the core on each die edge", release.shared))
+    for name, purpose in SHIFT_SCRIPTS:
+        found.append(Item(Path(name).name, release.repo_copy / name, purpose, release.shared))
     return found
 
 
@@ -343,7 +365,7 @@ def collect(release):
         if digest != sha256(item.source):
             fail([f"{target} differs from {item.source} after the copy"])
         row = {"file": item.target, "size_bytes": target.stat().st_size, "sha256": digest, "commit": version}
-        if release.previous:
+        if release.labelled:
             row["release"] = item.release
         row.update({"source": str(item.source), "purpose": item.purpose})
         rows.append(row)
@@ -355,11 +377,17 @@ def collect(release):
         writer.writeheader()
         writer.writerows(rows)
     width = max(len(row["file"]) for row in rows)
-    lines = ["Whirligig-IQ hand-off" + (f", release {release.name}" if release.previous else ""), ""]
+    lines = ["Whirligig-IQ hand-off" + (f", release {release.name}" if release.labelled else ""), ""]
     if release.previous:
         lines += [
             f"Release {release.name} changes only wiq_top. The files of wiq_tile are those of",
             f"release {release.previous}, and the UPF and pin order are the same in both releases.",
+            "",
+        ]
+    elif release.labelled:
+        lines += [
+            f"Release {release.name} is the 900 MHz grade of release 1.1, both levels laid out again",
+            "at a clk period of 1.110 ns. Ports, pin order, outlines and UPF are those of release 1.1.",
             "",
         ]
     lines += [
@@ -369,8 +397,8 @@ def collect(release):
     ]
     for row in rows:
         origin = "from "
-        if release.previous:
-            origin = ("releases " if row["release"] == release.shared else "release ") + f"{row['release']}, from "
+        if release.labelled:
+            origin = ("releases " if release.previous and row["release"] == release.shared else "release ") + f"{row['release']}, from "
         lines.append(f"{row['file']:<{width}}  {row['size_bytes']:>11}  {row['sha256']}")
         lines.append(f"{'':<{width}}  {row['purpose']} ({origin}{row['source']})")
     (folder / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
@@ -387,7 +415,7 @@ def manifest_release(rows, fields):
     if "release" not in fields:
         return RELEASES["1.0"]
     labels = {row["release"] for row in rows}
-    named = [release for release in RELEASES.values() if release.previous and release.name in labels]
+    named = [release for release in RELEASES.values() if release.labelled and release.name in labels]
     return named[-1] if named else None
 
 
@@ -406,9 +434,15 @@ def verify(folder, release=None):
             return [f"{manifest} names no release of the hand-off"]
     expected = {item.target: item.release for item in items(release)}
     listed = {row["file"] for row in rows}
+
+    # A hand-off collected before the shift scripts shipped lists neither of them
+    scripts = {Path(name).name for name, _ in SHIFT_SCRIPTS}
+    if not listed & scripts:
+        expected = {target: label for target, label in expected.items() if target not in scripts}
+
     problems += [f"{name} is not in {manifest}" for name in sorted(expected.keys() - listed)]
     problems += [f"{name} in {manifest} is not expected" for name in sorted(listed - expected.keys())]
-    if release.previous:
+    if release.labelled:
         if "release" not in fields:
             problems.append(f"{manifest} has no release column")
         else:

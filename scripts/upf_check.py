@@ -1142,9 +1142,10 @@ class Sources:
         self.layouts = {}
 
     def views(self, report):
-        if self.cells is None:
-            paths, self.cells = read_liberty(self.liberty)
+        if self.cells is None or self.macros is None:
+            paths, cells = read_liberty(self.liberty)
             self.macros = read_macros(self.lefs)
+            self.cells = cells
             report.say(f"views: {len(self.cells)} kit cells from {len(paths)} Liberty files, "
                        f"{' '.join(self.macros)} from {' '.join(str(path) for path in self.lefs)}")
         if TILE_MASTER not in self.macros:

@@ -2,6 +2,11 @@
 
 source flow/tile/settings.tcl
 
+# Take the settings of a speed grade where one is chosen
+if {[info exists ::env(WIQ_GRADE)] && $::env(WIQ_GRADE) ne ""} {
+  source flow/tile/grade_$::env(WIQ_GRADE).tcl
+}
+
 # Let a trial run change settings without editing them
 if {[info exists ::env(TILE_TRIAL_SETTINGS)]} {
   source $::env(TILE_TRIAL_SETTINGS)

@@ -45,5 +45,12 @@ if {$setup >= $setup_margin && $hold >= 0 && $slews == 0 && $loads == 0} {
   read_spef $out_dir/8_eco.spef
 }
 
+# Take back the SLVT cells that no path needs
+if {$vt_recovery_margin ne ""} {
+  source flow/common/vt_recovery.tcl
+  recover_vt $vt_recovery_margin $hold_margin
+  save_stage 8_eco
+}
+
 clock_report
 report_stage 8_eco

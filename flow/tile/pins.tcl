@@ -118,5 +118,11 @@ constrain_chunk $chunk [lindex $stretches $chunk_stretch] $chunk_low $chunk_high
 # Leave clock, reset and scan ports to the placer, on the same edge
 set_io_pin_constraint -pin_names $free -region $pin_edge:*
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -min_distance $pin_min_distance_tracks -min_distance_in_tracks -corner_avoidance $pin_corner_avoidance
+# Take the pins of an earlier release where a table gives them, so that the tile drops in where it stood
+if {$pin_positions ne ""} {
+  source flow/common/pin_table.tcl
+  place_pins_from_table $pin_positions
+} else {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -min_distance $pin_min_distance_tracks -min_distance_in_tracks -corner_avoidance $pin_corner_avoidance
+}

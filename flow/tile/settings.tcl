@@ -52,6 +52,7 @@ set pin_slot [expr {$pin_min_distance_tracks * $pin_track_pitch}]
 set pin_corner_avoidance 1.0
 set pin_strap_clearance 0.1
 set pin_free_ports {clk rst scan_*}
+set pin_positions ""
 
 # Power grid
 set supply_pin_layer M6
@@ -104,6 +105,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set cts_options {}
 set opt_config {}
 set hold_margin 10
+
+# ECO on the routed layout
+# With a margin set, SLVT cells whose paths keep that much setup slack go back to LVT.
+set vt_recovery_margin ""
 
 # Detailed route
 # Detailed routing starts only while setup on the global routes misses by less than this, in ps.

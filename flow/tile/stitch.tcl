@@ -13,7 +13,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 scan_stitch $scan_chains $flops
 
-# Place clock, reset and scan ports again, now that the chains give the scan ports their loads
+# Place clock, reset and scan ports again, now that the chains give the scan ports their loads.
+# Pins taken from an earlier release stay where they are.
 set free {}
 foreach term [[ord::get_db_block] getBTerms] {
   set matched 0
@@ -30,9 +31,11 @@ foreach term [[ord::get_db_block] getBTerms] {
     }
   }
 }
-set_io_pin_constraint -pin_names $free -region $pin_edge:*
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -min_distance $pin_min_distance_tracks -min_distance_in_tracks -corner_avoidance $pin_corner_avoidance
+if {$pin_positions eq ""} {
+  set_io_pin_constraint -pin_names $free -region $pin_edge:*
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -min_distance $pin_min_distance_tracks -min_distance_in_tracks -corner_avoidance $pin_corner_avoidance
+}
 
 # Buffer scan_en as an ordinary net, since case analysis would leave its loads on the port
 set enable_port [get_ports $scan_enable]

@@ -79,6 +79,7 @@ set pin_layer_horizontal M4
 set pin_spacing_tracks 2
 set wakeup_pin_span 32.0
 set hold_pin_span 4.0
+set pin_positions ""
 
 # Power grid
 set supply_top VDD
@@ -140,6 +141,9 @@ set route_iterations 64
 # to 15 ps here to cover that.
 set eco_hold_margin 15
 
+# With a margin set, SLVT cells whose paths keep that much setup slack go back to LVT.
+set vt_recovery_margin ""
+
 # Final
 # The feed points stand for the bumps' pads in the drop estimate. M8 and M9 take the extraction
 # rules' resistance, in kohm per um as the platform gives the other layers.
@@ -151,3 +155,9 @@ set filler_cells [concat {*}[lmap vt {L SL R} { list FILLER_ASAP7_75t_$vt FILLER
 # Layout checks
 set channel_width_max 12.0
 set clamp_distance_max 3.0
+
+# Take the settings of a speed grade where one is chosen
+set grade [setting WIQ_GRADE ""]
+if {$grade ne ""} {
+  source [file join $repo flow top grade_$grade.tcl]
+}

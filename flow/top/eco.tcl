@@ -46,6 +46,13 @@ if {$setup >= $setup_margin && $hold >= $eco_hold_margin && $slews == 0 && $load
   rebudget_wakeup
 }
 
+# Take back the SLVT cells that no path needs
+if {$vt_recovery_margin ne ""} {
+  source [file join $repo flow common vt_recovery.tcl]
+  recover_vt $vt_recovery_margin $eco_hold_margin
+  save_stage 9_eco
+}
+
 report_trees 9_eco
 report_stage 9_eco "0, $violations violations"
 report_interfaces [file join $results 9_eco_interfaces.rpt]

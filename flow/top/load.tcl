@@ -107,6 +107,14 @@ proc clock_tiles_ahead {} {
   puts [format "tiles clocked %.1f ps ahead of the top's registers" $insertion]
 }
 
+# Read a placed stage with ideal clocks and estimated wires, as placement timed it
+proc read_placed_stage {stage} {
+  read_stage $stage
+  read_constraints
+  clock_tiles_ahead
+  estimate_parasitics -placement
+}
+
 # Libraries of one corner, the tile's view included
 proc corner_libs {corner} {
   global tile_views

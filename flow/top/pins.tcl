@@ -81,7 +81,13 @@ constrain left $band_bottom $band_top $west
 set scan [list scan_en scan_mode {*}[bank_bits {scan_in 11 scan_out 11} 0]]
 constrain right $band_bottom $band_top $scan
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -min_distance $pin_spacing_tracks -min_distance_in_tracks -corner_avoidance 1.0
+# Take the pins of an earlier release where a table gives them, so that the block drops in where it stood
+if {$pin_positions ne ""} {
+  source [file join $repo flow common pin_table.tcl]
+  place_pins_from_table $pin_positions
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -min_distance $pin_spacing_tracks -min_distance_in_tracks -corner_avoidance 1.0
+}
 
 save_stage 3_pins

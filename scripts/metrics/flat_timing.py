@@ -9,7 +9,6 @@ from pathlib import Path
 SESSIONS = {"func_ss": ("setup", "hold"), "vecoff_ss": ("setup", "hold"), "func_ff": ("hold",), "vecoff_ff": ("hold",)}
 GROUPS = ("wakeup", "issue", "write_port", "age", "issue_report", "dispatch", "credits")
 CROSSING = ("wakeup", "issue", "write_port", "age", "issue_report")
-DISPATCH_BEFORE_SETUP = 597.0
 
 
 def say(text):
@@ -47,11 +46,17 @@ def signoff_slack(report_path, failures):
     return 1000.0 * setup, 1000.0 * hold
 
 
+def dispatch_before_setup(period):
+    """Time left after the dispatch port's 45% and the uncertainty, less a flop's setup of about 15 ps."""
+    return 0.55 * period - 35.0 - 15.0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Judge the flat timing sessions and compare them with sign-off.")
     parser.add_argument("folder", help="folder of the sessions' figures")
     parser.add_argument("--signoff", required=True, help="the top's sign-off report.json")
     parser.add_argument("--tile-signoff", help="the tile's sign-off report.json, recorded only")
+    parser.add_argument("--period-ps", type=float, default=1176.0, help="the clk period of the constraints")
     args = parser.parse_args()
 
     failures = []
@@ -114,7 +119,7 @@ def main():
         inside = sessions.get(session, {}).get("setup_dispatch_inside")
         if inside is not None:
             say(f"dispatch      {session:<10} arrives {float(inside):.1f} ps after the port, about "
-                f"{DISPATCH_BEFORE_SETUP:.0f} ps are free before setup (recorded)")
+                f"{dispatch_before_setup(args.period_ps):.0f} ps are free before setup (recorded)")
 
     # Record hold across the boundary
     for session in SESSIONS:

@@ -108,6 +108,25 @@ def main():
             if total * POWER_SCALE > LIMIT_PCT:
                 failures.append(f"{name} {net} drops {total * POWER_SCALE:.3f}% at 1.25 times the power, over {LIMIT_PCT}%")
             print(f"FIGURE ir_{corner}_{name}_{net}_pct {top_pct:.4f}")
+
+    # Add the top's worst point anywhere to the tile's worst point, rail by rail
+    say(f"{'rail':<8} {'top %':>7} {'tile %':>7} {'sum %':>7} {'x1.25 %':>8}  worst top point")
+    for net in ("VDD", "VDD_VEC", "VSS"):
+        try:
+            values, volts = worst_drop(top, net)
+        except MissingInput as error:
+            say(f"FAIL: {error}")
+            return 1
+        where = max(values, key=values.get)
+        top_pct = values[where] / volts * 100
+        tile_pct = tile_worst["VSS" if net == "VSS" else "VDD"]
+        total = top_pct + tile_pct
+        say(f"{net:<8} {top_pct:>7.3f} {tile_pct:>7.3f} {total:>7.3f} {total * POWER_SCALE:>8.3f}  {where}")
+        if total * POWER_SCALE > LIMIT_PCT:
+            failures.append(f"{net} drops {total * POWER_SCALE:.3f}% from bump to cell at 1.25 times the power, "
+                            f"over {LIMIT_PCT}%")
+        print(f"FIGURE ir_{corner}_worst_{net}_pct {top_pct:.4f}")
+        print(f"FIGURE ir_{corner}_sum_{net}_scaled_pct {total * POWER_SCALE:.4f}")
     for net, pct in tile_worst.items():
         if pct > TILE_SHARE:
             failures.append(f"the tile's {net} drops {pct:.3f}%, over {TILE_SHARE}%")
