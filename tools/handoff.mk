@@ -47,3 +47,28 @@ $(HANDOFF_ECO1_WORK)/sdc/wiq_top_%.sdc: handoff-eco1-prepare flow/handoff_sdc.tc
 	  $(HANDOFF_PNR_RUN) -log $(HANDOFF_ECO1_WORK)/logs/wiq_top_$*.log flow/handoff_sdc.tcl
 
 handoff-eco1-sdc: $(HANDOFF_ECO1_SDC)
+
+# Release 1.2: both levels of the 900 MHz grade, with its own mode files chosen by WIQ_GRADE
+HANDOFF_900_WORK ?= build/handoff_900_work
+HANDOFF_900_CONSTRAINTS = $(HANDOFF_900_WORK)/repo/constraints
+HANDOFF_900_SDC = $(foreach mode,func shift,$(HANDOFF_900_WORK)/sdc/wiq_tile_$(mode).sdc) \
+                  $(foreach mode,func vecoff shift,$(HANDOFF_900_WORK)/sdc/wiq_top_$(mode).sdc)
+
+.PHONY: handoff-900-sdc
+
+$(HANDOFF_900_WORK)/sdc/wiq_tile_%.sdc: handoff-900-prepare flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_900_WORK)/logs
+	WIQ_GRADE=900 TILE_OUT=build/g900/tile \
+	HANDOFF_LEVEL=tile HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(HANDOFF_900_CONSTRAINTS) \
+	HANDOFF_SPEF=build/g900/signoff_tile/parasitics/SS.spef HANDOFF_SDC=$@ \
+	  $(HANDOFF_PNR_RUN) -log $(HANDOFF_900_WORK)/logs/wiq_tile_$*.log flow/handoff_sdc.tcl
+
+$(HANDOFF_900_WORK)/sdc/wiq_top_%.sdc: handoff-900-prepare flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_900_WORK)/logs
+	WIQ_GRADE=900 TOP_RESULTS=$(abspath build/g900/top) TILE_VIEWS=build/g900/tile/views \
+	TILE_LEF=build/g900/top/tile/wiq_tile.lef \
+	HANDOFF_LEVEL=top HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(HANDOFF_900_CONSTRAINTS) \
+	HANDOFF_SPEF=build/g900/signoff_top/parasitics/SS.spef HANDOFF_SDC=$@ \
+	  $(HANDOFF_PNR_RUN) -log $(HANDOFF_900_WORK)/logs/wiq_top_$*.log flow/handoff_sdc.tcl
+
+handoff-900-sdc: $(HANDOFF_900_SDC)

@@ -71,6 +71,7 @@ endif
 # A failed session does not stop make. Its figures are missing then, so the
 # judge that follows fails.
 FLAT_DIR = $(METRICS_OUT)/flat
+FLAT_PERIOD_PS ?= 1176
 FLAT_COMMON = FLAT_OUT=$(FLAT_DIR) FLAT_CLOCKS=$(FLAT_CLOCKS) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST)
 FLAT_SS = $(FLAT_COMMON) FLAT_CORNER=SS FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_SS) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_SS)
@@ -85,7 +86,7 @@ metrics-flat: $(FLAT_INPUTS)
 	-$(FLAT_FF) FLAT_MODE=func $(METRICS_RUN) -log $(FLAT_DIR)/func_ff.log flow/flat_timing.tcl | $(FLAT_SHOW)
 	-$(FLAT_FF) FLAT_MODE=vecoff $(METRICS_RUN) -log $(FLAT_DIR)/vecoff_ff.log flow/flat_timing.tcl | $(FLAT_SHOW)
 	$(PYTHON) scripts/metrics/flat_timing.py $(FLAT_DIR) --signoff $(TOP_SIGNOFF)/report.json \
-	  --tile-signoff $(TILE_SIGNOFF)/report.json
+	  --tile-signoff $(TILE_SIGNOFF)/report.json --period-ps $(FLAT_PERIOD_PS)
 
 # Measure the tile's utilization and the top's channels and bands
 metrics-util:
@@ -109,3 +110,21 @@ metrics-clock:
 	-CLOCK_LEVEL=top CLOCK_DEF=$(METRICS_TOP_DEF) CLOCK_SPEF=$(CLOCK_TOP_SPEF) CLOCK_OUT=$(CLOCK_DIR)/top.fig \
 	  CLOCK_TILE_VIEWS=$(dir $(METRICS_TILE_LEF)) $(METRICS_RUN) -log $(CLOCK_DIR)/top.log flow/clock_metrics.tcl | $(CLOCK_SHOW)
 	$(PYTHON) scripts/metrics/clock_skew.py --tile $(CLOCK_DIR)/tile.fig --top $(CLOCK_DIR)/top.fig
+
+# Report the worst path of each class at the stages named, with its threshold flavours
+CLASS_TILE_STAGES ?= 3_stitched 9_final
+CLASS_TOP_STAGES ?= 4_place 10_final
+
+.PHONY: path-classes
+
+path-classes:
+	@for stage in $(CLASS_TILE_STAGES); do \
+	  CLASS_LEVEL=tile CLASS_STAGE=$$stage $(METRICS_RUN) -log $(TILE_DIR)/logs/classes_$$stage.log flow/path_classes.tcl \
+	    > /dev/null || exit 1; \
+	  echo "path-classes: tile $$stage"; cat $(TILE_DIR)/$${stage}_classes.rpt; \
+	done
+	@for stage in $(CLASS_TOP_STAGES); do \
+	  CLASS_LEVEL=top CLASS_STAGE=$$stage $(METRICS_RUN) -log $(TOP_DIR)/logs/classes_$$stage.log flow/path_classes.tcl \
+	    > /dev/null || exit 1; \
+	  echo "path-classes: top $$stage"; cat $(TOP_DIR)/$${stage}_classes.rpt; \
+	done

@@ -18,7 +18,8 @@ TILE_HOOKS ?= tools/pnr_tile_hooks.tcl
 export TILE_NETLIST TILE_SDC TILE_HOOKS
 export TILE_OUT = $(TILE_DIR)
 
-TILE_COMMON = flow/tile/settings.tcl flow/tile/common.tcl $(TILE_HOOKS)
+TILE_GRADE_FILES ?=
+TILE_COMMON = flow/tile/settings.tcl flow/tile/common.tcl $(TILE_HOOKS) $(TILE_GRADE_FILES)
 TILE_LOGS = $(TILE_DIR)/logs
 TILE_VIEWS = $(TILE_DIR)/views
 TILE_VIEW_STAGE ?= 9_final

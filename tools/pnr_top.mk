@@ -16,7 +16,8 @@ TILE_LEF = $(TOP_DIR)/tile/wiq_tile.lef
 export TOP_NETLIST TILE_VIEWS TOP_HOOKS TILE_LEF
 export TOP_RESULTS = $(TOP_DIR)
 
-TOP_SETTINGS = flow/top/config.tcl flow/top/load.tcl $(TOP_HOOKS)
+TOP_GRADE_FILES ?=
+TOP_SETTINGS = flow/top/config.tcl flow/top/load.tcl $(TOP_HOOKS) $(TOP_GRADE_FILES)
 TOP_LOGS = $(TOP_DIR)/logs
 TOP_PICTURE ?= runs/wiq_top_placed.png
 TOP_ROUTED_PICTURE ?= runs/wiq_top.png
@@ -24,7 +25,7 @@ TOP_TILE_LIBS = $(foreach corner,ss ff,$(TILE_VIEWS)/wiq_tile_$(corner).lib)
 TOP_SIGNOFF_JOBS ?= 8
 TOP_SIGNOFF_OUT ?= build/signoff_top
 
-.PHONY: top top-place top-check top-picture top-pin-order top-early-signoff
+.PHONY: top top-place top-check top-picture top-pin-order top-early-signoff top-tile-shares top-wakeup-lvt
 .PHONY: top-cts top-route top-final top-gds top-views top-route-check top-route-picture top-signoff top-signoff-timing
 
 top: $(TOP_DIR)/5_groute.def
@@ -60,6 +61,16 @@ top-check: $(TOP_DIR)/5_groute.def
 
 top-pin-order: $(TOP_DIR)/3_pins.def
 	python3 flow/top/pin_order.py $< -o doc/pin_order.rst
+
+# Measure the tile budgets that the placed top needs
+top-tile-shares: $(TOP_DIR)/4_place.def
+	$(TOP_PNR_RUN) -log $(TOP_LOGS)/tile_shares.log flow/top/tile_shares.tcl > /dev/null
+	cat $(TOP_DIR)/4_place_tile_shares.rpt
+
+# Time the placed top's wakeup paths with their SLVT cells swapped to LVT
+top-wakeup-lvt: $(TOP_DIR)/4_place.def
+	$(TOP_PNR_RUN) -log $(TOP_LOGS)/wakeup_lvt.log flow/top/wakeup_lvt.tcl > /dev/null
+	grep '^wakeup_lvt:' $(TOP_LOGS)/wakeup_lvt.log
 
 top-picture: $(TOP_DIR)/4_place.def
 	@mkdir -p $(dir $(TOP_PICTURE))

@@ -59,9 +59,13 @@ if {$level eq "tile"} {
     set_keep_hierarchy -in_place {wiq_clock_gate wiq_sync wiq_scan_mux wiq_clamp}
 }
 
-# Read the functional constraints
-puts "synth: reading constraints/${top}_func.sdc"
-read_sdc -read_dir /opt/signoff constraints/${top}_func.sdc
+# Read the functional constraints, those of a speed grade where WIQ_GRADE names one
+set mode_file constraints/${top}_func.sdc
+if {[info exists env(WIQ_GRADE)] && $env(WIQ_GRADE) ne ""} {
+    set mode_file constraints/${top}_func_$env(WIQ_GRADE).sdc
+}
+puts "synth: reading $mode_file"
+read_sdc -read_dir /opt/signoff $mode_file
 
 # Keep the clock gates, synchronizer flops and clamps as placed
 set fixed [get_cells -quiet -hierarchical {*u_icg *u_stage1 *u_stage2 *u_bypass_inv *u_bypass_ao}]
