@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 8
 STAMPS := build/stamps
 
-.PHONY: all vectors bench function ci early tile-placed check-layout signoff release release-1.0 signoff-tile signoff-top signoff-typical signoff-typical-tile signoff-typical-top final-checks bench-isobusy cells drop upf-check upf-check-bad handoff handoff-prepare handoff-eco1 handoff-eco1-prepare clean FORCE
+.PHONY: all vectors bench function ci early tile-placed check-layout signoff signoff-1.0 release release-1.0 release-1.1 release-1.2 release-defs-check signoff-tile signoff-top signoff-typical signoff-typical-tile signoff-typical-top final-checks bench-isobusy cells drop upf-check upf-check-bad handoff handoff-prepare handoff-eco1 handoff-eco1-prepare clean FORCE
 
 all: synth tile
 
@@ -36,10 +36,11 @@ bench: vectors
 # The isobusy run raises pwr_vec_iso while bank 4 still issues, so the bench must fail it at the
 # clamp check
 BENCH_BINARY ?= build/signoff_top/bench/obj/bench
+BENCH_PLUSARGS ?=
 ISOBUSY_LOG ?= build/isobusy.log
 
 bench-isobusy: vectors
-	$(BENCH_BINARY) +test=isobusy > $(ISOBUSY_LOG) 2>&1 || true
+	$(BENCH_BINARY) +test=isobusy $(BENCH_PLUSARGS) > $(ISOBUSY_LOG) 2>&1 || true
 	@grep -q '^run isobusy: clk cycle [0-9]*: clamp closed on pwr_vec_iso with issue reports from' $(ISOBUSY_LOG) \
 	  && grep -qx 'BENCH FAIL' $(ISOBUSY_LOG) \
 	  || { cat $(ISOBUSY_LOG); echo "bench-isobusy: the bench did not fail isobusy at the clamp check"; exit 1; }
@@ -65,20 +66,42 @@ check-layout: build/tile/3_stitched.def
 # SIGNOFF_FLAGS takes --release for the release bars, or --record to renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-tile signoff-top signoff-typical
+# Every configuration in signoff/: release 1.0, ECO 1 with its bench on the RTL of release 1.0,
+# and the 900 MHz grade, each followed by the project's own checks
+signoff: signoff-1.0 signoff-eco eco1-bench-release grade-signoff
+	$(MAKE) grade-checks
+
+signoff-1.0: signoff-tile signoff-top signoff-typical
 	$(MAKE) final-checks
 
 # Release 1.0: both levels with the release bars, from a clean clone, then its hand-off
 release-1.0:
-	$(MAKE) -j2 signoff SIGNOFF_FLAGS=--release
+	$(MAKE) -j2 signoff-1.0 SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
 
 # Release 1.1: the tile of release 1.0 and the ECO top, with the release bars, from a clean
 # clone. The frozen layouts must rebuild to the release run's DEFs.
-release:
+release-1.1:
 	$(MAKE) -j2 signoff-eco SIGNOFF_FLAGS=--release
 	$(MAKE) eco1-frozen-check
 	$(MAKE) handoff-eco1
+
+# Release 1.2: the 900 MHz grade with the release bars, from a clean clone, its own checks and
+# its hand-off
+release-1.2:
+	$(MAKE) -j2 grade-signoff SIGNOFF_FLAGS=--release
+	$(MAKE) grade-checks
+	$(MAKE) handoff-900
+
+release: release-1.2
+
+# Releases 1.0 and 1.1 must rebuild to the final DEFs of their release runs
+release-defs-check:
+	$(MAKE) tile-final tile-views
+	$(MAKE) top-final
+	$(MAKE) eco1-final
+	sha256sum -c eco/release_1.0_defs.sha256
+	sha256sum -c eco/release_1.1_defs.sha256
 
 signoff-tile: vectors synth
 	$(MAKE) tile-final tile-gds tile-views
@@ -110,32 +133,38 @@ final-checks:
 	  GATE_TILE_NETLIST=build/tile/9_final.v GATE_TOP_DB=build/top/10_final.odb
 
 # Count the placed instances of both levels beside the synthesized cells
+CELLS_TILE ?= build/signoff_tile/layout/final.def
+CELLS_TILE_SYNTH ?= build/synth/wiq_tile/synth.v
+CELLS_TILE_LEF ?= build/tile/views/wiq_tile.lef
 CELLS_TOP ?= build/signoff_top/layout/final.def
 CELLS_TOP_SYNTH ?= build/synth/wiq_top/synth.v
 
 cells:
-	$(PYTHON) scripts/metrics/cell_count.py --tile build/signoff_tile/layout/final.def \
-	  --top $(CELLS_TOP) --tile-synth build/synth/wiq_tile/synth.v \
-	  --top-synth $(CELLS_TOP_SYNTH) --tile-lef build/tile/views/wiq_tile.lef
+	$(PYTHON) scripts/metrics/cell_count.py --tile $(CELLS_TILE) \
+	  --top $(CELLS_TOP) --tile-synth $(CELLS_TILE_SYNTH) \
+	  --top-synth $(CELLS_TOP_SYNTH) --tile-lef $(CELLS_TILE_LEF)
 
 # Add each tile's own drop to the top's drop at its pins, at both power corners
 DROP_TOP ?= build/signoff_top
 DROP_TOP_TT ?= build/signoff_top_tt
+DROP_TILE ?= build/signoff_tile
+DROP_TILE_TT ?= build/signoff_tile_tt
 
 drop:
-	$(PYTHON) scripts/metrics/ir_tiles.py --top $(DROP_TOP) --tile build/signoff_tile
-	$(PYTHON) scripts/metrics/ir_tiles.py --top $(DROP_TOP_TT) --tile build/signoff_tile_tt
+	$(PYTHON) scripts/metrics/ir_tiles.py --top $(DROP_TOP) --tile $(DROP_TILE)
+	$(PYTHON) scripts/metrics/ir_tiles.py --top $(DROP_TOP_TT) --tile $(DROP_TILE_TT)
 
 # Hold the power intent to the final top netlist and layout
 UPF_NETLIST ?= build/top/10_final.v
 UPF_DEF ?= build/top/10_final.def
+UPF_TILE_LEF ?= build/tile/views/wiq_tile.lef
 
 upf-check:
-	$(PYTHON) scripts/upf_check.py --netlist $(UPF_NETLIST) --def $(UPF_DEF)
+	$(PYTHON) scripts/upf_check.py --netlist $(UPF_NETLIST) --def $(UPF_DEF) --lef $(UPF_TILE_LEF)
 
 # See the check fail on each bad input
 upf-check-bad:
-	$(PYTHON) scripts/upf_check.py --self-test --netlist $(UPF_NETLIST) --def $(UPF_DEF)
+	$(PYTHON) scripts/upf_check.py --self-test --netlist $(UPF_NETLIST) --def $(UPF_DEF) --lef $(UPF_TILE_LEF)
 
 # Check the signed-off layouts of both levels against the commit, and take its constraints, UPF
 # and pin order
@@ -157,6 +186,40 @@ handoff-eco1-prepare:
 
 handoff-eco1: handoff-eco1-sdc
 	$(PYTHON) scripts/handoff.py collect --release 1.1 --work $(HANDOFF_ECO1_WORK) --folder $(HANDOFF_ECO1_DIR)
+
+# Release 1.2: both levels of the 900 MHz grade, checked and collected in the same way
+HANDOFF_900_DIR ?= build/handoff_900
+
+.PHONY: handoff-900 handoff-900-prepare handoff-shift-check
+
+handoff-900-prepare:
+	$(PYTHON) scripts/handoff.py prepare --release 1.2 --commit $(HANDOFF_COMMIT) --work $(HANDOFF_900_WORK)
+
+handoff-900: handoff-900-sdc
+	$(PYTHON) scripts/handoff.py collect --release 1.2 --work $(HANDOFF_900_WORK) --folder $(HANDOFF_900_DIR)
+	$(MAKE) handoff-shift-check HANDOFF_CHECK_DIR=$(HANDOFF_900_DIR)
+
+# Time the hand-off's shift SDC in plain OpenSTA, which must leave endpoints untimed with the kit's
+# clock gate model and none with the edited copy that the hand-off's script writes
+HANDOFF_CHECK_DIR ?= build/handoff_900
+HANDOFF_CHECK_CORNER ?= SS
+HANDOFF_CHECK_OUT ?= $(HANDOFF_CHECK_DIR)_shift_check
+HANDOFF_CHECK_LIBERTY_SCRIPT ?= $(HANDOFF_CHECK_DIR)/handoff_liberty.py
+HANDOFF_CHECK_STA_SCRIPT ?= $(HANDOFF_CHECK_DIR)/handoff_shift_check.tcl
+HANDOFF_CHECK_RUN = SHIFT_CHECK_DIR=$(HANDOFF_CHECK_DIR) SHIFT_CHECK_CORNER=$(HANDOFF_CHECK_CORNER) \
+  sta -no_init -exit $(HANDOFF_CHECK_STA_SCRIPT)
+HANDOFF_CHECK_SHOW = grep -E '^handoff_shift_check: [^ ]'
+
+handoff-shift-check:
+	@mkdir -p $(HANDOFF_CHECK_OUT)
+	$(PYTHON) $(HANDOFF_CHECK_LIBERTY_SCRIPT) $(HANDOFF_CHECK_OUT)/liberty
+	$(HANDOFF_CHECK_RUN) > $(HANDOFF_CHECK_OUT)/unedited.log 2>&1; status=$$?; \
+	  $(HANDOFF_CHECK_SHOW) $(HANDOFF_CHECK_OUT)/unedited.log; \
+	  test $$status -eq 1 && grep -Eq '^handoff_shift_check: FAIL, [1-9][0-9]* unconstrained' $(HANDOFF_CHECK_OUT)/unedited.log
+	SHIFT_CHECK_LIBERTY=$(HANDOFF_CHECK_OUT)/liberty $(HANDOFF_CHECK_RUN) > $(HANDOFF_CHECK_OUT)/edited.log 2>&1; \
+	  status=$$?; $(HANDOFF_CHECK_SHOW) $(HANDOFF_CHECK_OUT)/edited.log; \
+	  test $$status -eq 0 && grep -q '^handoff_shift_check: PASS, 0 unconstrained' $(HANDOFF_CHECK_OUT)/edited.log
+	@echo "handoff-shift-check: PASS, $(HANDOFF_CHECK_DIR) at $(HANDOFF_CHECK_CORNER) fails with the kit's model and passes with the edited one"
 
 # ECO 1 on release 1.0: the patched copy of the sources
 # The released RTL, testbench, model and cases stay as they are. The copy takes the RTL patch and
@@ -190,18 +253,28 @@ $(ECO1_RELEASE_SRC)/.applied: $(STAMPS)/eco1_inputs
 eco1-src: $(ECO1_SRC)/.applied $(ECO1_RELEASE_SRC)/.applied
 
 # Vectors from the patched model and cases, which the benches of both copies read
+# The patched bench reads them from this one folder, so it holds the vectors of one clk period
+# at a time: 1176 ps for release 1.1, 1110 ps for the 900 MHz grade. A marker names the period,
+# and a run that needs the other period writes them again.
 ECO1_VECTORS := $(ECO1)/vectors
+ECO1_PERIOD_PS ?= 1176
 
-$(ECO1_VECTORS)/.built: $(ECO1_SRC)/.applied
+$(ECO1_VECTORS)/.built_$(ECO1_PERIOD_PS): $(ECO1_SRC)/.applied
 	rm -rf $(ECO1_VECTORS)
-	$(PYTHON) $(ECO1_SRC)/model/gen_vectors.py --out $(ECO1_VECTORS)
+	WIQ_CLK_PERIOD_PS=$(ECO1_PERIOD_PS) $(PYTHON) $(ECO1_SRC)/model/gen_vectors.py --out $(ECO1_VECTORS)
 	@touch $@
 
-eco1-vectors: $(ECO1_VECTORS)/.built
+eco1-vectors: $(ECO1_VECTORS)/.built_$(ECO1_PERIOD_PS)
+
+# Hold the vectors of releases 1.0 and 1.1 to their digests
+vectors-1176-check: vectors
+	$(MAKE) eco1-vectors ECO1_PERIOD_PS=1176
+	sha256sum --strict --quiet -c eco/release_1.1_vectors.sha256
+	@echo "vectors-1176-check: every vector file at 1176 ps equals release 1.1"
 
 # The patched bench on the patched RTL
-eco1-bench: eco1-vectors
-	signoff run signoff/wiq_top_eco1.toml --only lock,design,bench --out $(ECO1)/bench
+eco1-bench: eco1-src
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_eco1.toml --only lock,design,bench --out $(ECO1)/bench
 
 # The patched bench on the RTL of release 1.0 must fail: each run at its first cycle with exactly
 # one group free, where release 1.0 raises cred_hold, and the groups and rst runs must get there.
@@ -209,14 +282,118 @@ eco1-bench: eco1-vectors
 # else.
 ECO1_RELEASE_BENCH := $(ECO1)/bench_release
 
-eco1-bench-release: eco1-src eco1-vectors
-	signoff run signoff/wiq_top_eco1_release.toml --only design,bench --out $(ECO1_RELEASE_BENCH) \
-	  > $(ECO1_RELEASE_BENCH).log 2>&1 || true
+eco1-bench-release: eco1-src
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_eco1_release.toml --only design,bench \
+	  --out $(ECO1_RELEASE_BENCH) > $(ECO1_RELEASE_BENCH).log 2>&1 || true
 	$(PYTHON) scripts/eco1_release_check.py --design designs/wiq_top_eco1_release.json \
 	  --logs $(ECO1_RELEASE_BENCH)/bench --vectors $(ECO1_VECTORS) --must-fail groups rst \
 	  || { tail -n 30 $(ECO1_RELEASE_BENCH).log; exit 1; }
 
 include tools/eco.mk
+
+# Speed grade 900 MHz (release 1.2)
+# The function of release 1.1 laid out again at a clk period of 1110 ps. Its mode files and
+# settings carry the suffix _900 and WIQ_GRADE chooses them. Its results go to build/g900, and
+# every 850 MHz target keeps its own.
+GRADE := build/g900
+GRADE_LAYOUT = WIQ_GRADE=900 TILE_DIR=$(GRADE)/tile TILE_NETLIST=$(GRADE)/synth/wiq_tile/synth.v \
+  TILE_SDC=constraints/wiq_tile_func_900.sdc TILE_PICTURE=runs/wiq_tile_900.png \
+  TOP_DIR=$(GRADE)/top TOP_NETLIST=$(GRADE)/synth/wiq_top/synth.v TILE_GDS=$(GRADE)/tile/wiq_tile.gds \
+  TOP_PICTURE=runs/wiq_top_900_placed.png TOP_ROUTED_PICTURE=runs/wiq_top_900.png \
+  TILE_GRADE_FILES="flow/tile/grade_900.tcl flow/tile/pins_release_1.1.csv flow/common/pin_table.tcl \
+    flow/common/vt_recovery.tcl" \
+  TOP_GRADE_FILES="flow/top/grade_900.tcl flow/top/pins_release_1.1.csv flow/common/pin_table.tcl \
+    flow/common/vt_recovery.tcl"
+
+include tools/grade.mk
+
+.PHONY: grade-tile grade-tile-placed grade-tile-views grade-top grade-top-placed
+
+# Lay out the tile, then the top on the tile's final views
+grade-tile-placed: grade-synth-tile
+	$(MAKE) tile $(GRADE_LAYOUT)
+
+grade-tile: grade-synth-tile
+	$(MAKE) tile-final tile-gds tile-views $(GRADE_LAYOUT)
+
+# The tile's views and the top's copy of its abstract, for the top's early check
+grade-tile-views: grade-tile
+	$(MAKE) $(GRADE)/top/tile/wiq_tile.lef $(GRADE_LAYOUT)
+
+grade-top-placed: grade-synth-top grade-tile
+	$(MAKE) top $(GRADE_LAYOUT)
+
+grade-top: grade-synth-top grade-tile
+	$(MAKE) top-final top-gds top-views $(GRADE_LAYOUT)
+
+# Sign off each level of the grade on vectors made at its own period
+.PHONY: grade-signoff grade-signoff-tile grade-signoff-top grade-signoff-typical
+
+grade-signoff-tile: grade-tile eco1-src
+	bash scripts/with_vectors.sh 1110 signoff run signoff/wiq_tile_900.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(GRADE)/signoff_tile
+
+grade-signoff-top: grade-top grade-signoff-tile
+	bash scripts/with_vectors.sh 1110 signoff run signoff/wiq_top_900.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(GRADE)/signoff_top
+
+# Run power and drop again at the typical corner for the record, with the tile's own typical run
+grade-signoff-typical: grade-signoff-top
+	bash scripts/with_vectors.sh 1110 signoff run signoff/wiq_tile_900.toml $(TYPICAL_TILE) --out $(GRADE)/signoff_tile_tt
+	bash scripts/with_vectors.sh 1110 signoff run signoff/wiq_top_900.toml $(TYPICAL) \
+	  -D tile_report=$(GRADE)/signoff_tile_tt/report.json --out $(GRADE)/signoff_top_tt
+
+grade-signoff: grade-signoff-tile grade-signoff-top grade-signoff-typical
+
+# Run the project's own checks on the grade's final layouts, with the bench on vectors at 1110 ps
+GRADE_CHECKS = WIQ_GRADE=900 TILE_SIGNOFF=$(GRADE)/signoff_tile TOP_SIGNOFF=$(GRADE)/signoff_top \
+  METRICS_DIR=$(GRADE)/metrics METRICS_TILE_START=$(GRADE)/tile/1_floorplan.def \
+  METRICS_TILE_LEF=$(GRADE)/tile/views/wiq_tile.lef FLAT_PERIOD_PS=1110 \
+  CELLS_TILE=$(GRADE)/signoff_tile/layout/final.def CELLS_TILE_SYNTH=$(GRADE)/synth/wiq_tile/synth.v \
+  CELLS_TILE_LEF=$(GRADE)/tile/views/wiq_tile.lef CELLS_TOP=$(GRADE)/signoff_top/layout/final.def \
+  CELLS_TOP_SYNTH=$(GRADE)/synth/wiq_top/synth.v DROP_TOP=$(GRADE)/signoff_top DROP_TOP_TT=$(GRADE)/signoff_top_tt \
+  DROP_TILE=$(GRADE)/signoff_tile DROP_TILE_TT=$(GRADE)/signoff_tile_tt \
+  UPF_NETLIST=$(GRADE)/top/10_final.v UPF_DEF=$(GRADE)/top/10_final.def UPF_TILE_LEF=$(GRADE)/tile/views/wiq_tile.lef \
+  BENCH_BINARY=$(GRADE)/signoff_top/bench/obj/bench BENCH_PLUSARGS=+period_ns=1.11 ISOBUSY_LOG=$(GRADE)/isobusy.log \
+  GATE_DIR=$(GRADE)/gatesim GATE_TILE_NETLIST=$(GRADE)/tile/9_final.v GATE_TILE_LEF=$(GRADE)/tile/views/wiq_tile.lef \
+  GATE_TOP_DB=$(GRADE)/top/10_final.odb
+
+.PHONY: grade-checks grade-layout-check grade-classes grade-shares grade-pin-order-check grade-bench-period
+
+grade-checks:
+	bash scripts/with_vectors.sh 1110 $(MAKE) -k metrics cells drop upf-check upf-check-bad bench-isobusy gate \
+	  gate-offon-bad grade-layout-check grade-classes grade-shares grade-pin-order-check $(GRADE_CHECKS)
+	$(MAKE) grade-bench-period
+
+# Hold both final layouts to the floorplan, pin and scan targets
+grade-layout-check:
+	$(PYTHON) flow/check_layout.py $(GRADE)/tile/9_final.def
+	WIQ_GRADE=900 TILE_LEF=$(GRADE)/top/tile/wiq_tile.lef $(PYTHON) flow/check_layout.py $(GRADE)/top/10_final.def \
+	  --level top --settings flow/top/config.tcl --limits signoff/wiq_top.limits.toml
+
+# Report the worst path of each class at placement and on the final layouts
+grade-classes:
+	$(MAKE) path-classes $(GRADE_LAYOUT) CLASS_TILE_STAGES="3_stitched 9_final" CLASS_TOP_STAGES="4_place 10_final"
+
+# Measure the tile budgets that the placed top needs, and time its wakeup paths with LVT alone
+grade-shares:
+	$(MAKE) top-tile-shares top-wakeup-lvt $(GRADE_LAYOUT)
+
+# The grade's final top must give the committed pin order
+grade-pin-order-check:
+	$(PYTHON) flow/top/pin_order.py $(GRADE)/top/10_final.def -o $(GRADE)/pin_order.rst
+	cmp doc/pin_order.rst $(GRADE)/pin_order.rst
+	@echo "grade-pin-order-check: the grade's final top gives doc/pin_order.rst unchanged"
+
+# The grade's bench must refuse the vectors of 1176 ps
+grade-bench-period:
+	bash scripts/with_vectors.sh 1176 sh -c '$(GRADE)/signoff_top/bench/obj/bench +test=workload +period_ns=1.11 \
+	  > $(GRADE)/bench_period.log 2>&1 || true'
+	@grep -q "clk period 1110 ps differs from the vectors' 1176 ps" $(GRADE)/bench_period.log \
+	  && grep -qx 'BENCH FAIL' $(GRADE)/bench_period.log \
+	  || { cat $(GRADE)/bench_period.log; echo "grade-bench-period: the bench took vectors of another period"; exit 1; }
+	@grep -h '^run workload' $(GRADE)/bench_period.log
+	@echo "grade-bench-period: the grade's bench refuses the vectors of 1176 ps"
 
 # Sign off the ECO top beside the tile of release 1.0, run power and drop again at TT, and run
 # the project's own checks on the ECO layout
@@ -228,13 +405,14 @@ ECO1_SIGNOFF_TT := build/signoff_eco1_tt
 signoff-eco: eco1-signoff eco1-signoff-typical
 	$(MAKE) eco1-checks
 
-eco1-signoff: eco1-vectors signoff-tile
+eco1-signoff: eco1-src signoff-tile
 	$(MAKE) eco
-	signoff run signoff/wiq_top_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF)
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(ECO1_SIGNOFF)
 
 eco1-signoff-typical: eco1-signoff signoff-typical-tile
-	signoff run signoff/wiq_top_eco1.toml $(TYPICAL) -D tile_report=build/signoff_tile_tt/report.json \
-	  --out $(ECO1_SIGNOFF_TT)
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_eco1.toml $(TYPICAL) \
+	  -D tile_report=build/signoff_tile_tt/report.json --out $(ECO1_SIGNOFF_TT)
 
 # The layouts that make signoff builds must equal those of the release 1.0 run
 eco1-frozen-check:

@@ -44,8 +44,9 @@ step tile-function signoff run signoff/wiq_tile.toml -j 8 --only lock,design,ben
 step top-function signoff run signoff/wiq_top.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/top_function
 step bench-isobusy make bench-isobusy BENCH_BINARY=build/ci/top_function/bench/obj/bench ISOBUSY_LOG=build/ci/isobusy.run.log
 step eco1-copy make eco1-src eco1-vectors
-step eco1-bench signoff run signoff/wiq_top_eco1.toml -j 8 --only lock,design,bench --out build/ci/eco1_bench
+step eco1-bench bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_eco1.toml -j 8 --only lock,design,bench --out build/ci/eco1_bench
 step eco1-bench-release make eco1-bench-release
+step vectors-1176 make vectors-1176-check
 step synthesis make synth
 step tile-placement make tile-placed
 step tile-equivalence make equiv-placed
@@ -56,6 +57,14 @@ step top-early signoff run signoff/wiq_top.toml -j 8 --early build/synth/wiq_top
 step eco1-synthesis make eco1-synth
 step eco1-early-check signoff run signoff/wiq_top_eco1.toml -j 8 --early build/eco1/synth/wiq_top/synth.v --out build/ci/eco1_early
 step layout-check python3 flow/check_layout.py build/tile/3_stitched.def
+step grade-synthesis make grade-synth
+step grade-tile-early signoff run signoff/wiq_tile_900.toml -j 8 --early build/g900/synth/wiq_tile/synth.v --out build/ci/grade_tile_early
+step grade-tile-placement make grade-tile-placed
+step grade-tile-equivalence make grade-equiv-placed
+step grade-tile-placed-early signoff run signoff/wiq_tile_900.toml -j 8 --early build/g900/tile/3_stitched.def --out build/ci/grade_tile_placed_early
+step grade-tile-views make grade-tile-views
+step grade-top-early signoff run signoff/wiq_top_900.toml -j 8 --early build/g900/synth/wiq_top/synth.v --out build/ci/grade_top_early
+step grade-layout-check python3 flow/check_layout.py build/g900/tile/3_stitched.def
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
