@@ -25,6 +25,7 @@ File                    Contents
 ``wiq_tile_base.sdc``   clock, uncertainty, derates, drive, load
 ``wiq_tile_func.sdc``   case analysis and derived budgets of func
 ``wiq_tile_shift.sdc``  case analysis and budgets of shift
+``wiq_*_900.sdc``       the mode files of the 900 MHz grade (see `The 900 MHz grade`_)
 ``check_sdc.tcl``       the check described in `Checking the constraints`_
 ======================= ==========================================================
 
@@ -222,3 +223,78 @@ The kit's clock gate passes no rising edge in the timer when its test enable
 is held high by case analysis. The check therefore reads a run-time copy of
 the sequential Liberty without the condition on that arc, so that the vector
 row is clocked in shift.
+
+The 900 MHz grade
+-----------------
+
+The grade runs clk at 1110 ps in func and vecoff and keeps reg_clk at 4000
+ps and shift at 10000 ps. Its own mode files set ``clk_period`` to 1110 and
+source the same base and port files as the 850 MHz files, which stay as they
+are. Shift has no file of its own.
+
+============================= ==============================================
+File                          Mode
+============================= ==============================================
+``wiq_top_func_900.sdc``      top, func
+``wiq_top_vecoff_900.sdc``    top, vecoff
+``wiq_tile_func_900.sdc``     tile, func, with the grade's tile budgets
+============================= ==============================================
+
+Every bound written in terms of the period follows it. The crossing bounds
+between clk and reg_clk, the bound on ``rst_n`` and the bound on the fan-out
+of ``pwr_vec_iso`` become 1110 ps, and the top's port budgets keep their
+shares: wakeup 388.5 ps in, issue 333 ps out, dispatch 499.5 ps in, credits
+499.5 ps out and scan 333 ps in func and vecoff. A shorter bound is at least
+as safe for every crossing, because each is held by a handshake or a
+sequence that counts whole cycles.
+
+Tile port budgets of the 900 MHz grade
+--------------------------------------
+
+The grade's tile budgets come from the top of the grade as placed, not from
+estimates. ``make top-tile-shares`` reads the placed top (stage
+``4_place``) with ideal clocks and the tiles clocked ahead by their
+insertion delay, so that a time at a tile pin counts from the same edge as
+the tile's own budgets. For each input class it takes the latest arrival at
+a tile pin, and for each output class the time that the top needs after the
+tile pin, period and uncertainty less the required time there. Each budget
+is that figure plus a margin for the clock tree and routing, and the rest of
+the cycle, less 35 ps uncertainty, is left inside the tile.
+
+=============== ============================================ ========== ====== ========= ======
+Port            Path at the top                              Placed top Margin Budget    Left
+                                                                                         inside
+=============== ============================================ ========== ====== ========= ======
+``wk_*``        388.5 ps outside, input buffer, repeaters    614.5      -2.5   612 in    463
+                and the climb to the tile pin
+``wr_*``        dispatch register of the column              149.1      50.9   200 in    875
+``age_upper``   age register at the centre of the middle     436.6      63.4   500 in    575
+                band, buffered to the tile row
+``rst``         reset logic at the centre                    733.3      26.7   760 in    315
+``iss_*``       clamp, south band, port buffer, then 333 ps  555.5      77.5   633 out   442
+                outside
+``rpt_*``       clamp, count and credit logic, register      682.6      117.4  800 out   275
+                setup
+=============== ============================================ ========== ====== ========= ======
+
+The placed top figures are from the final top of the grade, rebuilt from
+this repository and measured by ``make top-tile-shares`` with the grade's
+settings.
+
+The wakeup budget is the only one below its placed figure. It is the port
+budget plus 223.5 ps, the top's share that flat timing measured on release
+1.1 at 850 MHz (250 ps budgeted, less the 27 ps by which flat timing beat
+the tile). The placed top misses it by 2.5 ps, and its own interface report
+gives 221.7 ps from the port to the latest tile pin. The repair after the
+clock tree and on the routed top shortens the trunk, so that the final top
+of the grade needs 195.5 ps after the port, 28 ps inside the budget. Flat timing across both levels, with the tiles at SS and FF,
+confirms the split. The 463 ps left inside the tile hold its wakeup path,
+the tightest of the tile, with +15.1 ps in the tile's own flow once its
+unneeded SLVT cells are back to LVT, and more in sign-off.
+
+The other budgets follow the placed figures with at least 26 ps of margin.
+``age_upper``, ``rst`` and ``rpt_*`` lie above their 850 MHz values,
+because the placed top reaches those pins later than the estimates of the
+850 MHz table allowed. Each ends on or starts at a single register in the
+tile, which keeps over 90 ps in the tile's own flow.
+

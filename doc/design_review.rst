@@ -203,3 +203,95 @@ live (R14). Because it came after RTL freeze, it went in as ECO 1 of release
 1.1: an RTL patch applied to a copy, a scripted ECO stage on the routed top of
 release 1.0 and a sign-off configuration of its own, with the reference model
 and the ``groups`` run changed with it.
+
+Review of the 900 MHz grade
+---------------------------
+
+The plan for the second speed grade (release 1.2, the function of release 1.1
+laid out again at a clk period of 1110 ps) was reviewed against the
+requirements by one reviewer who worked its budgets at the new period: the
+timing across the top and tile boundary, the drop on each rail, the SLVT
+share, hold, and every bound written for 1176 ps. The port budgets, the
+bounds that follow the period and the off and on sequence held. The plan was
+fixed as stated below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The model fixes clk at 1176 ps and the testbench checks that its
+       clock equals the vectors', so the grade's workload run toggles at
+       850 MHz. Power and drop at 900 MHz then come out about 6% low on the
+       dynamic part.
+     - serious
+     - The vectors of the grade are generated at its own period. The model
+       takes the period from ``WIQ_CLK_PERIOD_PS``, 1176 ps when it is
+       unset. The testbench, the cases and the gate benches stay as
+       released.
+     - ``make vectors-1176-check``: the 143 vector files at 1176 ps equal
+       those of release 1.1 (``eco/release_1.1_vectors.sha256``). Every
+       sign-off run of ``wiq_tile-900`` and ``wiq_top-900``, power and drop
+       included, runs the bench at 1.110 ns on vectors made at 1110 ps,
+       which ``scripts/with_vectors.sh`` names in its log
+       (runs/grade900.rst).
+   * - G2
+     - The drop was budgeted as a sum only, with more bumps as the fallback.
+       The bump map is fixed by the drop-in rule, and the top's VSS scales
+       from 1.70% to about 1.80% at 1.059 times the power, against its
+       1.9% share, before any leakage or sizing.
+     - serious
+     - The drop is budgeted per level and per rail at the workload's power.
+       The levers lie inside the fixed bump map: the straps on M7 to M9,
+       the tile's M6 straps and the SLVT order.
+     - The ir items of both grade sign-offs on VDD, VDD_VEC and VSS at SS
+       and TT, and ``make drop`` on the grade, which adds the worst tile
+       point to the top's drop at each tile and scales the sum by 1.25,
+       rail by rail (runs/grade900.rst).
+   * - G3
+     - The plan took the 35 ps uncertainty off twice, so the tile's
+       wakeup shortfall was overstated. With the top's measured share the
+       tile has about +21 ps, not 6 ps short.
+     - minor
+     - The tile's port budgets are set from the shares that the placed
+       900 MHz top needs, and SLVT is not planned on the comparators.
+     - Constraints, "Tile port budgets of the 900 MHz grade", from
+       ``make grade-shares`` on the placed top, and flat timing of the grade
+       at SS and FF (``make grade-checks``).
+   * - G4
+     - A register-to-register path loses the full 66 ps, so select, at 60
+       to 90 ps of slack at 850 MHz, lands between -6 and +24 ps and binds
+       before wakeup. The plan spent SLVT on the top's wakeup repeaters
+       first.
+     - minor
+     - SLVT goes to the select tree first, then the tile's bus buffers, the
+       OR over the twelve buses and the ready merge. Comparators and the
+       top's wakeup repeaters stay LVT unless a placed path needs them.
+     - ``make grade-classes``: the worst path of each class with its
+       threshold mix at placement and on the final layouts,
+       ``scripts/metrics/slvt_classes.py``, the SLVT cells of each level by
+       function, and ``make grade-shares``, the placed top's wakeup paths
+       with their SLVT cells swapped to LVT (runs/grade900.rst).
+   * - G5
+     - The floorplan section gave the tile 267 rows (72.09 um), while the
+       outline frozen at RTL freeze has 268 rows (72.36 um).
+     - minor
+     - The specification gives the frozen outline.
+     - The outline item of ``flow/check_layout.py`` on the grade's final
+       tile and top (``make grade-layout-check``).
+   * - G6
+     - At 1111 ps the half period is 555.5 ps, which the testbench's 1 ps
+       resolution rounds, so its clock drifts 1 ps a cycle from the model's
+       and the register port's crossing times move with it.
+     - serious
+     - The grade's period is 1110 ps (900.9 MHz). With 4000 ps the edges of
+       the two clocks then come no closer than 5 ps. The model refuses an
+       odd period and one whose edges meet those of ``reg_clk``.
+     - The testbench's own check that its clk period equals the vectors',
+       on every run of the grade, and ``make grade-bench-period``, in which
+       the grade's bench refuses the vectors of 1176 ps.

@@ -106,6 +106,25 @@ pins, their order, the clocking and the power sequence of release 1.1 are
 those of release 1.0, and only the top's own views differ (the manifest of
 the hand-off gives the release of each file).
 
+Release 1.2 is the 900 MHz grade of release 1.1. It drops into the same
+floorplan with the same pins, pin order, bump map, power sequence and
+function, and runs ``clk`` at 1.110 ns (900.9 MHz). The port budgets keep
+their shares of the shorter cycle: wakeup arrives by 388.5 ps, issued ops
+are taken from 333 ps, dispatch arrives by 499.5 ps and credits are taken
+from 499.5 ps. ``reg_clk`` and the shift clock are unchanged. Its clock
+insertion, from the measurement of its release layouts:
+
+=========================== ============ ============
+Insertion delay from clk    SS           FF
+=========================== ============ ============
+top registers (mean)        318 ps       194 ps
+tile ``clk`` pins           169 ps       104 ps
+inside the tile             146 ps       86 ps
+``reg_clk`` registers       81 ps        47 ps
+=========================== ============ ============
+
+The skew is 11 ps among the top's registers and 22 ps inside a tile at SS.
+
 Vector row power sequence
 -------------------------
 
@@ -165,6 +184,41 @@ Chain   Contents                   Shifted on            Flops
 Synchronizer flops are on no chain. Outside scan mode ``scan_out`` carries
 the last flop of each chain, which can be unknown after reset, so you must
 not use it there.
+
+Timing the shift mode
+~~~~~~~~~~~~~~~~~~~~~
+
+Before you time the shift SDC, run ``handoff_liberty.py`` from the top of the
+hand-off on the kit's NLDM folder, and read the edited copies that it writes
+in place of the kit's sequential Liberty files. The other Liberty files of the
+kit are read as they are. The kit's clock gate model passes no rising edge
+while its test enable is held high by case analysis, so with the original
+files the clocks of tiles 4 to 7 stop at their gates in mode shift and the
+paths through these tiles go untimed. The script removes that condition from
+the gate's clock arc in the LVT and SLVT files at SS, TT and FF, which is the
+edit that the block's own timing runs make, and it stops with an error if a
+file is missing or does not hold the condition.
+
+``handoff_shift_check.tcl`` times the shift SDC of ``wiq_top`` in plain
+OpenSTA from the hand-off beside it. Run it once with the kit's files, where
+it is expected to fail, and once with the edited copies, where it must pass.
+
+.. code-block:: sh
+
+   python3 handoff_liberty.py liberty_shift
+   sta -no_init -exit handoff_shift_check.tcl
+   SHIFT_CHECK_LIBERTY=liberty_shift sta -no_init -exit handoff_shift_check.tcl
+
+``handoff_liberty.py`` finds the kit under ``$FLOW_HOME``, or you name its
+NLDM folder with ``--kit``, and the check takes the same folder from
+``SHIFT_CHECK_KIT``. ``SHIFT_CHECK_CORNER`` chooses SS, TT or FF, with SS by
+default. Each run prints the unconstrained endpoints and the register clock
+pins that no clock edge reaches, with the worst setup and hold slack, and it
+passes only when both counts are zero. The clock pins are checked because the
+timer's own check takes the tiles behind a closed gate for clocked and does not
+count their inputs. On the hand-offs of releases 1.1 and 1.2 at SS, the kit's
+files leave 108 endpoints unconstrained and no rising edge at the clock pins of
+tiles 4 to 7, while the edited copies leave none.
 
 Pin order
 ---------

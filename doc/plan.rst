@@ -322,3 +322,76 @@ Each tile has four scan chains. The top has eleven chains, described in the
 interface document, so that no chain leaves its power or clock domain. Clock
 gates take ``scan_en`` on their test enable. Synchronizer flops are left off
 the chains.
+
+Speed grade 900 MHz
+-------------------
+
+Release 1.2 is a second speed grade of the same block. It takes the
+function of release 1.1 (the RTL with the ECO 1 patch) and lays both levels
+out again at a clk period of 1110 ps (900.9 MHz) at SS. Everything that the
+core floorplan sees stays as it is: the ports, pin positions and pin order,
+both outlines, the tile placements and orientations, the channels and bands,
+the bump map, the scan chains and the UPF. The RTL and the testbench do not
+change.
+
+================================ ======================= =====================
+Item                             850 MHz                 900 MHz grade
+================================ ======================= =====================
+clk, func and vecoff             1176 ps                 1110 ps
+reg_clk, shift                   4000 ps, 10000 ps       the same
+uncertainty, derate              35 and 8 ps, 5%         the same
+sign-off configurations          wiq_tile, wiq_top       wiq_tile-900,
+                                 (wiq_top-eco1)          wiq_top-900
+mode files                       ``wiq_*_func.sdc``      ``wiq_*_func_900.sdc``,
+                                                         ``wiq_top_vecoff_900.sdc``
+layout settings                  flow defaults           ``flow/*/grade_900.tcl``
+                                                         (``WIQ_GRADE=900``)
+================================ ======================= =====================
+
+The period is 1110 ps and not 1111 ps because the testbench toggles clk
+every half period at 1 ps resolution. An odd period would drift 1 ps a cycle
+against the model's clock, which counts in whole ps. With 1110 and 4000 ps
+the edges of clk and reg_clk come no closer than 5 ps.
+
+The top's port budgets keep their shares of the shorter period. The tile's
+budgets are set again from the top as placed, as the constraints document
+derives in "Tile port budgets of the 900 MHz grade". The drop keeps the
+shares given under Floorplan on every rail, at the grade's own power.
+
+Threshold voltages of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps both levels to LVT alone. SLVT comes in only where timing
+repair on a placed or routed layout finds a path that misses, and at most
+32% of the cells of each level and of the block may be SLVT. On the routed
+layout of each level, every SLVT cell whose paths keep 15 ps of setup slack
+as LVT is swapped back, so the SLVT that stays is the SLVT that a path
+needs. Clock tree cells keep their flavour, so that the tree's arrivals do
+not move.
+
+===== ================================ ==============================================
+Level Cells that may be SLVT           Reason
+===== ================================ ==============================================
+tile  select tree                      one full cycle from the ready flops to the
+                                       grant register, the first register path to
+                                       lose the 66 ps
+tile  wakeup bus buffers, the OR over  the wakeup path from the tile pin to the
+      the twelve buses, ready merge    ready flops, after the select tree
+tile  comparators                      only where a placed path misses without them,
+                                       because 11,912 comparator cells would carry
+                                       most of the tile's leakage
+top   wakeup repeaters and trunk       only where a placed path misses without them.
+                                       The placed top misses the wakeup budget by
+                                       36 ps with them all LVT, so they may be SLVT.
+top   dispatch, group, count, credit   where repair needs them on the routed top
+      and issue logic
+===== ================================ ==============================================
+
+The order is the select tree first, then the tile's bus buffers, the OR over
+the twelve buses and the ready merge. The comparators stay LVT unless a
+placed path shows the need, because their leakage counts against the drop,
+and the top's wakeup repeaters likewise. ``make grade-shares`` times the
+placed top's wakeup paths with every SLVT cell on them swapped to LVT, and
+``scripts/metrics/slvt_classes.py`` counts the SLVT cells of each class on
+the final layouts.
+

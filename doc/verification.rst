@@ -245,3 +245,48 @@ inputs. Three are UPF files in ``tests/cases/upf/``, and a bypassed clamp, an
 inverted enable and a tile on the wrong rail are edited from the real netlist
 and DEF at run time. Inputs into ``PD_VEC`` are not checked, and a buffer
 between a tile output and its clamp counts as a missing clamp.
+
+900 MHz grade
+-------------
+
+The grade of release 1.2 has the function of release 1.1 and is judged by
+exactly the testbench, cases and gate benches of release 1.1: the patched
+copy in ``build/eco1/src``. Only the vectors change. The model takes the clk
+period from ``WIQ_CLK_PERIOD_PS``, 1176 ps when it is unset, and refuses an
+odd period and one whose edges would meet those of reg_clk. ``make
+eco1-vectors ECO1_PERIOD_PS=1110`` writes the grade's vectors into
+``build/eco1/vectors`` with a marker that names the period, and
+``scripts/with_vectors.sh PERIOD COMMAND`` writes them where the folder holds
+the other period and holds the folder for the whole command, so that no run
+of one period reads the vectors of the other.
+
+Each vector header carries the clk period, and the testbench stops with
+``clk period N ps differs from the vectors' M ps`` when the period that it
+was given (``+period_ns``) is another. ``make grade-bench-period`` runs the
+grade's bench on the vectors of 1176 ps and passes only when it fails there
+with that line. ``make vectors-1176-check`` holds the 1176 ps vectors to the
+SHA-256 of all 143 files of release 1.1 in ``eco/release_1.1_vectors.sha256``.
+
+==================================== ============================================ ========
+Run                                  Design                                       Period
+==================================== ============================================ ========
+sign-off ``bench``, wiq_tile-900     the patched RTL, the tile where it stands    1110 ps
+sign-off ``bench``, wiq_top-900      the patched RTL                              1110 ps
+sign-off ``gatesim``                 the grade's synthesized and final netlists   1110 ps
+                                     of the level, every run from four starts
+sign-off ``mutants``, ``coverage``   the patched RTL                              1110 ps
+sign-off ``power``, ``ir``           the grade's final layouts, activity of the   1110 ps
+                                     ``workload`` run
+``make gate`` (grade)                scan shift, reset and off and on on the      1176 ps
+                                     grade's final tile and top netlists
+``make bench-isobusy`` (grade)       the bad off sequence, which must fail        1110 ps
+``make grade-bench-period``          the grade's bench on the 1176 ps vectors,    1176 ps
+                                     which must fail
+==================================== ============================================ ========
+
+The gate benches in ``tests/gate/`` are locked and drive clk at 1176 ps
+themselves. They read no vectors and the netlists run without cell delays,
+so the period does not change what they check. ``make grade-checks`` runs
+the own checks of the grade, the simulations among them, under
+``scripts/with_vectors.sh 1110``.
+
