@@ -31,6 +31,12 @@ top, ECO 1 stage              route        +18.5    0     +17.5  11       0   n/
 top, ECO 1                    sign-off     +51.1    0     +16.8  n/a      0   2,441   eco1.rst
 tile, release 1.1 ``525f362`` sign-off     +36.9    0     +7.1   n/a      0   3,069   release_1.1.rst
 top, release 1.1 ``525f362``  sign-off     +51.1    0     +16.8  n/a      0   2,441   release_1.1.rst
+tile, 900 MHz, stitched       placement    +59.3    0     -9.7   n/a      n/a 2,834   grade900.rst
+top, 900 MHz                  placement    -2.5     -5.1  +20.3  n/a      n/a n/a     grade900.rst
+tile, 900 MHz, first          sign-off     +30.8    0     +9.8   n/a      0   3,053   grade900.rst
+top, 900 MHz, first           sign-off     +28.1    0     +16.8  n/a      0   2,388   grade900.rst
+tile, 900 MHz, SLVT recovered sign-off     +23.3    0     +9.8   n/a      0   3,053   grade900.rst
+top, 900 MHz, SLVT recovered  sign-off     +9.2     0     +16.7  n/a      0   2,365   grade900.rst
 ============================= ============ ======== ===== ====== ======== === ======= ============================
 
 The first synthesis slacks are the synthesis tool's own estimate. The
@@ -58,6 +64,9 @@ closure.rst              the changes for review R15 to R17 and the clean rehears
 ir.rst                   the static drop of both levels at SS and TT, added up
 release.rst              the release run of 1.0 from a clean clone
 eco1.rst                 ECO 1 on the routed top of release 1.0: cone, stage, sign-off and checks
+grade900.rst             the 900 MHz grade: stages, worst paths by class, fixes, SLVT, sign-off, checks
+wiq_tile_900.png         the grade's final tile
+wiq_top_900.png          the grade's routed top, and ``wiq_top_900_small.png`` at a quarter of the size
 release_1.1.rst          the release run of 1.1 from a clean clone
 signoff_wiq_top_eco1.txt the check lines of the ECO top's release sign-off run
 ======================== ========================================================================

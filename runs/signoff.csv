@@ -12,6 +12,20 @@ wiq_tile,setup_slack_ns,0.036934
 wiq_tile,synth_cells,18317
 wiq_tile,timed_endpoints,8900
 wiq_tile,wire_length_um,187908
+wiq_tile-900,bench_issue_rate,8
+wiq_tile-900,bench_live_groups,16
+wiq_tile-900,cell_area_um2,3053.02
+wiq_tile-900,core_area_um2,5212.52
+wiq_tile-900,die_area_um2,5212.52
+wiq_tile-900,excepted_endpoints,0
+wiq_tile-900,exceptions,4
+wiq_tile-900,hold_slack_ns,0.009812
+wiq_tile-900,period_ns,1.11
+wiq_tile-900,power_mw,7.65546
+wiq_tile-900,setup_slack_ns,0.023301
+wiq_tile-900,synth_cells,18280
+wiq_tile-900,timed_endpoints,8900
+wiq_tile-900,wire_length_um,188265
 wiq_top,bench_issue_rate,8
 wiq_top,cell_area_um2,2445.49
 wiq_top,core_area_um2,30618.5
@@ -26,6 +40,21 @@ wiq_top,setup_slack_ns,0.051374
 wiq_top,synth_cells,9905
 wiq_top,timed_endpoints,16549
 wiq_top,wire_length_um,306437
+wiq_top-900,bench_issue_rate,8
+wiq_top-900,bench_live_groups,16
+wiq_top-900,cell_area_um2,2365.27
+wiq_top-900,core_area_um2,30618.5
+wiq_top-900,die_area_um2,54452.2
+wiq_top-900,excepted_endpoints,2926
+wiq_top-900,exceptions,19
+wiq_top-900,hold_slack_ns,0.016702
+wiq_top-900,max_delays_ns,15.11
+wiq_top-900,period_ns,1.11
+wiq_top-900,power_mw,69.7916
+wiq_top-900,setup_slack_ns,0.009194
+wiq_top-900,synth_cells,9855
+wiq_top-900,timed_endpoints,16549
+wiq_top-900,wire_length_um,315526
 wiq_top-eco1,bench_issue_rate,8
 wiq_top-eco1,bench_live_groups,16
 wiq_top-eco1,cell_area_um2,2440.87
