@@ -4,22 +4,18 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=""
 mkdir -p build/ci
 
-# Run one named step and count its outcome
+# Run one named step and record its outcome in the lane's result file
 step() {
   local name=$1
   shift
   echo "ci: step $name started at $(date +%H:%M:%S)"
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo "pass $name" >> "$results"
     echo "ci: step $name passed"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
+    echo "fail $name" >> "$results"
     echo "ci: step $name FAILED, last lines of build/ci/$name.log:"
     tail -25 "build/ci/$name.log"
   fi
@@ -37,34 +33,67 @@ need() {
   return $missing
 }
 
+# Check the tools, the lock and the sources that both lanes read
+results=build/ci/setup.result
+: > "$results"
 step tools need python3 verilator openroad signoff make flock
 step lock signoff lock
 step vectors make vectors
-step tile-function signoff run signoff/wiq_tile.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/tile_function
-step top-function signoff run signoff/wiq_top.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/top_function
-step bench-isobusy make bench-isobusy BENCH_BINARY=build/ci/top_function/bench/obj/bench ISOBUSY_LOG=build/ci/isobusy.run.log
 step eco1-copy make eco1-src eco1-vectors
-step eco1-bench bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_eco1.toml -j 8 --only lock,design,bench --out build/ci/eco1_bench
-step eco1-bench-release make eco1-bench-release
-step vectors-1176 make vectors-1176-check
-step synthesis make synth
-step tile-placement make tile-placed
-step tile-equivalence make equiv-placed
-step tile-views make tile-views
-step tile-abstract make build/top/tile/wiq_tile.lef
-step tile-early signoff run signoff/wiq_tile.toml -j 8 --early build/tile/3_stitched.def --out build/ci/tile_early
-step top-early signoff run signoff/wiq_top.toml -j 8 --early build/synth/wiq_top/synth.v --out build/ci/top_early
-step eco1-synthesis make eco1-synth
-step eco1-early-check signoff run signoff/wiq_top_eco1.toml -j 8 --early build/eco1/synth/wiq_top/synth.v --out build/ci/eco1_early
-step layout-check python3 flow/check_layout.py build/tile/3_stitched.def
-step grade-synthesis make grade-synth
-step grade-tile-early signoff run signoff/wiq_tile_900.toml -j 8 --early build/g900/synth/wiq_tile/synth.v --out build/ci/grade_tile_early
-step grade-tile-placement make grade-tile-placed
-step grade-tile-equivalence make grade-equiv-placed
-step grade-tile-placed-early signoff run signoff/wiq_tile_900.toml -j 8 --early build/g900/tile/3_stitched.def --out build/ci/grade_tile_placed_early
-step grade-tile-views make grade-tile-views
-step grade-top-early signoff run signoff/wiq_top_900.toml -j 8 --early build/g900/synth/wiq_top/synth.v --out build/ci/grade_top_early
-step grade-layout-check python3 flow/check_layout.py build/g900/tile/3_stitched.def
+
+# Run the testbench lane beside the layout lane
+# The lanes share no build target. Each signoff run and layout stage takes 8 threads.
+testbench_lane() {
+  results=build/ci/testbench.result
+  : > "$results"
+  step tile-function signoff run signoff/wiq_tile.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/tile_function
+  step top-function signoff run signoff/wiq_top.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/top_function
+  step bench-isobusy make bench-isobusy BENCH_BINARY=build/ci/top_function/bench/obj/bench ISOBUSY_LOG=build/ci/isobusy.run.log
+  step eco1-bench bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_eco1.toml -j 8 --only lock,design,bench --out build/ci/eco1_bench
+  step eco1-bench-release make eco1-bench-release
+  step vectors-1176 make vectors-1176-check
+}
+
+layout_lane() {
+  results=build/ci/layout.result
+  : > "$results"
+  step synthesis make synth
+  step tile-placement make tile-placed
+  step tile-equivalence make equiv-placed
+  step tile-views make tile-views
+  step tile-abstract make build/top/tile/wiq_tile.lef
+  step tile-early signoff run signoff/wiq_tile.toml -j 8 --early build/tile/3_stitched.def --out build/ci/tile_early
+  step top-early signoff run signoff/wiq_top.toml -j 8 --early build/synth/wiq_top/synth.v --out build/ci/top_early
+  step eco1-synthesis make eco1-synth
+  step eco1-early-check signoff run signoff/wiq_top_eco1.toml -j 8 --early build/eco1/synth/wiq_top/synth.v --out build/ci/eco1_early
+  step layout-check python3 flow/check_layout.py build/tile/3_stitched.def
+  step grade-synthesis make grade-synth
+  step grade-tile-early signoff run signoff/wiq_tile_900.toml -j 8 --early build/g900/synth/wiq_tile/synth.v --out build/ci/grade_tile_early
+  step grade-tile-placement make grade-tile-placed
+  step grade-tile-equivalence make grade-equiv-placed
+  step grade-tile-placed-early signoff run signoff/wiq_tile_900.toml -j 8 --early build/g900/tile/3_stitched.def --out build/ci/grade_tile_placed_early
+  step grade-tile-views make grade-tile-views
+  step grade-top-early signoff run signoff/wiq_top_900.toml -j 8 --early build/g900/synth/wiq_top/synth.v --out build/ci/grade_top_early
+  step grade-layout-check python3 flow/check_layout.py build/g900/tile/3_stitched.def
+}
+
+testbench_lane &
+testbench_pid=$!
+layout_lane &
+layout_pid=$!
+wait $testbench_pid
+wait $layout_pid
+
+# Count the steps of every lane
+# A lane that stopped short leaves steps unrecorded, so the step count must match too.
+expected=28
+passed=$(cat build/ci/*.result | grep -c '^pass ')
+failed=$(cat build/ci/*.result | grep -c '^fail ')
+failures=$(cat build/ci/*.result | awk '$1 == "fail" { printf " %s", $2 }')
+if [ $((passed + failed)) -ne $expected ]; then
+  echo "ci: $((passed + failed)) steps recorded, where $expected were expected"
+  failed=$((failed + expected - passed - failed))
+fi
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
