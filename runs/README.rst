@@ -37,6 +37,8 @@ tile, 900 MHz, first          sign-off     +30.8    0     +9.8   n/a      0   3,
 top, 900 MHz, first           sign-off     +28.1    0     +16.8  n/a      0   2,388   grade900.rst
 tile, 900 MHz, SLVT recovered sign-off     +23.3    0     +9.8   n/a      0   3,053   grade900.rst
 top, 900 MHz, SLVT recovered  sign-off     +9.2     0     +16.7  n/a      0   2,365   grade900.rst
+tile, release 1.2 ``99413a3`` sign-off     +23.3    0     +9.8   n/a      0   3,053   release_1.2.rst
+top, release 1.2 ``99413a3``  sign-off     +9.2     0     +16.7  n/a      0   2,365   release_1.2.rst
 ============================= ============ ======== ===== ====== ======== === ======= ============================
 
 The first synthesis slacks are the synthesis tool's own estimate. The
@@ -65,6 +67,7 @@ ir.rst                   the static drop of both levels at SS and TT, added up
 release.rst              the release run of 1.0 from a clean clone
 eco1.rst                 ECO 1 on the routed top of release 1.0: cone, stage, sign-off and checks
 grade900.rst             the 900 MHz grade: stages, worst paths by class, fixes, SLVT, sign-off, checks
+release_1.2.rst          the release run of 1.2 from a clean clone
 wiq_tile_900.png         the grade's final tile
 wiq_top_900.png          the grade's routed top, and ``wiq_top_900_small.png`` at a quarter of the size
 release_1.1.rst          the release run of 1.1 from a clean clone
