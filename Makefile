@@ -423,8 +423,9 @@ eco1-cone-check:
 	$(PYTHON) scripts/eco_cone.py --patched $(ECO1_SYNTH)/synth.v --layout $(ECO1_TOP)/10_final.v \
 	  --libs $(FLOW_HOME)/platforms/asap7/lib/NLDM --register $(ECO1_REGISTERS) --check --out $(ECO1)/cone_check.json
 
+# The ECO bench reads the patched vectors, so the checks hold them at 1176 ps against a grade run
 eco1-checks:
-	$(MAKE) -k metrics cells drop upf-check upf-check-bad bench-isobusy gate gate-offon-bad eco1-layout-check eco1-cone-check \
+	bash scripts/with_vectors.sh 1176 $(MAKE) -k metrics cells drop upf-check upf-check-bad bench-isobusy gate gate-offon-bad eco1-layout-check eco1-cone-check \
 	  TOP_SIGNOFF=$(ECO1_SIGNOFF) METRICS_DIR=$(ECO1)/metrics CELLS_TOP=$(ECO1_SIGNOFF)/layout/final.def \
 	  CELLS_TOP_SYNTH=$(ECO1_SYNTH)/synth.v DROP_TOP=$(ECO1_SIGNOFF) DROP_TOP_TT=$(ECO1_SIGNOFF_TT) \
 	  UPF_NETLIST=$(ECO1_TOP)/10_final.v UPF_DEF=$(ECO1_TOP)/10_final.def \
