@@ -9,9 +9,39 @@ per cycle, oldest dispatch group first. The top (`wiq_top`) holds the
 dispatch registers, a 16-group allocator with its age matrix, group counts,
 credit return with bank limits, and a register port on its own clock. Banks
 4 to 7 sit on VDD_VEC, which can be switched off, behind clamps in the
-always-on top.
+always-on top. A second speed grade, release 1.2, runs the same block at
+900.9 MHz (1.110 ns) as a drop-in replacement.
 
 ![The routed top of release 1.1: vector row (tiles 4 to 7) at the north, south row below, the middle and south bands between](runs/wiq_top_eco1_small.png)
+
+## Release 1.2
+
+Release 1.2 is commit `99413a3`, the 900 MHz speed grade. It has the
+function of release 1.1, laid out again at both levels from synthesis to
+sign-off at a clk period of 1.110 ns (900.9 MHz) at SS, and it drops into
+the core floorplan of the 850 MHz block: the same ports, pin positions and
+pin order, tile outline and top outline, tile placements, bump map, scan
+chains and UPF. reg_clk and the shift clock are unchanged. The grade's mode
+files and layout settings carry the suffix `_900` and are chosen by
+`WIQ_GRADE=900`, so the 850 MHz flow and its results stay as they were. Its
+sign-off configurations are `signoff/wiq_tile_900.toml` (`wiq_tile-900`) and
+`signoff/wiq_top_900.toml` (`wiq_top-900`), which include the locked limits
+of their level and add the goals `period_clk_ns` at most 1.110 and
+`bench_live_groups` at least 16. The testbench is that of release 1.1, run
+on vectors made at 1110 ps.
+
+`make release` in a fresh clone of `99413a3` with an empty build folder
+synthesized both levels of the grade, built them from floorplan to GDS and
+views, ran the sign-off command with the release bars (`signoff run
+--release`) on `wiq_tile-900` and `wiq_top-900` with vectors made at 1110
+ps, ran power and drop again at the typical corner, ran every own check on
+the grade's layouts and collected the hand-off. Both levels gave **SIGNOFF
+PASS**, every own check passed, and the final DEFs equal those recorded in
+`eco/release_1.2_defs.sha256` (`runs/release_1.2.rst`, `runs/grade900.rst`).
+`make release-defs-check` in a fresh clone of the same commit rebuilt the
+final DEFs of releases 1.0 and 1.1 byte for byte. Nothing is pending:
+neither `signoff/pending` nor `tb/pending` exists. Every 900 MHz figure
+below comes from that run.
 
 ## Release 1.1
 
@@ -39,30 +69,33 @@ row. Every figure below comes from that run.
 
 ## Targets and results
 
-| Target | Specification | Release 1.1 (`525f362`) | Record |
-|---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup slack +36.9 ps (tile), +51.1 ps (top); flat across both levels +64.2 ps | runs/release_1.1.rst, runs/eco1.rst |
-| Hold | at SS and FF | +7.1 ps (tile), +16.8 ps (top), flat +5.1 ps, worst at FF | same |
-| Register port clock | 250 MHz, asynchronous | met in func and vecoff, crossings checked | runs/release_1.1.rst |
-| Scan shift clock | 100 MHz | met in mode shift at both levels | same |
-| Uncertainty | setup 35 ps, hold 8 ps | in every mode's constraints | constraints/ |
-| Port budgets | wakeup 35%, issue 30%, dispatch and credits 45%, register port 50%, scan 40% | held at both levels | runs/release_1.1.rst |
-| Modes | func (rails on), vecoff (VDD_VEC off), shift | all three signed off at SS, TT and FF; `pwr_vec_iso` live in func | same |
-| Issue rate | 8 per cycle | 8.000 on RTL and netlists | runs/release_1.1.rst |
-| Live dispatch groups | 16 (ECO 1) | 16 in the `groups` run (15 in release 1.0) | runs/eco1.rst, doc/verification.rst |
-| SLVT share | at most 32% of cells | tile 1.5%, top 15.7%, block 2.8% | runs/eco1.rst |
-| Tile outline | rectangle, 52% starting utilization | 72.036 x 72.36 um (5,212.5 um2), 51.7% | runs/metrics.rst |
-| Top outline | rectangle, channels at most 12 um | 322.164 x 169.02 um (54,452 um2); channels 10.044 um, bands 11.88 um | runs/eco1.rst |
-| Pin edges | dispatch and credits north, wakeup and issue south, register port and power west | held by the layout check; pin order unchanged by the ECO | doc/pin_order.rst |
-| Layers | tiles M1 to M6, top M7, M8 and M9 power | held by the routing check and the layout check | runs/release_1.1.rst |
-| IR drop, top | 1.9% of the 2.4% at workload power; VDD_VEC at most 1.6% | SS: VDD 1.60%, VDD_VEC 1.08%, VSS 1.70%; TT: 1.50%, 1.02%, 1.53% | runs/eco1.rst, runs/ir.rst |
-| IR drop, tile | 0.5% | 0.366% at SS, 0.368% at TT | runs/ir.rst |
-| IR drop, total | 3% at 1.25 times the workload's power | 2.58% (worst top point plus worst tile point, SS); worst tile sum 1.81% | runs/eco1.rst |
-| Power | for the record | 67.8 mW at SS, 78.9 mW at TT, full-issue workload | runs/eco1.rst |
-| Four-state off and on | no unknown past the clamps, all banks issue again | PASS on the final netlists of the ECO top and the tile, and seen to fail with the clamps held open | runs/eco1.rst |
-| Scan chains | inside one domain | 4 per tile, 11 at the top, all shift end to end | runs/eco1.rst |
-| Block size | about 195,000 placed instances | 195,354 placed (8 x 22,123 + 18,370), 204,074 with taps | runs/eco1.rst |
-| ECO size | cells added, removed, moved (ECO 1's own goals) | 37 added (at most 37), 83 removed (at most 83), 0 moved, 0 resized | runs/eco1.rst |
+The 850 MHz figures come from the release run of 1.1 and the 900 MHz figures
+from the release run of 1.2.
+
+| Target | Specification | 850 MHz, release 1.1 (`525f362`) | 900 MHz grade, release 1.2 (`99413a3`) | Record |
+|---|---|---|---|---|
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV; the grade 900.9 MHz (1.110 ns) | setup slack +36.9 ps (tile), +51.1 ps (top); flat across both levels +64.2 ps | +23.3 ps (tile), +9.2 ps (top); flat +13.7 ps | runs/release_1.1.rst, runs/release_1.2.rst |
+| Hold | at SS and FF | +7.1 ps (tile), +16.8 ps (top), flat +5.1 ps, worst at FF | +9.8 ps (tile), +16.7 ps (top), flat +9.8 ps, worst at FF | same |
+| Register port clock | 250 MHz, asynchronous | met in func and vecoff, crossings checked | the same | same |
+| Scan shift clock | 100 MHz | met in mode shift at both levels | the same | same |
+| Uncertainty | setup 35 ps, hold 8 ps | in every mode's constraints | the same | constraints/ |
+| Port budgets | wakeup 35%, issue 30%, dispatch and credits 45%, register port 50%, scan 40% | held at both levels | held at both levels, as shares of 1.110 ns | doc/constraints.rst |
+| Modes | func (rails on), vecoff (VDD_VEC off), shift | all three signed off at SS, TT and FF; `pwr_vec_iso` live in func | the same | same |
+| Issue rate | 8 per cycle | 8.000 on RTL and netlists | 8.000 | runs/release_1.2.rst |
+| Live dispatch groups | 16 (ECO 1) | 16 in the `groups` run (15 in release 1.0) | 16 | doc/verification.rst |
+| SLVT share | at most 32% of cells | tile 1.5%, top 15.7%, block 2.8% | tile 0.2%, top 6.3%, block 0.8% | runs/grade900.rst |
+| Tile outline | rectangle, 52% starting utilization | 72.036 x 72.36 um (5,212.5 um2), 51.7% | the same outline, 51.8% | runs/metrics.rst, runs/release_1.2.rst |
+| Top outline | rectangle, channels at most 12 um | 322.164 x 169.02 um (54,452 um2); channels 10.044 um, bands 11.88 um | the same | same |
+| Pin edges | dispatch and credits north, wakeup and issue south, register port and power west | held by the layout check; pin order unchanged by the ECO | every pin at its release 1.1 position; pin order unchanged | doc/pin_order.rst |
+| Layers | tiles M1 to M6, top M7, M8 and M9 power | held by the routing check and the layout check | the same | runs/release_1.2.rst |
+| IR drop, top | 1.9% of the 2.4% at workload power; VDD_VEC at most 1.6% | SS: VDD 1.60%, VDD_VEC 1.08%, VSS 1.70%; TT: 1.50%, 1.02%, 1.53% | SS: 1.66%, 1.12%, 1.64%; TT: 1.59%, 1.06%, 1.47% | runs/grade900.rst, runs/ir.rst |
+| IR drop, tile | 0.5% | 0.366% at SS, 0.368% at TT | 0.383% at SS, 0.386% at TT | same |
+| IR drop, total | 3% at 1.25 times the workload's power | 2.58% (worst top point plus worst tile point, SS); worst tile sum 1.81% | 2.54% (VDD, SS); worst tile sum 1.86% | same |
+| Power | for the record | 67.8 mW at SS, 78.9 mW at TT, full-issue workload | 69.8 mW at SS, 81.5 mW at TT, workload at 1.110 ns | same |
+| Four-state off and on | no unknown past the clamps, all banks issue again | PASS on the final netlists of the ECO top and the tile, and seen to fail with the clamps held open | PASS on the grade's final netlists, and seen to fail with the clamps held open | runs/release_1.2.rst |
+| Scan chains | inside one domain | 4 per tile, 11 at the top, all shift end to end | the same | same |
+| Block size | about 195,000 placed instances | 195,354 placed (8 x 22,123 + 18,370), 204,074 with taps | 192,631 placed (8 x 21,787 + 18,335), 201,351 with taps | same |
+| ECO size | cells added, removed, moved (ECO 1's own goals) | 37 added (at most 37), 83 removed (at most 83), 0 moved, 0 resized | not an ECO | runs/eco1.rst |
 
 ## Release 1.0
 
@@ -74,6 +107,20 @@ and `make release-1.0` in a fresh clone of `757dcb9` signed off both levels
 of 1.0 again with the release bars and the same DEFs (`runs/eco1.rst`).
 
 ## Hand-off
+
+`make handoff-900` collects the hand-off of release 1.2 into
+`build/handoff_900/` from the grade's layouts in `build/g900` and their
+sign-off runs, with the same files, checks and manifest as below, and every
+row of the manifest names release 1.2. Its SDC files are those of the
+grade's mode files at 1.110 ns. The hand-off also holds
+`handoff_liberty.py`, which writes a run-time copy of the kit's sequential
+Liberty with the clock gate edit that the project's constraint check makes,
+and `handoff_shift_check.tcl`, a plain OpenSTA run of mode shift.
+doc/integration.rst ("Timing the shift mode") gives the step. Read with the
+kit's Liberty as it is, the shift SDC of the top leaves 108 endpoints
+unconstrained, and read with the edited copy it leaves none. `make
+handoff-900` runs both and fails unless the first leaves some endpoint
+untimed and the second none.
 
 `make handoff-eco1` collects the hand-off of release 1.1 into
 `build/handoff_eco1/`, with `MANIFEST.csv` and `MANIFEST.txt`: the ECO top
@@ -90,7 +137,8 @@ constraints, UPF and pin order are taken from the commit, HEAD by default,
 or `HANDOFF_COMMIT`, and the committed pin order must equal the one that the
 final top layout gives, which for 1.1 shows that the ECO moved no pin.
 `python3 scripts/handoff.py verify --folder DIR` checks a copy against its
-manifest. `make release` ends with `make handoff-eco1`.
+manifest. `make release-1.1` ends with `make handoff-eco1`, and `make
+release` with `make handoff-900`.
 
 | File | Use |
 |---|---|
@@ -103,6 +151,7 @@ manifest. `make release` ends with `make handoff-eco1`.
 | `wiq_tile_func.sdc`, `wiq_tile_shift.sdc`, `wiq_top_func.sdc`, `wiq_top_vecoff.sdc`, `wiq_top_shift.sdc` | constraints of each mode in ps and fF, port budgets resolved to their reference registers |
 | `wiq_top.upf` | power intent of PD_TOP and PD_VEC |
 | `pin_order.rst` | the pins of each die edge in order, for rename and the execution clusters |
+| `handoff_liberty.py`, `handoff_shift_check.tcl` | release 1.2: the clock gate edit for timing mode shift in plain OpenSTA, and that run |
 | `MANIFEST.csv`, `MANIFEST.txt` | path, size, SHA-256, commit, source and use of each file |
 
 doc/integration.rst gives what the core must provide around the block: the
@@ -118,14 +167,20 @@ the committed files.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI checks; it ends with a pass and fail count |
-| `make release` | release 1.1: the tile of 1.0 and the ECO top from RTL to GDS, both sign-off runs with the release bars, power and drop at TT, the own checks on the ECO layout, the check that 1.0 rebuilt to its release DEFs, then `make handoff-eco1` |
+| `make release` | release 1.2 (`make release-1.2`): both levels of the grade from RTL to GDS, both sign-off runs with the release bars, power and drop at TT, the own checks on the grade's layouts, then `make handoff-900` |
+| `make grade-top`, `make grade-signoff`, `make grade-checks` | the grade's layouts in `build/g900`, its sign-off runs at SS and TT, and its own checks (flat timing, cells, drop sums, UPF, gate simulations, layout, path classes, tile shares, pin order, the bench's period check) |
+| `make grade-classes`, `make grade-shares` | the worst path of each class at placement and on the final layouts; the tile budgets that the placed top needs and its wakeup paths with LVT alone |
+| `make release-1.1` | release 1.1: the tile of 1.0 and the ECO top from RTL to GDS, both sign-off runs with the release bars, power and drop at TT, the own checks on the ECO layout, the check that 1.0 rebuilt to its release DEFs, then `make handoff-eco1` |
+| `make release-defs-check` | rebuilds the final layouts of releases 1.0 and 1.1 and compares them with their release DEFs (`eco/release_1.0_defs.sha256`, `eco/release_1.1_defs.sha256`) |
+| `make signoff` | every sign-off configuration in `signoff/` |
 | `make signoff-eco` | the same without the release bars and the hand-off |
 | `make eco` | ECO 1 on the routed top of 1.0, which it builds first where it is missing: patched synthesis, cone, ECO stage, final stage, GDS and views in `build/eco1/top` |
 | `make eco1-src`, `make eco1-vectors`, `make eco1-bench` | the patched copy of the sources, its vectors and its testbench |
 | `make eco1-bench-release` | the ECO testbench on the RTL of release 1.0, which must fail |
 | `make eco1-checks` | the own checks on the ECO layout |
-| `make signoff`, `make release-1.0` | release 1.0: both levels from RTL to GDS, both sign-off runs, power and drop at TT and the own checks, and its release recipe with `make handoff` |
-| `make handoff`, `make handoff-eco1` | the hand-off views of 1.0 or 1.1, with a manifest |
+| `make signoff-1.0`, `make release-1.0` | release 1.0: both levels from RTL to GDS, both sign-off runs, power and drop at TT and the own checks, and its release recipe with `make handoff` |
+| `make handoff`, `make handoff-eco1`, `make handoff-900` | the hand-off views of 1.0, 1.1 or 1.2, with a manifest |
+| `make vectors-1176-check` | the vectors at 1176 ps against the digests of release 1.1 |
 | `make vectors`, `make bench` | the testbench vectors from the model, and the testbench at both levels |
 | `make function`, `make bench-isobusy` | the testbench with mutants and coverage; the bad off sequence that must fail |
 | `make synth`, `make tile-final`, `make top-final` | synthesis and the layout of each level |
@@ -135,25 +190,32 @@ the committed files.
 sign-off run compares its main figures.
 
 The test command is `make ci`, which `.ci/run` calls. In a fresh clone of
-commit `f5409b5` with no home folder set it passed all 19 steps in 13
-minutes. It runs the testbench with mutants and coverage at both levels of
-release 1.0, the bad off sequence, the ECO testbench on the patched copy
+commit `1e3ffba` with no home folder set, on an otherwise idle machine, it
+passed all 28 steps in 16 minutes. After a common setup (tools, lock,
+vectors and the patched copy of ECO 1) it runs two lanes side by side. The
+testbench lane runs the testbench with mutants and coverage at both levels
+of release 1.0, the bad off sequence, the ECO testbench on the patched copy
 (lock, design and bench of the ECO configuration) and on the RTL of 1.0,
-where it must fail, synthesis, the tile through scan stitching, equivalence
-of that netlist with the RTL, the early constraint check of both levels and
-of the patched netlist, and the layout check. The tools are named in
-`tools/README.rst`.
+where it must fail, and the digests of the 1176 ps vectors. The layout lane
+runs synthesis, the tile through scan stitching, equivalence of that
+netlist with the RTL, the early constraint check of both levels and of the
+patched netlist, and the layout check. For the grade it adds synthesis of
+both levels, the tile's flow with its early check on the synthesized and
+the stitched netlist, equivalence of the stitched tile, the top's early
+check on its synthesized netlist against the grade tile's views, and the
+layout check. The layout lane sets the time (15 minutes), and the
+testbench lane ends after 12. The tools are named in `tools/README.rst`.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| doc/plan.rst | the specification: units, pipeline, clocks, power domains, floorplan, budgets, RTL freeze |
+| doc/plan.rst | the specification: units, pipeline, clocks, power domains, floorplan, budgets, RTL freeze, the 900 MHz grade and its threshold plan |
 | doc/interface.rst | ports, protocols, registers, resets, the vector row sequences |
 | doc/integration.rst | what the core must provide around the block |
-| doc/constraints.rst | the port budgets of both levels, derived |
+| doc/constraints.rst | the port budgets of both levels, derived, and the grade's mode files and tile budgets |
 | doc/design_review.rst | the review findings and the test or run that covers each |
-| doc/verification.rst | the testbench, its runs, mutants and coverage, and the ECO 1 changes |
+| doc/verification.rst | the testbench, its runs, mutants and coverage, the ECO 1 changes, and which bench runs on which design at which period for the grade |
 | doc/pin_order.rst | the pin order for rename and the execution clusters |
 | upf/wiq_top.upf | the power intent of PD_TOP and PD_VEC |
 | runs/README.rst | the table of runs and their records |
@@ -161,6 +223,8 @@ of the patched netlist, and the layout check. The tools are named in
 | runs/eco1.rst | ECO 1: cone, stage, sign-off and own checks |
 | runs/release_1.1.rst | the release run of 1.1 |
 | runs/ir.rst | the static drop of both levels at SS and TT |
+| runs/grade900.rst | the 900 MHz grade: stages, paths, fixes, SLVT and the comparison with release 1.1 |
+| runs/release_1.2.rst | the release run of 1.2 |
 
 ## Closed and open
 
@@ -170,7 +234,11 @@ rails at both corners, four-state off and on of the final netlists), the UPF
 check, and the hand-off views. Closed in release 1.1: review R14, since all
 16 groups can be live, as ECO 1 with its own sign-off configuration, its
 own goals and the own checks on the ECO layout, and release 1.0 rebuilt to
-its release DEFs.
+its release DEFs. Closed in release 1.2: the 900 MHz grade signed off at
+1.110 ns at both levels as a drop-in block, review findings G1 to G6 with
+their tests and runs (doc/design_review.rst), the hand-off's script that
+times mode shift in plain OpenSTA, and releases 1.0 and 1.1 rebuilt to their
+release DEFs.
 
 These weaknesses are known and stay open.
 
@@ -204,7 +272,28 @@ These weaknesses are known and stay open.
   of this size.
 - Flat hold at FF is +5.1 ps in release 1.1 (+5.2 ps in 1.0), against
   +7.1 ps for the tile alone.
-- Read in plain OpenSTA, the hand-off SDC of mode shift leaves 108 endpoints
-  of the top unconstrained (outputs of the vector tiles), because the kit's
-  clock gate model passes no edge with its test enable held high. The
-  sign-off command times them with a corrected model.
+- Read in plain OpenSTA with the kit's Liberty, the hand-off SDC of mode
+  shift leaves 108 endpoints of the top unconstrained (outputs of the vector
+  tiles), because the kit's clock gate model passes no edge with its test
+  enable held high. The sign-off command times them with a corrected model.
+  The hand-off of release 1.2 carries the script that makes the same edit,
+  and with it the run leaves none. The hand-offs of 1.0 and 1.1 are as they
+  were released, without the script.
+- The grade's top keeps +9.2 ps of setup at sign-off, on the bound of one
+  period from `pwr_vec_iso` through the clamps to `iss_payload_idx[60]`.
+  The SLVT recovery on the routed top took it there from +28.1 ps, since it
+  gives back every slack over 15 ps of the flow's own timing.
+- The grade's top wakeup trunk is 51% SLVT (1,142 of the top's 1,150 SLVT
+  cells). With those cells LVT the placed top misses the wakeup budget by
+  36 ps, and as placed it misses by 2.5 ps, which the clock tree stage and
+  routing recover (+2.2 ps on the final top at the flow's budget, +15.7 ps
+  at sign-off, +29.2 ps flat).
+- The grade's tile budgets come from the placed top, timed with ideal
+  clocks and the tiles clocked ahead by their insertion delay, not from the
+  routed top. Only the wakeup share was also read on the final top
+  (195.5 ps against 223.5 ps budgeted).
+- The gate benches are locked and drive clk at 1.176 ns on the grade's
+  netlists too. They run without cell delays, so the period does not change
+  what they check.
+- The grade has 192,631 placed instances, 1.4% under release 1.1, mostly
+  because each tile has 336 fewer placed cells (21,787 against 22,123).
