@@ -114,3 +114,23 @@ corner's delays. In the views of the release run, the smallest entry of any
 clock-to-output table reads 223.6 ps at SS, 163.7 ps at TT and 129.5 ps at
 FF in the tile (``iss_valid`` from 226.7, 166.2 and 131.4 ps), and 186.4,
 135.6 and 106.3 ps at the top.
+
+Every configuration
+-------------------
+
+``make -j2 signoff THREADS=8`` in a fresh clone of ``2ea2e9f``, with an
+empty build folder, built releases 1.0, 1.1 (ECO 1) and 1.2 from RTL to GDS
+and ran every sign-off configuration in ``signoff/`` without the release
+bars. It took 3 hours 11 minutes, since the runs of 1176 ps and of 1110 ps
+take the patched vector folder in turn. Every configuration passed, the ECO
+bench failed on the RTL of release 1.0 as it must, the own checks of all
+three releases passed, and the six final DEFs equal the digests of their
+release runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS wiq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wiq_tile-900: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wiq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS wiq_top-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS wiq_top-900: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -39,7 +39,9 @@ the grade's layouts and collected the hand-off. Both levels gave **SIGNOFF
 PASS**, every own check passed, and the final DEFs equal those recorded in
 `eco/release_1.2_defs.sha256` (`runs/release_1.2.rst`, `runs/grade900.rst`).
 `make release-defs-check` in a fresh clone of the same commit rebuilt the
-final DEFs of releases 1.0 and 1.1 byte for byte. Nothing is pending:
+final DEFs of releases 1.0 and 1.1 byte for byte, and `make -j2 signoff`
+in a fresh clone of `2ea2e9f` passed every configuration in `signoff/` and
+the own checks of all three releases. Nothing is pending:
 neither `signoff/pending` nor `tb/pending` exists. Every 900 MHz figure
 below comes from that run.
 
