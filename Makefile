@@ -154,6 +154,26 @@ drop:
 	$(PYTHON) scripts/metrics/ir_tiles.py --top $(DROP_TOP) --tile $(DROP_TILE)
 	$(PYTHON) scripts/metrics/ir_tiles.py --top $(DROP_TOP_TT) --tile $(DROP_TILE_TT)
 
+# Split each level's workload power by function class and hold the sum to the sign-off total
+POWER_TILE ?= build/signoff_tile
+POWER_TOP ?= build/signoff_top
+POWER_TILE_LEF ?= build/tile/views/wiq_tile.lef
+POWER_OUT ?= build/power_classes
+
+.PHONY: power-classes power-classes-bad
+
+power-classes:
+	$(PYTHON) scripts/metrics/power_classes.py --level tile --run $(POWER_TILE) --json $(POWER_OUT)/tile.json
+	$(PYTHON) scripts/metrics/power_classes.py --level top --run $(POWER_TOP) --block-lef $(POWER_TILE_LEF) \
+	  --json $(POWER_OUT)/top.json
+
+# See the breakdown fail on each bad input
+power-classes-bad:
+	$(PYTHON) scripts/metrics/power_classes.py --level tile --run $(POWER_TILE) --other $(POWER_TOP) \
+	  --self-test $(POWER_OUT)/bad/tile
+	$(PYTHON) scripts/metrics/power_classes.py --level top --run $(POWER_TOP) --block-lef $(POWER_TILE_LEF) \
+	  --other $(POWER_TILE) --self-test $(POWER_OUT)/bad/top
+
 # Hold the power intent to the final top netlist and layout
 UPF_NETLIST ?= build/top/10_final.v
 UPF_DEF ?= build/top/10_final.def

@@ -85,6 +85,7 @@ TILE_CLASSES = [
 ]
 TILE_RULES = [
     ("clock and scan", "clock gate, or output reaching only clock and scan pins, or input holding only clk and scan ports"),
+    ("wakeup bus buffer", "slice gate and its enable (part rows below)"),
     ("wakeup bus buffer", "buffer or inverter whose input traces back through buffers and inverters only to a wk_* port"),
     ("comparator", f"gate with a wk_* port and a src*_tag_q flop each within {COMPARE_LEVELS} gate levels, buffers "
                    "not counted, and the ports of one bus only; or buffer or inverter rooted at a src*_tag_q flop"),
@@ -96,10 +97,14 @@ TILE_RULES = [
     ("readout", "output cone reaching a u_readout.* D pin or an iss_* or rpt_* port"),
     ("other", "anything else: age copy, ties, reset flops"),
 ]
-TILE_PARTS = {
-    "bus OR and ready merge": ("written tags' compare", "part whose input holds wr_* ports and no src*_tag_q or "
+TILE_PARTS = [
+    ("bus OR and ready merge", "written tags' compare", "part whose input holds wr_* ports and no src*_tag_q or "
                                                         "src*_ready_q flop"),
-}
+    ("wakeup bus buffer", "slice gates", "two-input gate taking a wk_tag bit through buffers and a cone of valid_q "
+                                         "and src*_ready_q flops, and the buffers after it that feed only comparators"),
+    ("wakeup bus buffer", "slice enables", "cell of that cone of valid_q and src*_ready_q flops that feeds only slice "
+                                           "gates"),
+]
 TILE_REGISTER_CLASSES = {
     "grant": "select tree", "ready": "bus OR and ready merge", "source tag": "write port",
     "entry field": "write port", "group": "write port", "valid": "allocation",
@@ -258,7 +263,6 @@ class Kit:
         self.masters = read_lefs(lefs)
         self.pins = read_pin_directions(lefs)
         self.functions = read_liberty(LIBERTY_DIR)
-        say(f"read {len(self.masters)} LEF masters and {len(self.functions)} Liberty cells")
 
     def check(self, source, masters):
         """Refuse masters that neither view explains."""
@@ -836,6 +840,9 @@ class Cones:
         self.wakeup_level = [infinity] * len(self.kinds)
         self.tag_level = [infinity] * len(self.kinds)
         self.buses = [0] * len(self.kinds)
+        self.head = [None] * len(self.kinds)
+        self.slice = [None] * len(self.kinds)
+        tile = self.level == "tile"
         for cell in order:
             mask = buses = 0
             wakeup_level = tag_level = infinity
@@ -857,14 +864,22 @@ class Cones:
             self.sources[cell] = mask
             self.buses[cell] = buses
             # Count gate levels only, so that bus buffers and repair buffers add none
-            step = 0 if self.kinds[cell] in ("buffer", "inverter") else 1
+            buffer = self.kinds[cell] in ("buffer", "inverter")
+            step = 0 if buffer else 1
+
+            # Count no level for a slice gate either, because it takes the place of a bus buffer
+            if tile and not buffer and self.slice_gate(cell):
+                self.slice[cell] = "slice gates"
+                step = 0
             self.wakeup_level[cell] = wakeup_level + step
             self.tag_level[cell] = tag_level + step
-            if step == 0 and self.inputs[cell]:
+            if buffer and self.inputs[cell]:
                 net = self.inputs[cell][0]
                 kind, owner, _ = self.driver.get(net, ("none", None, None))
+                self.head[cell] = net
                 if kind == "cell" and self.kinds[owner] in ("buffer", "inverter"):
                     self.root[cell] = self.root[owner]
+                    self.head[cell] = self.head[owner]
                 elif kind in ("port", "cell"):
                     self.root[cell] = self.source_of(net)
 
@@ -879,6 +894,53 @@ class Cones:
                     else:
                         mask |= self.sink_of(load)
             self.sinks[cell] = mask
+        if any(self.slice):
+            self.mark_slices(order, combinational)
+
+    def slice_gate(self, cell):
+        """Whether a gate takes a wk_tag bit through buffers and a cone of valid and ready flops alone."""
+        if len(self.inputs[cell]) != 2:
+            return False
+        enable = self.bit("valid") | self.bit("ready")
+        tagged = enabled = False
+        for net in self.inputs[cell]:
+            kind, owner, _ = self.driver.get(net, ("none", None, None))
+            inner = kind == "cell" and self.kinds[owner] in ("logic", "buffer", "inverter")
+            mask = self.sources[owner] if inner else self.source_of(net)
+            head = self.head[owner] if inner and self.kinds[owner] != "logic" else net
+            head_kind, port, _ = self.driver.get(head, ("none", None, None))
+            if head_kind == "port" and port.startswith("wk_tag["):
+                tagged = True
+            elif mask and mask & ~enable == 0:
+                enabled = True
+        return tagged and enabled
+
+    def compares(self, cell):
+        return (self.wakeup_level[cell] <= COMPARE_LEVELS and self.tag_level[cell] <= COMPARE_LEVELS
+                and self.buses[cell] & (self.buses[cell] - 1) == 0)
+
+    def mark_slices(self, order, combinational):
+        """Mark the buffers after the slice gates that feed only comparators, and the enable cells that feed
+        only the gates."""
+        enable = self.bit("valid") | self.bit("ready")
+        gates = {cell for cell, part in enumerate(self.slice) if part}
+        to_compare = [False] * len(self.kinds)
+        for cell in reversed(order):
+            loads = [load for net in self.outputs[cell] for load in self.loads.get(net, ())]
+            if not loads or not all(load[0] == "cell" and combinational[load[1]] for load in loads):
+                continue
+            cells = [load[1] for load in loads]
+            if self.kinds[cell] in ("buffer", "inverter"):
+                to_compare[cell] = all(to_compare[load] if self.kinds[load] != "logic" else self.compares(load)
+                                       for load in cells)
+                kind, owner, _ = self.driver.get(self.head[cell], ("none", None, None))
+                if to_compare[cell] and kind == "cell" and owner in gates:
+                    self.slice[cell] = "slice gates"
+                    continue
+            mask = self.sources[cell]
+            if (cell not in gates and mask and mask & ~enable == 0
+                    and all(load in gates or self.slice[load] == "slice enables" for load in cells)):
+                self.slice[cell] = "slice enables"
 
 
 # Rules
@@ -895,14 +957,15 @@ def tile_class(cones, cell):
     if (cones.only(sinks, "clock", "scan")
             or cones.only(sources, "clock port", "scan port", "gated clock")):
         return "clock and scan"
+    if cones.slice[cell]:
+        return "wakeup bus buffer"
     if kind in ("buffer", "inverter"):
         root = cones.root_label(cell)
         if root == "wakeup port":
             return "wakeup bus buffer"
         if root == "source tag":
             return "comparator"
-    elif (cones.wakeup_level[cell] <= COMPARE_LEVELS and cones.tag_level[cell] <= COMPARE_LEVELS
-            and cones.buses[cell] & (cones.buses[cell] - 1) == 0):
+    elif cones.compares(cell):
         return "comparator"
     if cones.only(sources, "reset port", "reset", "scan port") and cones.has(sources, "reset port", "reset"):
         return "other"
@@ -920,12 +983,15 @@ def tile_class(cones, cell):
 
 
 def tile_part(cones, cell, name):
-    """The written tags' compare shares the buses and the ready flops with the stored tags' wakeup."""
+    """The written tags' compare shares the buses and the ready flops with the stored tags' wakeup, and the
+    slice gates and their enables sit in the bus buffer tree."""
+    if name == "wakeup bus buffer":
+        return cones.slice[cell]
     if name != "bus OR and ready merge" or cones.kinds[cell] == "register":
         return None
     sources = cones.sources[cell]
     if cones.has(sources, "write port") and not cones.has(sources, "source tag", "ready"):
-        return TILE_PARTS[name][0]
+        return "written tags' compare"
     return None
 
 
@@ -963,35 +1029,53 @@ def top_class(cones, cell):
     return "other"
 
 
+def assign(cones):
+    """Class and part row of each cell, or None for taps, fill and blocks."""
+    if cones.level == "tile":
+        rule, part_of = tile_class, tile_part
+    else:
+        rule, part_of = top_class, lambda cones, cell, name: None
+    rows = []
+    for cell, kind in enumerate(cones.kinds):
+        if kind in ("physical", "block"):
+            rows.append(None)
+            continue
+        name = rule(cones, cell)
+        rows.append((name, part_of(cones, cell, name)))
+    return rows
+
+
+def part_rows(level):
+    """Part rows of a level as (class, part), in the order they print."""
+    return [(name, part) for name, part, _ in TILE_PARTS] if level == "tile" else []
+
+
 def classify(cones):
     """SLVT and all cells of each class, and of each part row beneath its class."""
-    if cones.level == "tile":
-        classes, rule, part_of = TILE_CLASSES, tile_class, tile_part
-    else:
-        classes, rule, part_of = TOP_CLASSES, top_class, lambda cones, cell, name: None
+    classes = TILE_CLASSES if cones.level == "tile" else TOP_CLASSES
     table = {name: [0, 0] for name in classes}
     parts = {}
     physical = 0
-    for cell, kind in enumerate(cones.kinds):
-        if kind in ("physical", "block"):
-            physical += kind == "physical"
+    for cell, assigned in enumerate(assign(cones)):
+        if assigned is None:
+            physical += cones.kinds[cell] == "physical"
             continue
         slvt = cones.netlist.masters[cell].endswith(SLVT_SUFFIX)
-        name = rule(cones, cell)
+        name, part = assigned
         rows = [table[name]]
-        part = part_of(cones, cell, name)
         if part:
             rows.append(parts.setdefault((name, part), [0, 0]))
         for counts in rows:
             counts[0] += slvt
             counts[1] += 1
+    parts = {key: parts[key] for key in part_rows(cones.level) if key in parts}
     return table, parts, physical
 
 
 def rules_text():
     lines = ["class rules, tried in this order:", "  tile:"]
     lines += [f"    {name:<24} {rule}" for name, rule in TILE_RULES]
-    lines += [f"    {part:<24} {rule}" for part, rule in TILE_PARTS.values()]
+    lines += [f"    {part:<24} {rule}" for _, part, rule in TILE_PARTS]
     lines += ["    registers go by name: u_select.grant* select tree, src*_ready_q bus OR and ready merge,",
               "    stored fields write port, valid_q and u_alloc.* allocation, u_readout.* readout, the rest other",
               "  top:"]
@@ -1027,6 +1111,7 @@ def main():
     try:
         need(path)
         kit = Kit(args.block_lef)
+        say(f"read {len(kit.masters)} LEF masters and {len(kit.functions)} Liberty cells")
         say(f"reading {path}")
         if args.verilog:
             netlist = read_verilog(path, args.module or f"wiq_{args.level}", kit)
