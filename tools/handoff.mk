@@ -72,3 +72,29 @@ $(HANDOFF_900_WORK)/sdc/wiq_top_%.sdc: handoff-900-prepare flow/handoff_sdc.tcl
 	  $(HANDOFF_PNR_RUN) -log $(HANDOFF_900_WORK)/logs/wiq_top_$*.log flow/handoff_sdc.tcl
 
 handoff-900-sdc: $(HANDOFF_900_SDC)
+
+# Release 1.3: both levels of the gated layout in build/lp, with the 850 MHz mode files and the
+# layout settings chosen by WIQ_SETTINGS
+HANDOFF_LP_WORK ?= build/handoff_lp_work
+HANDOFF_LP_CONSTRAINTS = $(HANDOFF_LP_WORK)/repo/constraints
+HANDOFF_LP_SDC = $(foreach mode,func shift,$(HANDOFF_LP_WORK)/sdc/wiq_tile_$(mode).sdc) \
+                 $(foreach mode,func vecoff shift,$(HANDOFF_LP_WORK)/sdc/wiq_top_$(mode).sdc)
+
+.PHONY: handoff-lp-sdc
+
+$(HANDOFF_LP_WORK)/sdc/wiq_tile_%.sdc: handoff-lp-prepare flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_LP_WORK)/logs
+	WIQ_SETTINGS=lp TILE_OUT=build/lp/tile \
+	HANDOFF_LEVEL=tile HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(HANDOFF_LP_CONSTRAINTS) \
+	HANDOFF_SPEF=build/lp/signoff_tile/parasitics/SS.spef HANDOFF_SDC=$@ \
+	  $(HANDOFF_PNR_RUN) -log $(HANDOFF_LP_WORK)/logs/wiq_tile_$*.log flow/handoff_sdc.tcl
+
+$(HANDOFF_LP_WORK)/sdc/wiq_top_%.sdc: handoff-lp-prepare flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_LP_WORK)/logs
+	WIQ_SETTINGS=lp TOP_RESULTS=$(abspath build/lp/top) TILE_VIEWS=build/lp/tile/views \
+	TILE_LEF=build/lp/top/tile/wiq_tile.lef \
+	HANDOFF_LEVEL=top HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(HANDOFF_LP_CONSTRAINTS) \
+	HANDOFF_SPEF=build/lp/signoff_top/parasitics/SS.spef HANDOFF_SDC=$@ \
+	  $(HANDOFF_PNR_RUN) -log $(HANDOFF_LP_WORK)/logs/wiq_top_$*.log flow/handoff_sdc.tcl
+
+handoff-lp-sdc: $(HANDOFF_LP_SDC)
