@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 8
 STAMPS := build/stamps
 
-.PHONY: all vectors bench function ci early tile-placed check-layout signoff signoff-1.0 release release-1.0 release-1.1 release-1.2 release-defs-check signoff-tile signoff-top signoff-typical signoff-typical-tile signoff-typical-top final-checks bench-isobusy cells drop upf-check upf-check-bad handoff handoff-prepare handoff-eco1 handoff-eco1-prepare clean FORCE
+.PHONY: all vectors bench function ci early tile-placed check-layout signoff signoff-1.0 release release-1.0 release-1.1 release-1.2 release-1.3 release-defs-check signoff-tile signoff-top signoff-typical signoff-typical-tile signoff-typical-top final-checks bench-isobusy cells drop drop-scaled-bad upf-check upf-check-bad handoff handoff-prepare handoff-eco1 handoff-eco1-prepare clean FORCE
 
 all: synth tile
 
@@ -67,9 +67,10 @@ check-layout: build/tile/3_stitched.def
 SIGNOFF_FLAGS ?=
 
 # Every configuration in signoff/: release 1.0, ECO 1 with its bench on the RTL of release 1.0,
-# and the 900 MHz grade, each followed by the project's own checks
-signoff: signoff-1.0 signoff-eco eco1-bench-release grade-signoff
+# the 900 MHz grade and release 1.3, each followed by the project's own checks
+signoff: signoff-1.0 signoff-eco eco1-bench-release grade-signoff lp-signoff
 	$(MAKE) grade-checks
+	$(MAKE) lp-checks
 
 signoff-1.0: signoff-tile signoff-top signoff-typical
 	$(MAKE) final-checks
@@ -93,15 +94,28 @@ release-1.2:
 	$(MAKE) grade-checks
 	$(MAKE) handoff-900
 
-release: release-1.2
+# Release 1.3: both levels with the gated tile, laid out again at 850 MHz, with the release bars,
+# from a clean clone, then its own checks and its hand-off
+release-1.3:
+	$(MAKE) -j2 lp-signoff SIGNOFF_FLAGS=--release
+	$(MAKE) lp-checks
+	$(MAKE) handoff-lp
 
-# Releases 1.0 and 1.1 must rebuild to the final DEFs of their release runs
+release: release-1.3
+
+# Releases 1.0, 1.1 and 1.2 must rebuild to the final DEFs of their release runs
+# The grade's top is placed on the grade tile's abstract, views and GDS, so the tile is built in
+# full first. Neither GDS nor views of the top are built, as the digests list only the DEFs.
 release-defs-check:
 	$(MAKE) tile-final tile-views
 	$(MAKE) top-final
 	$(MAKE) eco1-final
+	$(MAKE) grade-tile
+	$(MAKE) grade-synth-top
+	$(MAKE) top-final $(GRADE_LAYOUT)
 	sha256sum -c eco/release_1.0_defs.sha256
 	sha256sum -c eco/release_1.1_defs.sha256
+	sha256sum -c eco/release_1.2_defs.sha256
 
 signoff-tile: vectors synth
 	$(MAKE) tile-final tile-gds tile-views
@@ -150,9 +164,42 @@ DROP_TOP_TT ?= build/signoff_top_tt
 DROP_TILE ?= build/signoff_tile
 DROP_TILE_TT ?= build/signoff_tile_tt
 
+# Name a reference pair per corner to also estimate each rail's drop at the reference's power
+DROP_REFERENCE_TOP ?=
+DROP_REFERENCE_TILE ?=
+DROP_REFERENCE_TOP_TT ?=
+DROP_REFERENCE_TILE_TT ?=
+DROP_REFERENCE = $(if $(DROP_REFERENCE_TOP)$(DROP_REFERENCE_TILE),--reference-top "$(DROP_REFERENCE_TOP)" \
+  --reference-tile "$(DROP_REFERENCE_TILE)")
+DROP_REFERENCE_TT = $(if $(DROP_REFERENCE_TOP_TT)$(DROP_REFERENCE_TILE_TT),--reference-top "$(DROP_REFERENCE_TOP_TT)" \
+  --reference-tile "$(DROP_REFERENCE_TILE_TT)")
+
+# Or name the file that records the reference's power at both corners
+DROP_REFERENCE_POWER ?=
+ifneq ($(DROP_REFERENCE_POWER),)
+DROP_REFERENCE = --reference-power $(DROP_REFERENCE_POWER)
+DROP_REFERENCE_TT = --reference-power $(DROP_REFERENCE_POWER)
+endif
+
 drop:
-	$(PYTHON) scripts/metrics/ir_tiles.py --top $(DROP_TOP) --tile $(DROP_TILE)
-	$(PYTHON) scripts/metrics/ir_tiles.py --top $(DROP_TOP_TT) --tile $(DROP_TILE_TT)
+	$(PYTHON) scripts/metrics/ir_tiles.py --top $(DROP_TOP) --tile $(DROP_TILE) $(DROP_REFERENCE)
+	$(PYTHON) scripts/metrics/ir_tiles.py --top $(DROP_TOP_TT) --tile $(DROP_TILE_TT) $(DROP_REFERENCE_TT)
+
+# Record release 1.1's workload power at SS and TT, against which release 1.3 scales its drop
+RELEASE_1.1_POWER := eco/release_1.1_power.json
+
+release-1.1-power:
+	rm -f $(RELEASE_1.1_POWER)
+	$(PYTHON) scripts/metrics/ir_tiles.py --top $(ECO1_SIGNOFF) --tile build/signoff_tile --reference-top $(ECO1_SIGNOFF) \
+	  --reference-tile build/signoff_tile --write-reference-power $(RELEASE_1.1_POWER)
+	$(PYTHON) scripts/metrics/ir_tiles.py --top $(ECO1_SIGNOFF_TT) --tile build/signoff_tile_tt \
+	  --reference-top $(ECO1_SIGNOFF_TT) --reference-tile build/signoff_tile_tt --write-reference-power $(RELEASE_1.1_POWER)
+
+# The runs under test serve as their own reference, then each bad reference must fail
+DROP_SCALED_BAD ?= build/ir/scaled_bad
+
+drop-scaled-bad:
+	$(PYTHON) scripts/metrics/ir_tiles.py --top $(DROP_TOP) --tile $(DROP_TILE) --self-test $(DROP_SCALED_BAD)
 
 # Split each level's workload power by function class and hold the sum to the sign-off total
 POWER_TILE ?= build/signoff_tile
@@ -160,7 +207,7 @@ POWER_TOP ?= build/signoff_top
 POWER_TILE_LEF ?= build/tile/views/wiq_tile.lef
 POWER_OUT ?= build/power_classes
 
-.PHONY: power-classes power-classes-bad
+.PHONY: power-classes power-classes-bad release-1.1-power drop-scaled-bad
 
 power-classes:
 	$(PYTHON) scripts/metrics/power_classes.py --level tile --run $(POWER_TILE) --json $(POWER_OUT)/tile.json
@@ -251,7 +298,7 @@ ECO1_RELEASE_SRC := $(ECO1)/release_src
 ECO1_RTL_PATCH := eco/eco1_rtl.patch
 ECO1_BENCH_PATCH := eco/eco1_bench.patch
 ECO1_SOURCES := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard model/*.py) $(wildcard tests/cases/*.json) \
-                $(wildcard constraints/*.sdc) $(wildcard eco/*.patch) scripts/eco_copy.sh
+                $(wildcard constraints/*.sdc) $(wildcard eco/eco1_*.patch) scripts/eco_copy.sh
 
 .PHONY: eco1-src eco1-vectors eco1-bench eco1-bench-release
 
@@ -414,6 +461,160 @@ grade-bench-period:
 	  || { cat $(GRADE)/bench_period.log; echo "grade-bench-period: the bench took vectors of another period"; exit 1; }
 	@grep -h '^run workload' $(GRADE)/bench_period.log
 	@echo "grade-bench-period: the grade's bench refuses the vectors of 1176 ps"
+
+
+# Power recovery at 850 MHz (release 1.3)
+# The function of release 1.1 with entry-slice wakeup gating in the tile, laid out again at both
+# levels for less power. The gating patch is applied after ECO 1's patches to a copy. Its layout
+# settings carry the suffix _lp and WIQ_SETTINGS chooses them, and its results go to build/lp.
+LP := build/lp
+LP_SRC := $(LP)/src
+LP_RTL_PATCH := eco/gating_rtl.patch
+LP_SOURCES := $(ECO1_SOURCES) $(LP_RTL_PATCH)
+
+.PHONY: lp-src
+
+$(STAMPS)/lp_inputs: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(LP_SOURCES)
+
+$(STAMPS)/lp_rtl: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(wildcard rtl/*.sv) $(ECO1_RTL_PATCH) $(LP_RTL_PATCH)
+
+$(LP_SRC)/.applied: $(STAMPS)/lp_inputs
+	bash scripts/eco_copy.sh $(LP_SRC) $(ECO1_RTL_PATCH) $(ECO1_BENCH_PATCH) $(LP_RTL_PATCH)
+	@touch $@
+
+lp-src: $(LP_SRC)/.applied
+
+# The gating assertion must pass the gated tile and stop a forced-on enable, an enable from the
+# valid bits alone and a forced-off enable, each patched into a copy of the gated sources
+LP_GATING_BAD ?= $(LP)/gating_bad
+
+.PHONY: lp-gating-bad
+
+lp-gating-bad: $(LP_SRC)/.applied
+	bash scripts/with_vectors.sh 1176 bash scripts/gating_bad.sh $(LP_SRC) $(LP_GATING_BAD) on valid off
+
+# Proof copies of the gated RTL
+# The good copy has every slice enabled and must equal release 1.1. The bad copy also holds
+# slice 4 off and must be found unequal, which shows that the proof can fail.
+LP_EQ := build/eq
+LP_PROOF_PATCH := eco/gating_proof.patch
+LP_PROOF_BAD_PATCH := eco/gating_proof_bad.patch
+
+.PHONY: lp-proof-src
+
+$(STAMPS)/lp_proof_inputs: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(LP_SOURCES) $(LP_PROOF_PATCH) $(LP_PROOF_BAD_PATCH)
+
+$(LP_EQ)/proof/src/.applied: $(STAMPS)/lp_proof_inputs
+	bash scripts/eco_copy.sh $(@D) $(ECO1_RTL_PATCH) $(ECO1_BENCH_PATCH) $(LP_RTL_PATCH) $(LP_PROOF_PATCH)
+	@touch $@
+
+$(LP_EQ)/proof_bad/src/.applied: $(STAMPS)/lp_proof_inputs
+	bash scripts/eco_copy.sh $(@D) $(ECO1_RTL_PATCH) $(ECO1_BENCH_PATCH) $(LP_RTL_PATCH) $(LP_PROOF_PATCH) \
+	  $(LP_PROOF_BAD_PATCH)
+	@touch $@
+
+lp-proof-src: $(LP_EQ)/proof/src/.applied $(LP_EQ)/proof_bad/src/.applied
+
+include tools/lp.mk
+
+# Layout of release 1.3: the gated tile, then the top on the tile's final views
+LP_LAYOUT = WIQ_SETTINGS=lp TILE_DIR=$(LP)/tile TILE_NETLIST=$(LP_SYNTH)/wiq_tile/synth.v \
+  TILE_PICTURE=runs/wiq_tile_lp.png TOP_DIR=$(LP)/top TOP_NETLIST=$(ECO1_SYNTH)/synth.v \
+  TILE_GDS=$(LP)/tile/wiq_tile.gds TOP_PICTURE=runs/wiq_top_lp_placed.png TOP_ROUTED_PICTURE=runs/wiq_top_lp.png \
+  TILE_GRADE_FILES="flow/tile/settings_lp.tcl flow/tile/pins_release_1.1.csv flow/common/pin_table.tcl \
+    flow/common/vt_recovery.tcl" \
+  TOP_GRADE_FILES="flow/top/settings_lp.tcl flow/top/pins_release_1.1.csv flow/common/pin_table.tcl \
+    flow/common/vt_recovery.tcl"
+
+.PHONY: lp-tile lp-tile-placed lp-tile-views lp-top lp-top-placed
+
+lp-tile-placed: lp-synth-tile
+	$(MAKE) tile $(LP_LAYOUT)
+
+lp-tile: lp-synth-tile
+	$(MAKE) tile-final tile-gds tile-views $(LP_LAYOUT)
+
+lp-tile-views: lp-tile
+	$(MAKE) $(LP)/top/tile/wiq_tile.lef $(LP_LAYOUT)
+
+lp-top-placed: lp-synth-top lp-tile
+	$(MAKE) top $(LP_LAYOUT)
+
+lp-top: lp-synth-top lp-tile
+	$(MAKE) top-final top-gds top-views $(LP_LAYOUT)
+
+# Sign off each level of release 1.3 on vectors made at 1176 ps, the same as release 1.1's
+.PHONY: lp-signoff lp-signoff-tile lp-signoff-top lp-signoff-typical
+
+lp-signoff-tile: lp-tile lp-src
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_tile_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(LP)/signoff_tile
+
+lp-signoff-top: lp-top lp-signoff-tile
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(LP)/signoff_top
+
+# Run power and drop again at the typical corner for the record, with the tile's own typical run
+lp-signoff-typical: lp-signoff-top
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_tile_lp.toml $(TYPICAL_TILE) --out $(LP)/signoff_tile_tt
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_lp.toml $(TYPICAL) \
+	  -D tile_report=$(LP)/signoff_tile_tt/report.json --out $(LP)/signoff_top_tt
+
+lp-signoff: lp-signoff-tile lp-signoff-top lp-signoff-typical
+
+# Run the project's own checks on the layouts of release 1.3
+LP_CHECKS = TILE_SIGNOFF=$(LP)/signoff_tile TOP_SIGNOFF=$(LP)/signoff_top \
+  METRICS_DIR=$(LP)/metrics METRICS_TILE_START=$(LP)/tile/1_floorplan.def METRICS_TILE_LEF=$(LP)/tile/views/wiq_tile.lef \
+  CELLS_TILE=$(LP)/signoff_tile/layout/final.def CELLS_TILE_SYNTH=$(LP_SYNTH)/wiq_tile/synth.v \
+  CELLS_TILE_LEF=$(LP)/tile/views/wiq_tile.lef CELLS_TOP=$(LP)/signoff_top/layout/final.def \
+  CELLS_TOP_SYNTH=$(ECO1_SYNTH)/synth.v DROP_TOP=$(LP)/signoff_top DROP_TOP_TT=$(LP)/signoff_top_tt \
+  DROP_TILE=$(LP)/signoff_tile DROP_TILE_TT=$(LP)/signoff_tile_tt \
+  UPF_NETLIST=$(LP)/top/10_final.v UPF_DEF=$(LP)/top/10_final.def UPF_TILE_LEF=$(LP)/tile/views/wiq_tile.lef \
+  BENCH_BINARY=$(LP)/signoff_top/bench/obj/bench ISOBUSY_LOG=$(LP)/isobusy.log \
+  GATE_DIR=$(LP)/gatesim GATE_TILE_NETLIST=$(LP)/tile/9_final.v GATE_TILE_LEF=$(LP)/tile/views/wiq_tile.lef \
+  GATE_TOP_DB=$(LP)/top/10_final.odb POWER_TILE=$(LP)/signoff_tile POWER_TOP=$(LP)/signoff_top \
+  POWER_TILE_LEF=$(LP)/top/tile/wiq_tile.lef POWER_OUT=$(LP)/power_classes \
+  DROP_REFERENCE_POWER=$(RELEASE_1.1_POWER) DROP_SCALED_BAD=$(LP)/drop_scaled_bad CLOCK_CORNERS="ss tt ff"
+
+.PHONY: lp-checks lp-layout-check lp-pin-order-check lp-power-classes
+
+lp-checks:
+	bash scripts/with_vectors.sh 1176 $(MAKE) -k metrics cells drop drop-scaled-bad upf-check upf-check-bad \
+	  bench-isobusy gate gate-offon-bad lp-gating-bad lp-gated-share lp-proof lp-proof-bad lp-equiv-tile lp-equiv-placed \
+	  lp-tile-equiv lp-layout-check lp-pin-order-check lp-power-classes $(LP_CHECKS)
+
+# Hold both final layouts to the floorplan, pin and scan targets
+lp-layout-check:
+	$(PYTHON) flow/check_layout.py $(LP)/tile/9_final.def
+	TILE_LEF=$(LP)/top/tile/wiq_tile.lef $(PYTHON) flow/check_layout.py $(LP)/top/10_final.def \
+	  --level top --settings flow/top/config.tcl --limits signoff/wiq_top.limits.toml
+
+# The final top of release 1.3 must give the committed pin order
+lp-pin-order-check:
+	$(PYTHON) flow/top/pin_order.py $(LP)/top/10_final.def -o $(LP)/pin_order.rst
+	cmp doc/pin_order.rst $(LP)/pin_order.rst
+	@echo "lp-pin-order-check: the final top of release 1.3 gives doc/pin_order.rst unchanged"
+
+# Split the power of both levels by class at SS and TT
+lp-power-classes:
+	$(MAKE) power-classes power-classes-bad $(LP_CHECKS)
+	$(MAKE) power-classes $(LP_CHECKS) POWER_TILE=$(LP)/signoff_tile_tt POWER_TOP=$(LP)/signoff_top_tt \
+	  POWER_OUT=$(LP)/power_classes/tt
+
+# Hand-off of release 1.3, checked and collected as that of release 1.2, with the mode files at 1.176 ns
+HANDOFF_LP_DIR ?= build/handoff_lp
+
+.PHONY: handoff-lp handoff-lp-prepare
+
+handoff-lp-prepare:
+	$(PYTHON) scripts/handoff.py prepare --release 1.3 --commit $(HANDOFF_COMMIT) --work $(HANDOFF_LP_WORK)
+
+handoff-lp: handoff-lp-sdc
+	$(PYTHON) scripts/handoff.py collect --release 1.3 --work $(HANDOFF_LP_WORK) --folder $(HANDOFF_LP_DIR)
+	$(MAKE) handoff-shift-check HANDOFF_CHECK_DIR=$(HANDOFF_LP_DIR)
 
 # Sign off the ECO top beside the tile of release 1.0, run power and drop again at TT, and run
 # the project's own checks on the ECO layout

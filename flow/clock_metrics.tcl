@@ -24,7 +24,10 @@ set out_file [setting CLOCK_OUT build/metrics/clock/$level.fig]
 set grade [setting WIQ_GRADE ""]
 set sdc [need_file constraints/${design}_func[expr {$grade ne "" ? "_$grade" : ""}].sdc]
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
-set scene_corners {ss SS ff FF}
+set scene_corners {}
+foreach corner [setting CLOCK_CORNERS "ss ff"] {
+  lappend scene_corners $corner [string toupper $corner]
+}
 file mkdir [file dirname $out_file]
 file delete -force $out_file
 puts "clock_metrics: $design from $def_file"

@@ -40,6 +40,7 @@ step tools need python3 verilator openroad signoff make flock
 step lock signoff lock
 step vectors make vectors
 step eco1-copy make eco1-src eco1-vectors
+step lp-copy make lp-src
 
 # Run the testbench lane beside the layout lane
 # The lanes share no build target. Each signoff run and layout stage takes 8 threads.
@@ -52,6 +53,7 @@ testbench_lane() {
   step eco1-bench bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_eco1.toml -j 8 --only lock,design,bench --out build/ci/eco1_bench
   step eco1-bench-release make eco1-bench-release
   step vectors-1176 make vectors-1176-check
+  step lp-tile-function bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_tile_lp.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/lp_tile_function
 }
 
 layout_lane() {
@@ -75,6 +77,11 @@ layout_lane() {
   step grade-tile-views make grade-tile-views
   step grade-top-early signoff run signoff/wiq_top_900.toml -j 8 --early build/g900/synth/wiq_top/synth.v --out build/ci/grade_top_early
   step grade-layout-check python3 flow/check_layout.py build/g900/tile/3_stitched.def
+  step lp-synthesis make lp-synth-tile
+  step lp-tile-early signoff run signoff/wiq_tile_lp.toml -j 8 --early build/lp/synth/wiq_tile/synth.v --out build/ci/lp_tile_early
+  # The gated tile is not laid out here, so the top's check has no views of it and leaves the
+  # paths through the tiles to sign-off
+  step lp-top-early signoff run signoff/wiq_top_lp.toml -j 8 --early build/eco1/synth/wiq_top/synth.v --out build/ci/lp_top_early
 }
 
 testbench_lane &
@@ -86,7 +93,7 @@ wait $layout_pid
 
 # Count the steps of every lane
 # A lane that stopped short leaves steps unrecorded, so the step count must match too.
-expected=28
+expected=33
 passed=$(cat build/ci/*.result | grep -c '^pass ')
 failed=$(cat build/ci/*.result | grep -c '^fail ')
 failures=$(cat build/ci/*.result | awk '$1 == "fail" { printf " %s", $2 }')

@@ -60,6 +60,7 @@ class Release:
     pin_order_fix: str
     copies: tuple = ()
     previous: str = ""
+    summary: tuple = ()
 
     @property
     def top(self):
@@ -104,8 +105,14 @@ GRADE_TILE = Level("wiq_tile", "wiq_tile-900", "1.2", ("func", "shift"), Path("b
 GRADE_TOP = Level("wiq_top", "wiq_top-900", "1.2", ("func", "vecoff", "shift"), Path("build/g900/signoff_top"),
                   Path("build/g900/top/10_final.def"), Path("build/g900/top/wiq_top.gds"),
                   Path("build/g900/top/views/wiq_top.lef"), Path("build/g900/top/views"))
+LP_TILE = Level("wiq_tile", "wiq_tile-lp", "1.3", ("func", "shift"), Path("build/lp/signoff_tile"),
+                Path("build/lp/tile/9_final.def"), Path("build/lp/tile/wiq_tile.gds"),
+                Path("build/lp/top/tile/wiq_tile.lef"), Path("build/lp/tile/views"))
+LP_TOP = Level("wiq_top", "wiq_top-lp", "1.3", ("func", "vecoff", "shift"), Path("build/lp/signoff_top"),
+               Path("build/lp/top/10_final.def"), Path("build/lp/top/wiq_top.gds"),
+               Path("build/lp/top/views/wiq_top.lef"), Path("build/lp/top/views"))
 
-# Release 1.1 is signed off on the patched copy of the sources, so the copy is held to the
+# Releases after 1.0 are signed off on patched copies of the sources, so each copy is held to the
 # sign-off record as it stands, like a layout.
 RELEASES = {
     "1.0": Release("1.0", (TILE, TOP), Path("build/handoff"), Path("build/handoff_work"),
@@ -114,7 +121,14 @@ RELEASES = {
                    "ECO 1 must keep the pin order of release 1.0", copies=(Path("build/eco1/src"),),
                    previous="1.0"),
     "1.2": Release("1.2", (GRADE_TILE, GRADE_TOP), Path("build/handoff_900"), Path("build/handoff_900_work"),
-                   "the 900 MHz grade must keep the pin order of release 1.0", copies=(Path("build/eco1/src"),)),
+                   "the 900 MHz grade must keep the pin order of release 1.0", copies=(Path("build/eco1/src"),),
+                   summary=("Release 1.2 is the 900 MHz grade of release 1.1, both levels laid out again",
+                            "at a clk period of 1.110 ns. Ports, pin order, outlines and UPF are those of release 1.1.")),
+    "1.3": Release("1.3", (LP_TILE, LP_TOP), Path("build/handoff_lp"), Path("build/handoff_lp_work"),
+                   "release 1.3 must keep the pin order of release 1.0", copies=(Path("build/lp/src"),),
+                   summary=("Release 1.3 is release 1.1 with entry-slice wakeup gating in the tile, both levels",
+                            "laid out again at a clk period of 1.176 ns for less power. Ports, pin order,",
+                            "outlines and UPF are those of release 1.1.")),
 }
 
 
@@ -384,12 +398,8 @@ def collect(release):
             f"release {release.previous}, and the UPF and pin order are the same in both releases.",
             "",
         ]
-    elif release.labelled:
-        lines += [
-            f"Release {release.name} is the 900 MHz grade of release 1.1, both levels laid out again",
-            "at a clk period of 1.110 ns. Ports, pin order, outlines and UPF are those of release 1.1.",
-            "",
-        ]
+    elif release.summary:
+        lines += [*release.summary, ""]
     lines += [
         f"Commit: {version}",
         f"Files: {len(rows)}, {sum(row['size_bytes'] for row in rows)} bytes",

@@ -7,6 +7,11 @@ if {[info exists ::env(WIQ_GRADE)] && $::env(WIQ_GRADE) ne ""} {
   source flow/tile/grade_$::env(WIQ_GRADE).tcl
 }
 
+# Take the settings of a release's own layout where one is chosen
+if {[info exists ::env(WIQ_SETTINGS)] && $::env(WIQ_SETTINGS) ne ""} {
+  source flow/tile/settings_$::env(WIQ_SETTINGS).tcl
+}
+
 # Let a trial run change settings without editing them
 if {[info exists ::env(TILE_TRIAL_SETTINGS)]} {
   source $::env(TILE_TRIAL_SETTINGS)

@@ -14,7 +14,7 @@ buffer_ports -inputs -outputs
 detailed_placement -max_displacement $detail_max_displacement
 
 # Build the tree
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$cts_options
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$cts_options {*}$cts_clustering
 
 # Count the port budgets from the tree, in both modes and at every corner
 time_scenes

@@ -103,12 +103,15 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set cts_options {}
+set cts_clustering {}
 set opt_config {}
 set hold_margin 10
 
 # ECO on the routed layout
 # With a margin set, SLVT cells whose paths keep that much setup slack go back to LVT.
 set vt_recovery_margin ""
+# With a margin set, cells whose paths keep that much setup slack are downsized first.
+set power_recovery_margin ""
 
 # Detailed route
 # Detailed routing starts only while setup on the global routes misses by less than this, in ps.

@@ -23,6 +23,7 @@ set threads 4
 set stack_connect_options {}
 set place_options {}
 set cts_options {}
+set cts_clustering {}
 set route_options {}
 proc stage_hook {stage} {}
 set hooks [setting TOP_HOOKS ""]
@@ -143,6 +144,8 @@ set eco_hold_margin 15
 
 # With a margin set, SLVT cells whose paths keep that much setup slack go back to LVT.
 set vt_recovery_margin ""
+# With a margin set, cells whose paths keep that much setup slack are downsized first.
+set power_recovery_margin ""
 
 # Final
 # The feed points stand for the bumps' pads in the drop estimate. M8 and M9 take the extraction
@@ -160,4 +163,16 @@ set clamp_distance_max 3.0
 set grade [setting WIQ_GRADE ""]
 if {$grade ne ""} {
   source [file join $repo flow top grade_$grade.tcl]
+}
+
+# Take the settings of a release's own layout where one is chosen
+set layout_settings [setting WIQ_SETTINGS ""]
+if {$layout_settings ne ""} {
+  source [file join $repo flow top settings_$layout_settings.tcl]
+}
+
+# Let a trial run change settings without editing them
+set trial_settings [setting TOP_TRIAL_SETTINGS ""]
+if {$trial_settings ne ""} {
+  source $trial_settings
 }

@@ -11,7 +11,7 @@ stage_hook cts
 # clk reaches the top's flops, tiles 0 to 3 and the four row clock gates of tiles 4 to 7. The
 # tiles' views give their own insertion delay, so the tree clocks each tile pin that much
 # ahead of the top's flops.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$cts_options
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$cts_options {*}$cts_clustering
 
 # Count the port budgets from the tree, in every mode at both corners
 read_scenes {estimate_parasitics -placement}

@@ -13,7 +13,8 @@ set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" $setup $hold $slews $loads]
 
-if {$setup >= $setup_margin && $hold >= $eco_hold_margin && $slews == 0 && $loads == 0} {
+set recover_power [expr {$power_recovery_margin ne ""}]
+if {$setup >= $setup_margin && $hold >= $eco_hold_margin && $slews == 0 && $loads == 0 && !$recover_power} {
   puts "eco: nothing to repair, so 9_eco is 8_route unchanged"
   save_stage 9_eco
   file copy -force [file join $results 8_route.spef] [file join $results 9_eco.spef]
@@ -27,6 +28,12 @@ if {$setup >= $setup_margin && $hold >= $eco_hold_margin && $slews == 0 && $load
   }
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
+
+  # Downsize where setup keeps the recovery margin
+  if {$recover_power} {
+    repair_timing -recover_power 100 -setup_margin $power_recovery_margin -hold_margin $eco_hold_margin
+    puts [format "eco: power recovered down to %.1f ps of setup, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+  }
   detailed_placement -max_displacement $detail_max_displacement
   check_placement
 
