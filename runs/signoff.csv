@@ -26,6 +26,20 @@ wiq_tile-900,setup_slack_ns,0.023301
 wiq_tile-900,synth_cells,18280
 wiq_tile-900,timed_endpoints,8900
 wiq_tile-900,wire_length_um,188265
+wiq_tile-lp,bench_issue_rate,8
+wiq_tile-lp,bench_live_groups,16
+wiq_tile-lp,cell_area_um2,3036.56
+wiq_tile-lp,core_area_um2,5212.52
+wiq_tile-lp,die_area_um2,5212.52
+wiq_tile-lp,excepted_endpoints,0
+wiq_tile-lp,exceptions,4
+wiq_tile-lp,hold_slack_ns,0.011499
+wiq_tile-lp,period_ns,1.176
+wiq_tile-lp,power_mw,2.5617
+wiq_tile-lp,setup_slack_ns,0.034243
+wiq_tile-lp,synth_cells,18888
+wiq_tile-lp,timed_endpoints,8900
+wiq_tile-lp,wire_length_um,174493
 wiq_top,bench_issue_rate,8
 wiq_top,cell_area_um2,2445.49
 wiq_top,core_area_um2,30618.5
@@ -70,3 +84,18 @@ wiq_top-eco1,setup_slack_ns,0.051088
 wiq_top-eco1,synth_cells,9882
 wiq_top-eco1,timed_endpoints,16549
 wiq_top-eco1,wire_length_um,308076
+wiq_top-lp,bench_issue_rate,8
+wiq_top-lp,bench_live_groups,16
+wiq_top-lp,cell_area_um2,2461.26
+wiq_top-lp,core_area_um2,30618.5
+wiq_top-lp,die_area_um2,54452.2
+wiq_top-lp,excepted_endpoints,2926
+wiq_top-lp,exceptions,19
+wiq_top-lp,hold_slack_ns,0.016748
+wiq_top-lp,max_delays_ns,15.176
+wiq_top-lp,period_ns,1.176
+wiq_top-lp,power_mw,28.6506
+wiq_top-lp,setup_slack_ns,0.046469
+wiq_top-lp,synth_cells,9882
+wiq_top-lp,timed_endpoints,16549
+wiq_top-lp,wire_length_um,313983
