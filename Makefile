@@ -604,6 +604,44 @@ lp-power-classes:
 	$(MAKE) power-classes $(LP_CHECKS) POWER_TILE=$(LP)/signoff_tile_tt POWER_TOP=$(LP)/signoff_top_tt \
 	  POWER_OUT=$(LP)/power_classes/tt
 
+# Lever runs of release 1.3, each laid out in a folder of its own from the same netlists, its power
+# taken by the sign-off command's power check at SS and split by class. The tile's runs take back
+# the clock clusters, then the recovery too; the top's runs, on the final tile, take back the
+# smaller wakeup repeaters, then the clock clusters, then the recovery too. The last lever of each
+# level is release 1.3's own layout.
+LP_LEVERS ?= $(LP)/levers
+LP_TILE_LEVERS := gating recovery
+LP_TOP_LEVERS := relaid recovery clock
+
+.PHONY: lp-levers lp-levers-tile lp-levers-top
+
+lp-levers-tile: lp-tile lp-src
+	@for lever in $(LP_TILE_LEVERS); do \
+	  dir=$(LP_LEVERS)/tile_$$lever; \
+	  TILE_TRIAL_SETTINGS=flow/levers/tile_$$lever.tcl $(MAKE) tile-final $(LP_LAYOUT) TILE_DIR=$$dir \
+	    TILE_PICTURE=$$dir/wiq_tile.png \
+	    TILE_GRADE_FILES="flow/tile/settings_lp.tcl flow/tile/pins_release_1.1.csv flow/common/pin_table.tcl \
+	      flow/common/vt_recovery.tcl flow/levers/tile_$$lever.tcl" || exit 1; \
+	  bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_tile_lp.toml --only power -D tile_layout=$$dir \
+	    --out $(LP_LEVERS)/signoff_tile_$$lever || exit 1; \
+	  $(PYTHON) scripts/metrics/power_classes.py --level tile --run $(LP_LEVERS)/signoff_tile_$$lever \
+	    --json $(LP_LEVERS)/tile_$$lever.json || exit 1; \
+	done
+
+lp-levers-top: lp-top
+	@for lever in $(LP_TOP_LEVERS); do \
+	  dir=$(LP_LEVERS)/top_$$lever; \
+	  TOP_TRIAL_SETTINGS=$(abspath flow/levers/top_$$lever.tcl) $(MAKE) top-final $(LP_LAYOUT) TOP_DIR=$$dir \
+	    TOP_PICTURE=$$dir/wiq_top_placed.png TOP_ROUTED_PICTURE=$$dir/wiq_top.png \
+	    TOP_GRADE_FILES="flow/top/settings_lp.tcl flow/top/pins_release_1.1.csv flow/common/pin_table.tcl \
+	      flow/common/vt_recovery.tcl flow/levers/top_$$lever.tcl" || exit 1; \
+	  bash scripts/with_vectors.sh 1176 bash scripts/lever_top_power.sh $$dir $(LP_LEVERS)/signoff_top_$$lever || exit 1; \
+	  $(PYTHON) scripts/metrics/power_classes.py --level top --run $(LP_LEVERS)/signoff_top_$$lever \
+	    --block-lef $(LP)/tile/views/wiq_tile.lef --json $(LP_LEVERS)/top_$$lever.json || exit 1; \
+	done
+
+lp-levers: lp-levers-tile lp-levers-top
+
 # Hand-off of release 1.3, checked and collected as that of release 1.2, with the mode files at 1.176 ns
 HANDOFF_LP_DIR ?= build/handoff_lp
 
