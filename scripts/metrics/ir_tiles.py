@@ -260,11 +260,16 @@ def self_test(top, tile, scratch):
         return 1
     worst = max(found[f"ir_{corner}_sum_{net}_estimate_pct"] for net in RAILS)
     say(f"self-test: baseline gives ratios of 1 and estimates equal to the sums, worst {worst:.3f}% at x1.25")
+    held = [found.get(f"ir_{corner}_tiles_{net}_estimate_pct") for net in RAILS]
+    if None in held:
+        say("FAIL: self-test: the baseline gives no estimate of the tiles' sums on every rail")
+        return 1
+    say(f"self-test: the worst of the tiles' sums, which the estimate holds, is {max(held):.3f}% at x1.25")
 
-    # Raise every power of the reference so the worst estimate lands above the limit
+    # Raise every power of the reference so the worst held estimate, the tiles' sums, lands above the limit
     shutil.rmtree(scratch, ignore_errors=True)
     scratch.mkdir(parents=True)
-    factor = BAD_ESTIMATE_PCT / worst
+    factor = BAD_ESTIMATE_PCT / max(held)
     top_report = read_report(top)
     tile_report = read_report(tile)
     tile_power = figure(tile_report, tile, "power_mw")
