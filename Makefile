@@ -607,11 +607,11 @@ lp-power-classes:
 # Lever runs of release 1.3, each laid out in a folder of its own from the same netlists, its power
 # taken by the sign-off command's power check at SS and split by class. The tile's runs take back
 # the clock clusters, then the recovery too; the top's runs, on the final tile, take back the
-# smaller wakeup repeaters, then the clock clusters, then the recovery too. The last lever of each
-# level is release 1.3's own layout.
+# clock clusters, then the recovery too. The last lever of each level is release 1.3's own layout.
+# The top's run bufx2 adds BUFx2 wakeup repeaters to release 1.3, a lever that was not taken.
 LP_LEVERS ?= $(LP)/levers
 LP_TILE_LEVERS := gating recovery
-LP_TOP_LEVERS := relaid recovery clock
+LP_TOP_LEVERS := relaid recovery bufx2
 
 .PHONY: lp-levers lp-levers-tile lp-levers-top
 

@@ -1,5 +1,4 @@
 # Lever run of release 1.3's top: downsizing and SLVT back to LVT in the ECO stage
 # Sourced after flow/top/settings_lp.tcl by TOP_TRIAL_SETTINGS. It keeps the recovery margins of
-# release 1.3 and takes back the clock clusters and the smaller wakeup repeaters.
+# release 1.3 and takes back the clock clusters, the lever that comes after it.
 set cts_clustering {}
-set band_repeater BUFx4f_ASAP7_75t_L

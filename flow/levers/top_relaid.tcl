@@ -5,4 +5,3 @@
 set cts_clustering {}
 set power_recovery_margin ""
 set vt_recovery_margin ""
-set band_repeater BUFx4f_ASAP7_75t_L

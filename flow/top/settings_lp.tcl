@@ -5,10 +5,9 @@
 set pin_positions [file join $repo flow top pins_release_1.1.csv]
 
 # Wakeup repeaters
-# Each column's repeater drives the climb to its two tiles. With BUFx2 the placed top keeps
-# 28 ps of the wakeup budget, as much as with the BUFx4f of release 1.1, because the port
-# buffer then drives four smaller inputs, so the trunk takes the smallest repeater.
-set band_repeater BUFx2_ASAP7_75t_L
+# The BUFx4f of release 1.1 stays. Laid out to the end with BUFx2 in its place, the top kept
+# 4 ps more of the wakeup budget at placement, but 11 ps less on the final top, and drew
+# 0.12 mW more with 913 more cells, mostly timing repair on dispatch paths (make lp-levers).
 
 # Clock tree
 # Leaf clusters of up to 50 registers within 70 um take the trees from 110 to 96 buffers, with
