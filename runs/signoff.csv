@@ -86,16 +86,16 @@ wiq_top-eco1,timed_endpoints,16549
 wiq_top-eco1,wire_length_um,308076
 wiq_top-lp,bench_issue_rate,8
 wiq_top-lp,bench_live_groups,16
-wiq_top-lp,cell_area_um2,2461.26
+wiq_top-lp,cell_area_um2,2397.49
 wiq_top-lp,core_area_um2,30618.5
 wiq_top-lp,die_area_um2,54452.2
 wiq_top-lp,excepted_endpoints,2926
 wiq_top-lp,exceptions,19
-wiq_top-lp,hold_slack_ns,0.016748
+wiq_top-lp,hold_slack_ns,0.016555
 wiq_top-lp,max_delays_ns,15.176
 wiq_top-lp,period_ns,1.176
-wiq_top-lp,power_mw,28.6506
-wiq_top-lp,setup_slack_ns,0.046469
+wiq_top-lp,power_mw,28.5297
+wiq_top-lp,setup_slack_ns,0.041115
 wiq_top-lp,synth_cells,9882
 wiq_top-lp,timed_endpoints,16549
-wiq_top-lp,wire_length_um,313983
+wiq_top-lp,wire_length_um,311544

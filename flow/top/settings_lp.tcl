@@ -6,8 +6,8 @@ set pin_positions [file join $repo flow top pins_release_1.1.csv]
 
 # Wakeup repeaters
 # The BUFx4f of release 1.1 stays. Laid out to the end with BUFx2 in its place, the top kept
-# 4 ps more of the wakeup budget at placement, but 11 ps less on the final top, and drew
-# 0.12 mW more with 913 more cells, mostly timing repair on dispatch paths (make lp-levers).
+# 4 ps more of the wakeup budget at placement and 5 ps more setup at sign-off, but drew 0.12 mW
+# more with 913 more cells, most of them timing repair on dispatch paths (make lp-levers).
 
 # Clock tree
 # Leaf clusters of up to 50 registers within 70 um take the trees from 110 to 96 buffers, with
