@@ -39,11 +39,20 @@ tile, 900 MHz, SLVT recovered sign-off     +23.3    0     +9.8   n/a      0   3,
 top, 900 MHz, SLVT recovered  sign-off     +9.2     0     +16.7  n/a      0   2,365   grade900.rst
 tile, release 1.2 ``99413a3`` sign-off     +23.3    0     +9.8   n/a      0   3,053   release_1.2.rst
 top, release 1.2 ``99413a3``  sign-off     +9.2     0     +16.7  n/a      0   2,365   release_1.2.rst
+tile, 1.3 gating alone        final        +37.3    0     n/a    n/a      n/a n/a     power.rst
+tile, 1.3 recovery            final        +23.1    0     n/a    n/a      n/a n/a     power.rst
+top, 1.3 laid out again       final        +25.8    0     +17.3  n/a      n/a 2,554   power.rst
+top, 1.3 recovery             final        +26.2    0     +17.3  n/a      n/a 2,554   power.rst
+top, 1.3 BUFx2 repeaters      sign-off     +46.5    0     +16.7  n/a      0   2,461   power.rst
+tile, release 1.3 ``eafcf0a`` sign-off     +34.2    0     +11.5  n/a      0   3,037   releases.rst
+top, release 1.3 ``eafcf0a``  sign-off     +41.1    0     +16.6  n/a      0   2,397   releases.rst
 ============================= ============ ======== ===== ====== ======== === ======= ============================
 
 The first synthesis slacks are the synthesis tool's own estimate. The
-placement and global-route figures use ideal clocks, and hold before the
-clock tree is not a sign-off figure. ``signoff.csv`` holds the figures that
+lever runs of release 1.3 give the flow's own timing of their final
+layouts, whose power alone the sign-off command took. The placement and
+global-route figures use ideal clocks, and hold before the clock tree is
+not a sign-off figure. ``signoff.csv`` holds the figures that
 the sign-off command recorded, with the run that recorded them.
 
 Records
@@ -72,4 +81,11 @@ wiq_tile_900.png         the grade's final tile
 wiq_top_900.png          the grade's routed top, and ``wiq_top_900_small.png`` at a quarter of the size
 release_1.1.rst          the release run of 1.1 from a clean clone
 signoff_wiq_top_eco1.txt the check lines of the ECO top's release sign-off run
+releases.rst             every release with its commit and release run, the hand-off and CI
+power.rst                release 1.3: power by class before and after each lever, the gated share,
+                         and release 1.3 against release 1.1
+signoff_wiq_tile_lp.txt  the check lines of the gated tile's release sign-off run
+signoff_wiq_top_lp.txt   the check lines of the release 1.3 top's release sign-off run
+wiq_tile_lp.png          the final gated tile of release 1.3
+wiq_top_lp.png           the routed top of release 1.3, and ``wiq_top_lp_small.png`` at a smaller size
 ======================== ========================================================================

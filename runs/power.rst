@@ -5,10 +5,15 @@ Release 1.3 keeps the function, ports, floorplan and clk period (1176 ps)
 of release 1.1 and lays both levels out again for at least 10% less block
 power at SS on the full-issue workload. The tile must come down from
 7.40 mW to at most 6.55 mW and the block from 67.79 mW to at most 61.0 mW
-("Whirligig-IQ specification", section "Power recovery at 850 MHz (release
-1.3)"). Each lever is chosen and sized from a breakdown of each level's
-power by function class, and the breakdown is repeated after each lever.
-This record gives the method and the breakdown of release 1.1.
+(Whirligig-IQ specification, "Power recovery at 850 MHz"). Each lever is
+chosen and sized from a breakdown of each level's power by function class,
+and the breakdown is repeated after each lever. This record gives the
+method, the breakdown of release 1.1, each lever with its breakdown, the
+gated share, and release 1.3 against release 1.1.
+
+Release 1.3 draws 28.53 mW at SS (tile 2.562 mW), 57.9% less than release
+1.1, with both levels signed off with the release bars in its release run
+of ``eafcf0a``.
 
 Method
 ------
@@ -205,6 +210,256 @@ Every other class is under 1% of the block. The wakeup bus buffers and the
 comparators together hold 5.62 mW (76%) of each tile, so the tile's target
 needs about 15% of that pair at SS.
 
+Levers of the tile
+------------------
+
+Each lever was laid out from synthesis to the final layout in a folder of
+its own, and its power taken from the sign-off command's power check on
+that layout (``signoff run signoff/wiq_tile_lp.toml --only power -D
+tile_layout=FOLDER``). The power check cannot run before routing, since it
+extracts the routed wires, so each lever was judged on the whole layout,
+with its timing read at placement, at global route and after the tree.
+All runs use the vectors of 1176 ps, and the activity comes from the
+``workload`` run of each layout's own netlist.
+
+``make lp-levers`` lays out every lever run again from committed files:
+trial settings in ``flow/levers/`` take back the levers after the one
+under test, each run goes to ``build/lp/levers/``, and each is split by
+class with ``scripts/metrics/power_classes.py``. The tables below come
+from that target on the inputs of commit ``eafcf0a``. The tile's runs gave
+the power of its first lever runs to the last digit shown.
+
+Gating. The gated RTL, laid out with the settings of release 1.1 (pins
+from release 1.1's table, no recovery), drew 2.693 mW against 7.403 mW. The
+bus buffers' switching fell from 2.649 to 0.233 mW and the comparators from
+2.422 to 0.458 mW. ``make lp-gated-share`` counts every
+slice-cycle of all eight tiles as gated (56,800 of 56,800 on the RTL),
+because the workload dispatches its ops with both sources ready or woken in
+the write cycle, so no entry ever waits. What the bus still switches is
+the tree from the pins to the slice gates and the write port's comparators,
+which stay ungated. The comparators' leakage rose from 0.079 to 0.147 mW,
+since their inputs now rest at zero, which the kit's leakage tables price
+higher than the toggling mix.
+
+Recovery. With downsizing and SLVT back to LVT in the ECO stage, both
+under a 30 ps margin, the tile drew 2.663 mW. The repair changed the
+cells on 3,196 nets, which were routed again, and swapped 137 of the 196
+SLVT cells back.
+The gain is small because the comparators and bus buffers left to size no
+longer switch.
+
+Clock tree. After recovery the clock was the largest thing the tile still
+switched: 0.431 mW in 208 tree buffers and 0.793 mW of internal power in
+the flops' clock pins, against 0.767 mW in the write port and 0.461 mW in
+the comparators. Leaf clusters of up to 50 registers within 70 um took the tree to
+165 buffers, and the tile to 2.562 mW, with the class of clock and scan
+from 0.524 to 0.420 mW. The tree was tried on the placed tile first, with
+clusters of 30, 40, 50 and 64 registers: 64 saved about 5% more buffer
+power than 50 but raised the skew from 16 to 22 ps of the 25 ps the tree may
+spend, so 50 was taken.
+
+Bus trees. Each wakeup bit now drives five slice gates and the write
+port's comparators from its port buffer, placed by the timing-driven placer
+beside the write port's compare in the middle of the entry stacks. Moving
+the gates toward the pins would shorten only the ungated wire to the gates,
+while the write port's comparators keep the bus in the middle, so no
+further lever was laid out. The class holds 0.305 mW, 0.220 of it
+switching.
+
+=============================== ======== ======== ======== ========
+Tile at SS, total mW            1.1      gating   recovery clock
+=============================== ======== ======== ======== ========
+select tree                     0.096    0.098    0.097    0.098
+wakeup bus buffer               3.194    0.343    0.296    0.305
+comparator                      2.422    0.458    0.461    0.460
+bus OR and ready merge          0.219    0.219    0.217    0.220
+write port                      0.730    0.758    0.767    0.757
+readout                         0.090    0.091    0.091    0.091
+allocation                      0.089    0.089    0.089    0.090
+clock and scan                  0.445    0.519    0.524    0.420
+other                           0.119    0.119    0.120    0.121
+tile total                      7.403    2.693    2.663    2.562
+setup at SS (flow, final)       +26.1 ps +37.3 ps +23.1 ps +22.5 ps
+cells                           22,123   21,959   22,189   22,059
+=============================== ======== ======== ======== ========
+
+The final tile is the last column. Its sign-off run (``wiq_tile-lp``)
+gave **SIGNOFF PASS** with 2.562 mW, setup +34.2 ps and hold +11.5 ps.
+
+Levers of the top
+-----------------
+
+The top's lever runs place the final gated tile, so the eight tiles draw
+8 x 2.562 = 20.494 mW in each, and only the top's own logic differs. Each
+was laid out from ECO 1's synthesis of the top to the final layout, and its
+power taken by the power check of ``wiq_top-lp`` from a project root whose
+``build/lp/top`` is the run's layout (``scripts/lever_top_power.sh``).
+
+Laid out again. With no lever, the top laid out again from synthesis on
+the gated tile drew 8.961 mW of its own, 0.389 mW more than the ECO top of
+release 1.1 (8.572 mW), which ECO 1 made on the top of release 1.0. The
+wakeup repeaters grew from 3.490 to 3.778 mW and the leakage from 0.629
+to 0.679 mW. The gating changes no pin of the tile and no path into it, so
+this is the spread between two layouts of the same netlist, and the levers
+below are read against this run.
+
+Recovery. Downsizing and SLVT back to LVT in the ECO stage under a 30 ps
+margin took the top's own logic to 8.365 mW. The downsizing was taken back
+by the repair itself, as it left paths under the margin, so no cell changed
+its size and the cell area stayed at 2,554.3 um2. The swap put 2,477 of the
+3,138 SLVT cells back to LVT, and every saving is leakage and the internal
+power of the swapped cells: leakage fell from 0.679 to 0.422 mW, 0.145 mW
+of it in the wakeup repeaters, whose class fell from 3.778 to 3.372 mW.
+
+Clock tree. Leaf clusters of up to 50 registers within 70 um, as in the
+tile, took clock and scan from 0.830 to 0.702 mW, and the top to
+8.036 mW. The run also came out with 514 fewer cells (17,933), of which
+216 on the dispatch paths and 101 in the wakeup repeaters, as timing
+repair after the tree had less to mend. This is release 1.3's top.
+
+Repeaters. The wakeup repeaters were sized for what the path needs. With
+BUFx2 in place of each column's BUFx4f, the placed top kept 28.2 ps of
+the wakeup budget, against 24.1 ps, and the repeaters' class fell to
+3.140 mW. Laid out to the end, though, that top had 913 more cells, 468 of
+them on the dispatch paths, and drew 8.157 mW, 0.121 mW more. It kept
++18.1 ps at the flow's final timing against +29.0 ps, and +46.5 ps at
+sign-off against +41.1 ps, so neither top comes near the +20 ps floor and
+power decides. The BUFx4f of release 1.1 therefore stays. The trunk's own buffers are the flow's repair on the
+35% budget and were not sized apart.
+
+========================= ======== ======== ======== ======== ========
+Top at SS, total mW       1.1      again    recovery clock    BUFx2
+========================= ======== ======== ======== ======== ========
+wakeup repeaters          3.490    3.778    3.372    3.240    3.140
+dispatch                  2.347    2.463    2.404    2.322    2.502
+group logic and cred_hold 0.268    0.280    0.266    0.262    0.261
+counts and credits        0.603    0.592    0.560    0.565    0.565
+issue                     0.635    0.624    0.547    0.562    0.590
+register port             0.374    0.377    0.374    0.371    0.376
+clock and scan            0.842    0.834    0.830    0.702    0.711
+other                     0.012    0.014    0.012    0.012    0.011
+top's own logic           8.572    8.961    8.365    8.036    8.157
+of it leakage             0.629    0.679    0.422    0.376    0.425
+cells                     18,370   18,447   18,447   17,933   18,846
+setup at SS (flow, final) +18.5 ps +25.8 ps +26.2 ps +29.0 ps +18.1 ps
+eight tiles               59.222   20.494   20.494   20.494   20.494
+block total               67.793   29.455   28.858   28.530   28.651
+========================= ======== ======== ======== ======== ========
+
+The column "clock" is release 1.3's top. The column "BUFx2" is the lever
+that was not taken; its layout was the first candidate of release 1.3 and
+passed sign-off with 28.651 mW and +46.5 ps of setup.
+
+Release 1.1 against release 1.3
+-------------------------------
+
+Release 1.3's figures come from its release run in a fresh clone of
+``eafcf0a`` (record "Releases", section "Release 1.3"): both sign-off runs
+with the release bars, their typical runs, and ``make lp-checks``. Release
+1.1's come from its release run of ``525f362`` and the records "Release
+1.1", "ECO 1" and "Project measurements", except its tile's slack per mode,
+read by ``signoff run signoff/wiq_tile.toml --only timing`` on the tile
+that ``make release-defs-check`` rebuilt to its release DEF. Slack is in
+ps, the worst of its mode at that corner.
+
+=================================== ====================== ======================
+Figure                              Release 1.1            Release 1.3
+=================================== ====================== ======================
+block power at SS, TT               67.793, 78.851 mW      **28.530**, 31.207 mW
+tile power at SS, TT                7.403, 8.653 mW        **2.562**, 2.726 mW
+top's own logic at SS, TT           8.572, 9.624 mW        8.036, 9.402 mW
+tile setup func at SS, FF           +36.9, +229.9          +34.2, +230.4
+tile setup shift at SS, FF          +5,346.4, +5,632.0     +5,184.8, +5,539.4
+tile hold func and shift at SS, FF  +22.2, +7.1            +31.4, +11.5
+top setup func at SS, FF            +51.1, +311.4          +41.1, +296.4
+top setup vecoff at SS, FF          +51.1, +311.4          +41.1, +296.4
+top setup shift at SS, FF           +5,286.7, +5,561.7     +5,296.1, +5,573.0
+top hold, every mode, at SS, FF     +43.6, +16.8           +39.3, +16.6
+flat setup at SS, hold at FF        +64.2, +5.1            +38.4, +12.0
+SLVT share: tile, top, block        1.5%, 15.7%, 2.8%      0.8%, 3.0%, 1.0%
+cell area: tile, top                3,069.4, 2,440.9 um2   3,036.6, 2,397.5 um2
+placed instances: tile, top, block  22,123, 18,370,        22,059, 17,933,
+                                    195,354                194,405
+wire length: tile, top              187,908, 308,076 um    174,493, 311,544 um
+drop at SS: VDD, VDD_VEC, VSS (top) 1.60%, 1.08%, 1.70%    1.34%, 0.37%, 1.24%
+drop at TT: VDD, VDD_VEC, VSS (top) 1.50%, 1.02%, 1.53%    1.21%, 0.32%, 1.13%
+tile's own drop at SS, TT           0.366%, 0.368%         0.324%, 0.329%
+bump-to-cell sum at 1.25x, SS       2.58%                  2.08% (VDD)
+worst tile sum at 1.25x, SS         1.81%                  0.87% (VDD_VEC)
+insertion, top registers SS/TT/FF   327 / 245 / 199 ps     291 / 219 / 177 ps
+insertion, inside the tile          158 / 117 / 93 ps      148 / 109 / 87 ps
+skew at SS: top, tile               16, 23 ps              14, 19 ps
+DRC: router, sign-off               0, 0                   0, 0
+=================================== ====================== ======================
+
+The block draws 57.9% less than release 1.1 at SS and 60.4% less at TT. Of
+the 39.26 mW saved at SS, the eight tiles give 38.73 mW and the top's own
+logic 0.54 mW. The setup floor of +20 ps holds at every level and flat
+(tile +34.2 ps, top +41.1 ps, flat +38.4 ps). The top and flat setup fell
+because the recovery spends slack above its 30 ps margin, and flat hold at
+FF rose from +5.1 to +12.0 ps.
+
+Scaled drop
+~~~~~~~~~~~
+
+Each rail's drop is scaled by that rail's own power ratio to release 1.1's
+workload power (``eco/release_1.1_power.json``): VDD by 2.088, VDD_VEC by
+2.890 and VSS by 2.376 at SS, and the tile's own drop by the tile's ratio,
+2.890. At TT the ratios are 2.179, 3.175, 2.527 and 3.175. The estimate
+at 1.25 times, in %:
+
+============================ ========== ========== ==========
+Estimate at 1.25x, SS / TT   VDD        VDD_VEC    VSS
+============================ ========== ========== ==========
+worst tile sum (held)        2.00/2.07  2.52/2.58  2.18/2.23
+bump-to-cell bound (printed) 4.66/4.61  2.52/2.58  4.76/4.75
+============================ ========== ========== ==========
+
+The per-tile sums, the top's drop at each tile's supply pins plus the
+tile's own worst, stay under 3% and are held by ``make drop``. The bound
+adds the worst top point anywhere, and on VDD and VSS that point is an
+input buffer of the top's own logic (``input411``, ``input479``), whose
+power did not change. Scaling it by the whole rail's ratio puts the top's
+part at 2.79% on VDD and 2.95% on VSS at the power of release 1.1, where
+release 1.1's own worst top points, on the same grid and bumps at that
+power, dropped 1.60% and 1.70%. The bound is therefore printed and not
+held, and it stays open: no run measures the drop of release 1.3's layout
+at release 1.1's power.
+
+Breakdown of release 1.3 at TT
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================== ====== ======== ========= ======= =====
+Tile at TT, in mW               Cells Internal Switching Leakage Total
+============================== ====== ======== ========= ======= =====
+select tree                     2,007    0.065     0.024   0.002 0.091
+wakeup bus buffer               2,452    0.066     0.279   0.003 0.349
+comparator                     11,533    0.249     0.102   0.015 0.366
+bus OR and ready merge            956    0.191     0.048   0.001 0.240
+write port                      2,170    0.538     0.333   0.006 0.877
+readout                           543    0.059     0.041   0.001 0.100
+allocation                        448    0.093     0.010   0.001 0.104
+clock and scan                  1,370    0.171     0.288   0.006 0.465
+other                             580    0.131     0.000   0.001 0.133
+tile total                     22,059    1.563     1.126   0.036 2.726
+============================== ====== ======== ========= ======= =====
+
+========================= ====== ======== ========= ======= ======
+Top at TT, in mW           Cells Internal Switching Leakage  Total
+========================= ====== ======== ========= ======= ======
+wakeup repeaters           2,260    1.683     2.103   0.021  3.807
+dispatch                   5,829    1.609     1.146   0.005  2.761
+group logic and cred_hold  2,374    0.185     0.045   0.007  0.236
+counts and credits         4,062    0.569     0.045   0.006  0.620
+issue                        695    0.302     0.374   0.002  0.678
+register port              1,746    0.403     0.017   0.003  0.423
+clock and scan               825    0.274     0.592   0.002  0.867
+other                        142    0.010     0.000   0.000  0.010
+top's own logic           17,933    5.036     4.321   0.045  9.402
+eight tiles                    8                            21.804
+block total                                                 31.207
+========================= ====== ======== ========= ======= ======
+
 Failures and open points
 ------------------------
 
@@ -233,6 +488,43 @@ raised ``power_mw`` of 69.8269 mW. Given the layout of the 1.1 tile with the
    metrics-power-classes: FAIL: 59229 instances of build/pb/bad/mixed_run/power/instances.tsv are not in build/pb/bad/mixed_run/layout/final.def, such as FILLER_0_250
 
 The activity comes from a run without cell delays, as the power check
-notes, so glitch power is left out of every figure here. The breakdown of
-the gated tile and the share of slice-cycles gated in the workload run
-belong with the layouts of release 1.3 and are not in this record.
+notes, so glitch power is left out of every figure here.
+
+Open points of release 1.3:
+
+* The full-issue workload gates every slice in every cycle (section "Gated
+  share"), so the figures of release 1.3 are those of a workload that never
+  holds a waiting source. A workload with a waiting source in every slice
+  gates nothing and draws about the power of release 1.1, which no run here
+  measures: the bench has no such case, and its cases are locked.
+* The drop scaled to release 1.1's power is an estimate. Its per-tile sums
+  are held to 3% and pass, but the bound from the worst top point anywhere,
+  scaled the same way, is over 3% and is printed, not held (section
+  "Release 1.1 against release 1.3").
+* The downsizing of the top's ECO stage was taken back by the repair, so
+  the top's recovery is the SLVT swap alone.
+* The trunk's buffers of the top were not sized apart from the flow's
+  timing repair.
+
+Gated share
+-----------
+
+``make lp-gated-share`` runs the full-issue workload on the gated RTL at
+1176 ps with a counter bound beside the gating assertion in every tile
+(``tests/gating/wiq_gating_share.sv``). It counts, from the first cycle
+after the tile's reset, the cycles in which each slice's enable is low.
+In the release run of 1.3 every tile reported every slice gated in every
+cycle:
+
+.. code-block:: text
+
+   gated_share: wiq_tb.dut.u_tile0.u_alloc.u_gating_share cycles 1424 gated slice-cycles 7120 of 7120 slices 1424 1424 1424 1424 1424
+   gated_share: wiq_tb.dut.u_tile4.u_alloc.u_gating_share cycles 1416 gated slice-cycles 7080 of 7080 slices 1416 1416 1416 1416 1416
+   lp-gated-share: 56800 of 56800 slice-cycles gated (100.00%)
+
+Tiles 1 to 3 gave the lines of tile 0 and tiles 5 to 7 those of tile 4.
+The gating assertion, which takes its reference from the valid and ready
+flops, passed in the same runs, so a slice is gated exactly when none of
+its entries waits. The workload dispatches every op with both sources ready or
+woken by a tag in its write cycle, which the write port's ungated
+comparators catch, so no entry ever waits.

@@ -1,0 +1,272 @@
+Releases
+========
+
+Whirligig-IQ is released as one block for one place in the core floorplan.
+Every release keeps the ports, pin positions and pin order, the tile and top
+outlines, the tile placements, the bump map, the scan chains and the UPF of
+release 1.0, so each one drops in where the one before it stood. A release
+is signed off with the release bars (``signoff run --release``) in a fresh
+clone of its commit with an empty build folder.
+
+======= ================= ======== ========================= =========================================
+Release Commit            clk      Sign-off configurations   Command
+======= ================= ======== ========================= =========================================
+1.0     ``4dd1439``       1.176 ns wiq_tile, wiq_top         ``make release-1.0``
+1.1     ``525f362``       1.176 ns wiq_tile, wiq_top-eco1    ``make release-1.1``
+1.2     ``99413a3``       1.110 ns wiq_tile-900, wiq_top-900 ``make release-1.2``
+1.3     ``eafcf0a`` 1.176 ns wiq_tile-lp, wiq_top-lp   ``make release-1.3`` (``make release``)
+======= ================= ======== ========================= =========================================
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``eafcf0a``, the 850 MHz block of release 1.1 with
+less power on the full-issue workload. It has the function of release 1.1
+and one more RTL patch, ``eco/gating_rtl.patch``, applied after ECO 1's to a
+copy (``make lp-src``), which gates the tile's wakeup compare by slice of
+eight entries. Both levels are laid out again at clk 1.176 ns with the
+settings ``flow/tile/settings_lp.tcl`` and ``flow/top/settings_lp.tcl``,
+chosen by ``WIQ_SETTINGS=lp``, which leave every default as it was. The
+sign-off configurations are ``signoff/wiq_tile_lp.toml`` (``wiq_tile-lp``)
+and ``signoff/wiq_top_lp.toml`` (``wiq_top-lp``). Each includes the locked
+limits of its level and adds the goals ``power_mw`` at most 6.55 (tile) and
+61.0 (top), ``setup_slack_ns`` at least 0.020 and ``bench_live_groups`` at
+least 16. The bench is that of release 1.1 on vectors made at 1176 ps,
+with the gating assertion ``tests/gating/wiq_gating_check.sv`` as a design
+file of both.
+
+``make release``, which runs ``make release-1.3``, was run in a fresh clone
+of ``eafcf0a`` with an empty build folder and no home folder set, from
+23:22 to 00:03 (41 minutes on eight threads). It synthesized the gated tile
+and the top, built both levels from floorplan to GDS and views, ran the
+sign-off command with the release bars on ``wiq_tile-lp`` and
+``wiq_top-lp``, ran power and drop again at TT, ran every own check of
+``make lp-checks`` and collected the hand-off of release 1.3 (``make
+handoff-lp``). Its lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS wiq_tile-lp: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wiq_top-lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   gating_bad: PASS, the gated tile passes and every broken enable fails the assertion
+   lp-gated-share: 56800 of 56800 slice-cycles gated (100.00%)
+   lp-proof-bad: PASS, the bad copy is not equivalent
+   lp-pin-order-check: the final top of release 1.3 gives doc/pin_order.rst unchanged
+   gatesim: offon PASS in 147 s, log build/lp/gatesim/offon/sim.log
+   gatesim: offon-bad PASS in 146 s, the bench failed on unknowns past the open clamps
+   handoff: PASS, 27 files in build/handoff_lp, commit eafcf0a19cd3676bf79d8da7533eb368815f9493
+   handoff-shift-check: PASS, build/handoff_lp at SS fails with the kit's model and passes with the edited one
+
+Both levels gave **SIGNOFF PASS** and every own check passed: flat timing
+(+38.4 ps of setup at SS, +12.0 ps of hold at FF, in func and vecoff),
+utilization and channels, SLVT share (1.0% of the block), skew and
+insertion, cell counts, the drop sums at SS and TT and their estimate at
+release 1.1's power (the per-tile sums held, the bump-to-cell bound printed
+and over 3%, as the README's open list says), the self-tests of the drop
+estimate and of the power breakdown, the UPF check and its bad copies, the
+bad off sequence, scan shift through the 4 chains of the tile and the 11 of
+the top, four-state reset of both levels, four-state off and on and its
+failing copy, the gating assertion and its three broken enables, the
+gated share, the proof copy (``lp-proof`` equivalent, ``lp-proof-bad``
+not), the equivalence of the synthesized, placed and final tile with the
+gated RTL, both layout checks, pin order and the power breakdown at SS and
+TT. ``signoff/pending`` and ``tb/pending`` did not exist. The hand-off's
+manifest names release 1.3 and commit ``eafcf0a`` on every row.
+
+``make release-defs-check`` in another fresh clone of ``eafcf0a`` rebuilt
+the final DEFs of releases 1.0, 1.1 and 1.2 and found all six equal to the
+digests in ``eco/release_1.0_defs.sha256``, ``eco/release_1.1_defs.sha256``
+and ``eco/release_1.2_defs.sha256`` (about eight minutes).
+
+The record "Power recovery at 850 MHz" gives the breakdown by class before
+and after each lever and release 1.3 against release 1.1. Every figure of
+release 1.3 in the targets table comes from this run of ``eafcf0a``. The
+check lines of both sign-off runs are in ``runs/signoff_wiq_tile_lp.txt``
+and ``runs/signoff_wiq_top_lp.txt``.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``99413a3``, the 900 MHz speed grade. It has the
+function of release 1.1 and is laid out again at both levels, from synthesis
+to sign-off, at a clk period of 1.110 ns (900.9 MHz) at SS. reg_clk and the
+shift clock are unchanged. The grade's mode files and layout settings carry
+the suffix ``_900`` and are chosen by ``WIQ_GRADE=900``, which leaves the
+850 MHz flow and its results as they were. The sign-off configurations are
+``signoff/wiq_tile_900.toml`` (``wiq_tile-900``) and
+``signoff/wiq_top_900.toml`` (``wiq_top-900``). Each includes the locked
+limits of its level and adds the goals ``period_clk_ns`` at most 1.110 and
+``bench_live_groups`` at least 16. The testbench is that of release 1.1, run
+on vectors made at 1110 ps.
+
+``make release``, which at ``99413a3`` ran the recipe that ``make
+release-1.2`` runs now, was run in a fresh clone of that commit. It
+synthesized both levels of the grade and built them from floorplan to GDS
+and views. It then ran the
+sign-off command with the release bars on ``wiq_tile-900`` and
+``wiq_top-900`` with vectors made at 1110 ps, ran power and drop again at
+the typical corner, ran every own check on the grade's layouts and collected
+the hand-off. Both levels gave **SIGNOFF PASS** and every own check passed.
+The final DEFs equal those recorded in ``eco/release_1.2_defs.sha256``
+(records "Release 1.2" and "Speed grade 900 MHz").
+
+``make release-defs-check`` in a fresh clone of the same commit rebuilt the
+final DEFs of releases 1.0 and 1.1 byte for byte. ``make -j2 signoff`` in a
+fresh clone of ``2ea2e9f`` passed every configuration in ``signoff/`` and
+the own checks of all three releases. Nothing was pending, as neither
+``signoff/pending`` nor ``tb/pending`` existed. Every figure of release 1.2
+in the targets table ("Whirligig-IQ", section "Targets and results") comes from its
+release run of ``99413a3``.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``525f362``. It differs from release 1.0 in one rule.
+``cred_hold`` rises only when no dispatch group is free, where release 1.0
+raised it while fewer than two were free, so all 16 groups can now be live
+(review R14). The change came after RTL freeze, so it is ECO 1, a functional
+ECO on the routed top of release 1.0. The RTL, testbench and model of 1.0
+stay as they are, and ``eco/`` holds the patches that make applies to a
+copy. A scripted stage (``flow/eco/eco1.tcl``) added the 37 cells of the
+patched cone to the routed top, removed the 83 that fed only the old rule,
+moved no other cell and routed the changed nets again. The tile is the tile
+of release 1.0.
+
+``make release`` in a fresh clone of ``525f362``, where it ran the recipe
+of ``make release-1.1``, rebuilt both levels of release 1.0 from the RTL and
+built ECO 1 on the top. It ran the sign-off
+command with the release bars at the tile and at the ECO top
+(``signoff/wiq_top_eco1.toml``), ran power and drop again at the typical
+corner, ran every own check on the ECO layout and collected the hand-off of
+release 1.1. Both levels gave **SIGNOFF PASS** and every own check passed.
+The final DEFs of release 1.0 were rebuilt byte for byte equal to those of
+its release run. The records are "Release 1.1" and "ECO 1: a reserve of one
+free group for cred_hold", with the check lines of the ECO top in
+``runs/signoff_wiq_top_eco1.txt``. ``signoff/pending`` held no row. Every
+figure of release 1.1 in the targets table comes from its release run of
+``525f362``.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``4dd1439`` (record "Release 1.0"). Its top is the
+start of ECO 1. ``make signoff`` still rebuilds it, and ``make release-1.0``
+runs its release recipe. The release run of 1.1 rebuilt its final layouts
+byte for byte equal to the release run's DEFs, as
+``eco/release_1.0_defs.sha256`` records. ``make release-1.0`` in a fresh
+clone of ``757dcb9`` signed off both levels of 1.0 again with the release
+bars and gave the same DEFs (record "ECO 1: a reserve of one free group for
+cred_hold").
+
+Hand-off
+--------
+
+Each release has its own hand-off target, which collects the files below
+with a manifest and rebuilds no layout.
+
+====================== ======= ========================= ==============================================
+Command                Release Folder                    Sources
+====================== ======= ========================= ==============================================
+``make handoff``       1.0     ``build/handoff/``        the layouts of release 1.0
+``make handoff-eco1``  1.1     ``build/handoff_eco1/``   the ECO top from ``build/eco1/top``, and the
+                                                         tile's files exactly as release 1.0 hands them
+                                                         off
+``make handoff-900``   1.2     ``build/handoff_900/``    the grade's layouts in ``build/g900``
+``make handoff-lp``    1.3     ``build/handoff_lp/``     the layouts in ``build/lp``
+====================== ======= ========================= ==============================================
+
+The manifest is written as ``MANIFEST.csv`` and ``MANIFEST.txt``. For 1.1,
+each row gives the release of its file, which is 1.1 for the top's files,
+1.0 for the tile's, and both for the UPF and pin order, as these are the
+same in the two releases. In the hand-off of 1.2 every row names release 1.2.
+
+A hand-off target stops with a FAIL line in any of these cases:
+
+* A sign-off is not PASS or comes from another configuration.
+* A file is missing or empty.
+* An input that sign-off recorded has changed since (the final layouts, GDS,
+  the tile's abstract and views, the RTL and its patched copy, the testbench
+  and the constraints).
+* The committed pin order differs from the one that the final top layout
+  gives. For 1.1 this shows that the ECO moved no pin.
+
+The constraints, UPF and pin order are taken from the commit, HEAD by
+default, or ``HANDOFF_COMMIT``. ``python3 scripts/handoff.py verify --folder
+DIR`` checks a copy against its manifest. ``make release-1.1`` ends with
+``make handoff-eco1``, ``make release-1.2`` with ``make handoff-900`` and
+``make release-1.3`` with ``make handoff-lp``.
+
+The SDC files of release 1.2 are written from the grade's mode files at
+1.110 ns. Its hand-off also holds ``handoff_liberty.py``, which writes a
+run-time copy of the kit's sequential Liberty with the clock gate edit that
+the project's constraint check makes, and ``handoff_shift_check.tcl``, a
+plain OpenSTA run of mode shift. The integration notes give the step
+(section "Timing the shift mode"). Read with the kit's Liberty as it is, the
+shift SDC of the top leaves 108 endpoints unconstrained, and read with the
+edited copy it leaves none. ``make handoff-900`` runs both and fails unless
+the first leaves some endpoint untimed and the second none. ``make
+handoff-lp`` collects release 1.3 in the same way, with the SDC of the
+850 MHz mode files, and runs the same shift check.
+
+========================================================= ==========================================
+File                                                      Use
+========================================================= ==========================================
+``wiq_top/wiq_top.gds``, ``wiq_tile/wiq_tile.gds``        final layouts, the top's GDS containing
+                                                          the tiles
+``wiq_top/wiq_top.lef``                                   the block's abstract for the core
+                                                          floorplan
+``wiq_tile/wiq_tile.lef``                                 the tile's abstract with its M3 pins open,
+                                                          as the top is routed against it
+``<design>_ss.lib``, ``_tt.lib``, ``_ff.lib``             timing models at SS, TT and FF
+``<design>.v``                                            the netlist of the final layout, as
+                                                          sign-off read it
+``<design>_ss.spef``, ``_tt.spef``, ``_ff.spef``          parasitics, one extraction under each
+                                                          corner's name (the kit has one set of
+                                                          rules)
+``wiq_tile_func.sdc``, ``wiq_tile_shift.sdc``,            constraints of each mode in ps and fF,
+``wiq_top_func.sdc``, ``wiq_top_vecoff.sdc``,             with the port budgets resolved to their
+``wiq_top_shift.sdc``                                     reference registers
+``wiq_top.upf``                                           power intent of PD_TOP and PD_VEC
+``pin_order.rst``                                         the pins of each die edge in order, for
+                                                          rename and the execution clusters
+``handoff_liberty.py``, ``handoff_shift_check.tcl``       from release 1.2, the clock gate edit for
+                                                          timing mode shift in plain OpenSTA, and
+                                                          that run
+``MANIFEST.csv``, ``MANIFEST.txt``                        path, size, SHA-256, commit, source and
+                                                          use of each file
+========================================================= ==========================================
+
+The integration notes give what the core must provide around the block: the
+bump map, the power sequence, clock insertion, resets, scan and pin order.
+
+CI
+--
+
+The test command is ``make ci``, which ``.ci/run`` calls. In a fresh clone
+of commit ``eafcf0a`` with an empty build folder and no home folder set, on
+an otherwise idle machine, it passed all 33 steps in 523 seconds (8 minutes
+43 seconds). After a common setup (tools, lock, vectors, the patched copy of
+ECO 1 and the gated copy of release 1.3) it runs two lanes side by side, and
+every step is recorded and counted.
+
+The testbench lane runs these steps:
+
+* the testbench with mutants and coverage at both levels of release 1.0
+* the bad off sequence
+* the ECO testbench on the patched copy (lock, design and bench of the ECO
+  configuration) and on the RTL of 1.0, where it must fail
+* the digests of the 1176 ps vectors
+* the lock, design and bench of ``wiq_tile-lp`` on the gated copy, with the
+  gating assertion, and its mutants and coverage
+
+The layout lane runs synthesis, the tile through scan stitching,
+equivalence of that netlist with the RTL, the early constraint check of both
+levels and of the patched netlist, and the layout check. For the 900 MHz
+grade it adds synthesis of both levels, the tile's flow with its early check
+on the synthesized and the stitched netlist, equivalence of the stitched
+tile, the top's early check on its synthesized netlist against the grade
+tile's views, and the layout check. For release 1.3 it adds synthesis of the
+gated tile and the early check of both patched netlists, the gated tile's
+and the top's (ECO 1's synthesis, checked by ``wiq_top-lp``). In that run
+the layout lane ended about 7 minutes after the setup and the testbench lane set
+the time.
