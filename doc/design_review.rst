@@ -295,3 +295,74 @@ fixed as stated below.
      - The testbench's own check that its clk period equals the vectors',
        on every run of the grade, and ``make grade-bench-period``, in which
        the grade's bench refuses the vectors of 1176 ps.
+
+Review of the power recovery
+----------------------------
+
+The plan for release 1.3 (the function of release 1.1 with entry-slice
+wakeup gating, laid out again at 850 MHz for less power) was reviewed
+against the requirements by one reviewer, who worked a write, a grant, a
+write and a broadcast in one cycle, a broadcast in the cycle in which a
+slice's last waiting source becomes ready, reset, the vector row off and on,
+scan, an empty bank and a full bank through it. None of them gates a source
+that still needs a tag. The plan was fixed as stated below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - A check that a gated slice holds no waiting source cannot kill an
+       enable tied on. With slice 4's enable at 1 the workload holds no
+       valid entry there, the copy carries tags as in release 1.1, the
+       check is never tested and the locked testbench passes. An enable
+       from the valid bits alone survives the same way.
+     - serious
+     - An assertion bound to the tile's RTL checks in every cycle that a
+       slice's copy of the tags is zero exactly when none of its entries is
+       valid with a source not ready, with the reference taken from the
+       valid and ready flops. A proof copy with every enable tied on is
+       proved equal to release 1.1's tile RTL.
+     - ``tests/gating/wiq_gating_check.sv`` in every RTL run of the bench of
+       ``wiq_tile-lp`` and ``wiq_top-lp``, ``make lp-gating-bad`` (the
+       enable forced on, from the valid bits alone and forced off each fail
+       it), the mutant report of ``wiq_tile-lp``, and ``make lp-proof``.
+   * - P2
+     - With every tile at 6.66 mW and the top's own logic at 8.57 mW the
+       block draws 8 x 6.66 + 8.57 = 61.9 mW, so the tile passes its goal
+       and the top fails its own.
+     - serious
+     - The tile's goal is (61.0 - 8.57) / 8 = 6.55 mW.
+     - The ``power_mw`` goals of ``wiq_tile-lp`` and ``wiq_top-lp``, and the
+       breakdown of the top's own logic before and after
+       (``runs/power.rst``).
+   * - P3
+     - Gating the vector row's wakeup with ``row_off`` saves nothing that
+       the target counts. No trunk serves the vector row alone, and the
+       workload runs with both rails on.
+     - minor
+     - Dropped from this release.
+     - None.
+   * - P4
+     - Only free entries' ready bits can differ, the saving follows waiting
+       sources and not occupancy, byte-equality holds for the stimulus
+       vectors, and the block's wire length was misstated.
+     - minor
+     - Text corrected.
+     - ``make vectors-1176-check``, and the power record, which names the
+       vectors' period and the netlist run that gave the activity.
+   * - P5
+     - The two rows can gate different shares, so scaling the drop by the
+       block's power ratio can understate VDD_VEC. Fewer clock tree levels
+       change the insertion delay that the core balanced its clock to.
+     - minor
+     - Each rail's drop is scaled by that rail's own power ratio to release
+       1.1's. The insertion delay is recorded against release 1.1's at every
+       corner, and a change goes to the integration notes.
+     - ``make drop`` with the reference runs of release 1.1 (scaled drop per
+       rail), and the insertion delay table of ``runs/power.rst``.

@@ -125,6 +125,37 @@ inside the tile             146 ps       86 ps
 
 The skew is 11 ps among the top's registers and 22 ps inside a tile at SS.
 
+Release 1.3 is the 850 MHz block of release 1.1 with the tile's wakeup
+compare gated by slice of entries and both levels laid out again for less
+power. Nothing changes at the pins: the ports, pin positions, pin order,
+outline, bump map, grid, power sequence, scan chains, UPF and every port
+budget are those of release 1.1, and the function seen at the ports is the
+same. On the full-issue workload at SS the block draws 8 x 2.562 mW for the
+tiles and 8.036 mW of its own, 28.53 mW in all against
+67.8 mW in release 1.1, and 31.21 mW at TT against 78.9 mW.
+
+That workload dispatches every op with its sources ready or woken in the
+write cycle, so no slice of any tile ever compares. A workload that keeps a
+source waiting in every slice of a bank gates nothing there and draws about
+the power of release 1.1, so size the supply for release 1.1's power. The
+drop of release 1.3 scaled to that power is given in the power record.
+
+The clock trees were built again with fewer, larger leaf clusters, so the
+block's insertion delay is shorter. Balance the core's clock to these
+figures, measured on the final layouts of both releases.
+
+=================================== ========================= =========================
+Insertion delay from clk            Release 1.1, SS/TT/FF     Release 1.3, SS/TT/FF
+=================================== ========================= =========================
+top registers (mean)                327 / 245 / 199 ps        291 / 219 / 177 ps
+tile ``clk`` pins                   161 / 120 / 97 ps         152 / 116 / 95 ps
+inside the tile                     158 / 117 / 93 ps         148 / 109 / 87 ps
+``reg_clk`` registers               84 / 62 / 49 ps           81 / 60 / 48 ps
+=================================== ========================= =========================
+
+The skew is 14 ps among the top's registers and 19 ps inside a tile at SS.
+The figures of release 1.3 come from its release run of ``eafcf0a``.
+
 Vector row power sequence
 -------------------------
 

@@ -395,3 +395,93 @@ placed top's wakeup paths with every SLVT cell on them swapped to LVT, and
 ``scripts/metrics/slvt_classes.py`` counts the SLVT cells of each class on
 the final layouts.
 
+
+Power recovery at 850 MHz
+-------------------------
+
+Release 1.3 is the 850 MHz block with less power on the full-issue
+workload. It has the function of release 1.1 and one more RTL patch, which
+gates the tile's wakeup compare by slice of entries, and both levels are
+laid out again at clk 1176 ps. It drops in where release 1.1 stood: the
+ports, pin positions and pin order, both outlines, the tile placements and
+orientations, the channels and bands, the bump map and grid, the scan chains
+and the UPF are those of release 1.1.
+
+================================ ======================= ==========================
+Item                             Release 1.1             Release 1.3
+================================ ======================= ==========================
+RTL                              rtl/ and the ECO 1      the same, and
+                                 patch                   ``eco/gating_rtl.patch``
+sign-off configurations          wiq_tile, wiq_top-eco1  wiq_tile-lp, wiq_top-lp
+layout settings                  flow defaults           ``flow/*/settings_lp.tcl``
+                                                         (``WIQ_SETTINGS=lp``)
+mode files                       ``wiq_*_func.sdc`` and the others, unchanged
+================================ ======================= ==========================
+
+Wakeup gating by slice
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 40 entries of a tile form five slices of eight (``SLICE_ENTRIES`` in
+``wiq_pkg.sv``), entries 8s to 8s+7 in slice s, which are the horizontal
+entry stacks of the tile floorplan. Each slice takes its own copy of the 120
+tag bits of the twelve wakeup buses, and the copy is forced to zero in every
+cycle in which no entry of the slice is valid with a source not ready:
+
+.. code-block:: text
+
+   waiting[e]        = valid_q[e] & ~(src0_ready_q[e] & src1_ready_q[e])
+   slice_enable[s]   = OR of waiting[8s] to waiting[8s+7]
+   slice_tag[s]      = wk_tag AND slice_enable[s], bit by bit
+
+The enable is exact in its own cycle. An op written at the end of cycle C is
+valid with its ready bits in cycle C+1, the first cycle in which its entry
+compares. The tags of the write cycle itself are compared by the write
+port's own comparators, which read the ungated buses, and their hits go into
+the ready bits with the write. A ready source never becomes not ready, and an
+entry becomes valid only by a write, so a source that still needs a tag is
+never in a gated slice. The ``wk_valid`` bits are not gated. A gated slice
+compares its stored tags with zero, so only the ready bits of free entries
+can differ from those of release 1.1, and every write sets both of them.
+
+The enable starts at the entry flops, so it settles early in the cycle. On
+the final tile at SS it reaches the slice gates by 660 ps after the ideal
+edge at the latest, while the tags reach the gates 870 to 890 ps after it,
+so the gate adds no time to the wakeup path. Each gate takes the place of the
+last bus buffer level into its slice.
+
+What the gating saves follows the waiting sources, not the occupancy. A bank
+full of ready ops gates every slice, and one waiting op in each slice gates
+none. The full-issue workload of the testbench dispatches its ops with both
+sources ready or woken in the write cycle, so every slice is gated in every
+cycle. A workload with a waiting source in each slice gates nothing and
+draws about the power of release 1.1, so the drop is also given scaled to
+release 1.1's power as an estimate (``runs/power.rst``).
+
+Physical recovery
+~~~~~~~~~~~~~~~~~
+
+Every lever is chosen from the power breakdown by class of each level
+(``make power-classes``) and must keep +20 ps of setup at SS at sign-off.
+
+* The ECO stage of each level downsizes cells whose paths keep 30 ps of
+  setup slack, and swaps SLVT cells back to LVT under the same margin. The
+  10 ps above the floor cover the difference between the flow's extraction
+  and sign-off's.
+* The tile's clock tree drives leaf clusters of up to 50 registers within
+  70 um, which takes it from 208 to 165 buffers with the skew inside the
+  25 ps that the tree may spend.
+* Each wakeup bit drives its five slice gates and the write port's
+  comparators from the tile's port buffer. The gated copy of a slice is
+  buffered only as its sixteen comparator inputs need.
+* The top's ECO stage recovers power under the same 30 ps margin, and its
+  clock trees take the same leaf clusters, with the skew among the top's
+  registers within plan.
+* The top's wakeup repeaters stay the BUFx4f of release 1.1, one for each
+  column, driving the climb to its two tiles. BUFx2 in their place kept
+  4 ps more of the wakeup budget on the placed top, but the final top then
+  drew more power, because timing repair added cells on the dispatch paths,
+  so it was not taken (``runs/power.rst``).
+
+The shorter trees change the clock insertion delay that the core balances
+against. Its figures at SS, TT and FF, against release 1.1's, are in the
+integration notes, section "Rename and the execution clusters".

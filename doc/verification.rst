@@ -290,3 +290,54 @@ so the period does not change what they check. ``make grade-checks`` runs
 the own checks of the grade, the simulations among them, under
 ``scripts/with_vectors.sh 1110``.
 
+
+Power recovery
+--------------
+
+Release 1.3 is judged by the locked testbench of release 1.1, run on the
+patched RTL with the gating patch on vectors made at 1176 ps, which ``make
+vectors-1176-check`` holds byte for byte to release 1.1's. The bench cannot
+see the gating, because a slice that is never gated only costs power, so
+three checks stand beside it.
+
+The gating assertion (``tests/gating/wiq_gating_check.sv``) checks in every
+``clk`` cycle after the tile's reset that each slice's copy of the tags
+equals ``wk_tag`` while some entry of the slice is valid with a source not
+ready, and is zero otherwise. Its reference is taken from the entries'
+``valid_q``, ``src0_ready_q`` and ``src1_ready_q`` flops, never from the
+enable. It is a design file of ``wiq_tile-lp`` and ``wiq_top-lp`` and binds
+under ``wiq_alloc``, which only the tile's RTL holds, so it runs in all
+eight tiles of every RTL run of the bench and compiles to nothing beside a
+netlist. Synthesis and the mutant draw skip it (``SYNTHESIS`` is defined
+there).
+
+=================================== =========================================== ===========================
+Run                                 Design                                      Checks
+=================================== =========================================== ===========================
+sign-off ``bench``, wiq_tile-lp     the gated RTL, the tile where it stands     the locked bench and the
+and wiq_top-lp                                                                  gating assertion
+sign-off ``gatesim``                the synthesized and final netlists of       the locked bench
+                                    release 1.3
+sign-off ``mutants``, ``coverage``  the gated RTL                               the locked bench; the
+                                                                                assertion has no instance
+                                                                                in the flat mutant copy
+``make lp-gating-bad``              three copies with the enable forced on,     each must fail through
+                                    from the valid bits alone, forced off       the assertion, the gated
+                                                                                tile must pass
+``make lp-proof``                   the gated RTL with every enable tied on,    equivalence with release
+                                    synthesized                                 1.1's tile RTL
+``make lp-equiv-tile``,             the gated tile's synthesized, placed and    equivalence with the
+``lp-equiv-placed``,                routed netlists                             gated RTL
+``lp-tile-equiv``
+=================================== =========================================== ===========================
+
+The mutants of the gated tile are killed by the locked bench alone, since
+the mutant runs simulate a flat copy of the tile in which the flops' names
+are gone and the assertion binds to nothing. A mutant of the enable that
+only stops the gating therefore stays unseen there, and ``make
+lp-gating-bad`` covers those three cases instead. In the forced-off copy
+the workload run passes, because no entry waits for a source in that run.
+
+``make lp-gated-share`` runs the workload on the gated RTL with a counter
+bound beside the assertion and prints, for each tile, the slice-cycles in
+which the copy was gated.
