@@ -41,6 +41,16 @@ DEFAULT_TRAFFIC = {
     "ignore_hold": False,
     "ignore_vec_hold": False,
     "attempt_in_reset": False,
+    # Each op waits on a held tag of its own, which only a keep_held or
+    # release_held step broadcasts.
+    "held_each": False,
+    # The chance that each source waits at dispatch on a producer still in
+    # flight, drawn for each source alone; None keeps dep, aim and all_ready.
+    "wait": None,
+    # The share of producers whose result goes out wake_long cycles after
+    # issue, and of waiting sources that wait on such a producer.
+    "long_share": 0.0,
+    "wake_long": None,
 }
 
 
@@ -153,6 +163,8 @@ class Rename:
         self.tags = tags
         self.clusters = clusters
         self.reset_delay = reset_delay
+        self.long = {}
+        self.mix = {"sources": 0, "waiting": 0, "long": 0, "no producer": 0}
         self.counters = [m.ENTRIES] * m.BANKS
         self.in_reset = True
         self.saw_hold = False
@@ -186,6 +198,40 @@ class Rename:
         tag = self.tags.ready_tag()
         return tag if tag is not None else self.rng.randrange(TAGS - len(BLOCKERS))
 
+    def mixed_sources(self, traffic):
+        """Two sources, each waiting with the chance wait on a producer in flight of a drawn class."""
+        sources, ready = [], []
+        for _ in range(2):
+            self.mix["sources"] += 1
+            if self.rng.random() < traffic["wait"]:
+                long = bool(traffic["wake_long"]) and self.rng.random() < traffic["long_share"]
+                pending = [tag for tag in self.tags.recent if not self.tags.ready[tag]
+                           and self.long.get(tag, False) == long]
+                if pending:
+                    self.mix["waiting"] += 1
+                    self.mix["long"] += long
+                    sources.append(self.rng.choice(pending))
+                    ready.append(False)
+                    continue
+                self.mix["no producer"] += 1
+            tag = self.tags.ready_tag()
+            sources.append(tag if tag is not None else self.rng.randrange(TAGS - len(BLOCKERS)))
+            ready.append(True)
+        return sources, ready
+
+    def mix_report(self, name, label):
+        """Print and restart the counts of drawn sources."""
+        mix = self.mix
+        if mix["sources"]:
+            waiting = mix["waiting"]
+            print(f"{name}: {label}: {mix['sources']} sources dispatched, {waiting} waiting "
+                  f"({100 * waiting / mix['sources']:.1f}%), {mix['long']} of them on long producers "
+                  f"({100 * mix['long'] / max(waiting, 1):.1f}%), {mix['no producer']} drawn to wait "
+                  f"with no producer in flight")
+        else:
+            print(f"{name}: {label}: no source drawn to wait")
+        self.mix = dict.fromkeys(mix, 0)
+
     def decide(self, cycle, last, traffic):
         ops = [None] * m.BANKS
         if self.in_reset and not traffic["attempt_in_reset"]:
@@ -206,11 +252,14 @@ class Rename:
                 continue
             if self.rng.random() >= traffic["rate"]:
                 continue
-            sources = [self.source(cycle, traffic) for _ in range(2)]
-            if traffic["all_ready"]:
-                ready = [True, True]
+            if traffic["wait"] is not None:
+                sources, ready = self.mixed_sources(traffic)
             else:
-                ready = [self.tags.ready[tag] for tag in sources]
+                sources = [self.source(cycle, traffic) for _ in range(2)]
+                if traffic["all_ready"]:
+                    ready = [True, True]
+                else:
+                    ready = [self.tags.ready[tag] for tag in sources]
 
             # Block one source and make the other ready, so that a wrong
             # early wakeup of either source shows as an early issue.
@@ -230,7 +279,14 @@ class Rename:
                     self.held.add(held_tag)
                 slot = self.rng.randrange(2)
                 sources[slot], ready[slot] = held_tag, False
+            if traffic["held_each"]:
+                own = self.tags.allocate(cycle)
+                self.tags.ready[own] = False
+                self.held.add(own)
+                slot = self.rng.randrange(2)
+                sources[slot], ready[slot] = own, False
             dst = self.tags.allocate(cycle)
+            self.long[dst] = bool(traffic["wake_long"]) and self.rng.random() < traffic["long_share"]
             ops[bank] = m.Op(sources, ready, dst, self.rng.randrange(512), self.rng.randrange(8))
             used = True
         if used and traffic["blocked"]:
@@ -241,7 +297,7 @@ class Rename:
         for bank in range(m.BANKS):
             if out.iss_valid[bank] and out.iss_dst[bank] in self.tags.producers:
                 del self.tags.producers[out.iss_dst[bank]]
-                low, high = traffic["wake"]
+                low, high = traffic["wake_long"] if self.long.get(out.iss_dst[bank]) else traffic["wake"]
                 self.clusters.schedule(out.iss_dst[bank], cycle + self.rng.randint(low, high))
 
     def observe(self, cycle, inputs, out, report, traffic):
@@ -480,11 +536,18 @@ class Scenario:
             if kind == "traffic":
                 self.traffic = dict(DEFAULT_TRAFFIC if step.get("fresh") else self.traffic)
                 self.traffic.update({k: v for k, v in step.items() if k not in ("do", "fresh")})
+                unknown = sorted(set(step) - set(DEFAULT_TRAFFIC) - {"do", "fresh"})
+                if unknown:
+                    raise ValueError(f"{self.name}: unknown traffic key {', '.join(unknown)}")
             elif kind == "reset":
                 self.reset_until = cycle + step["cycles"]
                 self.rename.restart(cycle)
             elif kind == "iso":
                 self.pwr_vec_iso = bool(step["level"])
+            elif kind == "keep_held":
+                self.keep_held(step, cycle)
+            elif kind == "mix_report":
+                self.rename.mix_report(self.name, step.get("label", f"cycle {cycle}"))
             elif kind == "write":
                 self.queue_access(True, step["addr"], step["data"], step)
             elif kind == "read":
@@ -556,6 +619,20 @@ class Scenario:
         if what == "empty":
             return all(self.model.counts.occupancy(b, False) == 0 for b in range(m.BANKS))
         raise ValueError(f"unknown condition {what}")
+
+    def keep_held(self, step, cycle):
+        """Broadcast every held tag but those that the ops in the named entries of every bank wait on."""
+        entries = listify(step["entries"])
+        kept = set()
+        for tile in self.model.tiles:
+            for entry in entries:
+                op = tile.data[entry] if tile.valid[entry] else None
+                waits = [] if op is None else [op.src[k] for k in range(2)
+                                                if not op.ready[k] and op.src[k] in self.rename.held]
+                assert waits, f"{self.name}: cycle {cycle}: bank {tile.bank} entry {entry} waits on no held tag"
+                kept.update(waits)
+        self.release_held(sorted(self.rename.held - kept), cycle)
+        print(f"  {self.name}: cycle {cycle}: {len(kept)} held tags kept for entries {entries} of every bank")
 
     def group_tags(self, group):
         """Held tags that the live ops of one group still wait on."""
