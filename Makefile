@@ -654,6 +654,46 @@ handoff-lp: handoff-lp-sdc
 	$(PYTHON) scripts/handoff.py collect --release 1.3 --work $(HANDOFF_LP_WORK) --folder $(HANDOFF_LP_DIR)
 	$(MAKE) handoff-shift-check HANDOFF_CHECK_DIR=$(HANDOFF_LP_DIR)
 
+# Power at waiting workloads (release 1.3.1)
+# Release 1.3's layouts, netlists and views, unchanged, signed off at the most active full-issue
+# workload, workload_busy, with design descriptions of their own. The power of workload_mix is
+# taken from the same configurations with power_workload = workload_mix, at SS and TT.
+LP131_TILE := $(LP)/signoff_tile_busy
+LP131_TOP := $(LP)/signoff_top_busy
+MIX_TILE := $(LP)/signoff_tile_mix
+MIX_TOP := $(LP)/signoff_top_mix
+POWER_ONLY = -j 4 --only power
+MIX = -D power_workload=workload_mix
+
+.PHONY: lp131-signoff lp131-signoff-tile lp131-signoff-top lp131-signoff-typical lp131-power-mix
+
+lp131-signoff-tile: lp-tile lp-src
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_tile_lp_busy.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(LP131_TILE)
+
+lp131-signoff-top: lp-top lp131-signoff-tile
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_lp_busy.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(LP131_TOP)
+
+# Power and drop again at the typical corner, with the busy tile's own typical run under the top
+lp131-signoff-typical: lp131-signoff-top
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_tile_lp_busy.toml $(TYPICAL_TILE) --out $(LP131_TILE)_tt
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_lp_busy.toml $(TYPICAL) \
+	  -D tile_report=$(LP131_TILE)_tt/report.json --out $(LP131_TOP)_tt
+
+# The power of workload_mix at SS and TT, the top counting each tile with the mix tile's own run
+# The top finds a tile run only by its GDS, so the tile's runs read it in lvs too.
+lp131-power-mix: lp-top lp-src
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_tile_lp_busy.toml $(POWER_ONLY),lvs $(MIX) --out $(MIX_TILE)
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_lp_busy.toml $(POWER_ONLY) $(MIX) \
+	  -D tile_report=$(MIX_TILE)/report.json --out $(MIX_TOP)
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_tile_lp_busy.toml $(POWER_ONLY),lvs $(MIX) \
+	  -D power_corner=TT --out $(MIX_TILE)_tt
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_lp_busy.toml $(POWER_ONLY) $(MIX) -D power_corner=TT \
+	  -D tile_report=$(MIX_TILE)_tt/report.json --out $(MIX_TOP)_tt
+
+lp131-signoff: lp131-signoff-tile lp131-signoff-top lp131-signoff-typical lp131-power-mix
+
 # Sign off the ECO top beside the tile of release 1.0, run power and drop again at TT, and run
 # the project's own checks on the ECO layout
 ECO1_SIGNOFF := build/signoff_eco1
