@@ -12,7 +12,7 @@ Views
 
 ``make handoff`` collects the views of both signed-off levels into
 ``build/handoff/`` with a manifest of each file's size, SHA-256 and commit.
-The README's Hand-off section lists the files.
+The record "Releases", section "Hand-off", lists the files.
 
 =================== ============================================================
 View                Contents

@@ -88,4 +88,6 @@ signoff_wiq_tile_lp.txt  the check lines of the gated tile's release sign-off ru
 signoff_wiq_top_lp.txt   the check lines of the release 1.3 top's release sign-off run
 wiq_tile_lp.png          the final gated tile of release 1.3
 wiq_top_lp.png           the routed top of release 1.3, and ``wiq_top_lp_small.png`` at a smaller size
+weaknesses.rst           the known weaknesses that stay open, by release
+../doc/commands.rst      every build command, by release
 ======================== ========================================================================

@@ -62,7 +62,7 @@ Both levels gave **SIGNOFF PASS** and every own check passed: flat timing
 utilization and channels, SLVT share (1.0% of the block), skew and
 insertion, cell counts, the drop sums at SS and TT and their estimate at
 release 1.1's power (the per-tile sums held, the bump-to-cell bound printed
-and over 3%, as the README's open list says), the self-tests of the drop
+and over 3%, as the record "Known weaknesses" says), the self-tests of the drop
 estimate and of the power breakdown, the UPF check and its bad copies, the
 bad off sequence, scan shift through the 4 chains of the tile and the 11 of
 the top, four-state reset of both levels, four-state off and on and its

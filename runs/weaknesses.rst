@@ -1,0 +1,97 @@
+Known weaknesses
+================
+
+These weaknesses of Whirligig-IQ are known and stay open. Each is listed
+under the release that brought it. A weakness of an earlier release still
+holds for the later ones unless its entry says otherwise.
+
+Releases 1.0 and 1.1
+--------------------
+
+* One mutant of the ECO top's draw survives, the inverted clock of a
+  payload clock gate in tile 4, which no port shows. In release 1.0 three
+  did (Verification, section "Mutants and coverage"). The top of release
+  1.3 has the same RTL, and its mutant run kills 93.3% of the drawn mutants.
+* The ECO's directed cases are not seen to fail one by one on the RTL of
+  release 1.0, because every run there stops at its first cycle with one
+  group free, which comes before them. The testbench counts live groups only
+  at snapshot reads, so a peak between two reads is not seen.
+* The ECO stage repairs the new cells alone, with every cell of release 1.0
+  held. In ECO 1 the repair took its changes back, as they timed worse, so
+  that step has not been seen to change a cell.
+* The new cells of ECO 1 found no room beside ``cred_hold_q`` and lie up to
+  40 um away in the south band. The path into it keeps +73 ps at SS, against
+  +145 ps in release 1.0.
+* The chain from tile 4 to tile 7 passes the clamps, so in func its tile
+  inputs are listed as an ``other`` crossing, which the sign-off command
+  takes on its reason alone (``scan_en`` is low in func).
+* The testbench checks that no issue report meets a moving clamp, but not
+  that the row is empty when ``pwr_vec_iso`` rises, nor its minimum high and
+  low times.
+* Outside scan mode, bits 0 and 2 of ``scan_out`` are unknown after reset in
+  four-state simulation, before, during and after the row is off, because
+  chains 0 and 2 end on data flops without reset. The interface leaves
+  ``scan_out`` undefined outside scan mode, and the off and on check excuses
+  only these always-on bits.
+* The UPF is read by no tool of the flow. ``make upf-check`` holds it to the
+  final netlist and layout, and inputs into PD_VEC are not checked.
+* DRC runs on a sample of windows, as the sign-off command does for a die of
+  this size.
+* Flat hold at FF is +5.1 ps in release 1.1 (+5.2 ps in 1.0), against
+  +7.1 ps for the tile alone.
+* Read in plain OpenSTA with the kit's Liberty, the hand-off SDC of mode
+  shift leaves 108 endpoints of the top unconstrained (outputs of the vector
+  tiles), because the kit's clock gate model passes no edge with its test
+  enable held high. The sign-off command times them with a corrected model.
+  The hand-off of release 1.2 carries the script that makes the same edit,
+  and with it the run leaves none. The hand-offs of 1.0 and 1.1 are as they
+  were released, without the script.
+
+Release 1.2, the 900 MHz grade
+------------------------------
+
+* The grade's top keeps +9.2 ps of setup at sign-off, on the bound of one
+  period from ``pwr_vec_iso`` through the clamps to ``iss_payload_idx[60]``.
+  The SLVT recovery on the routed top took it there from +28.1 ps, since it
+  gives back every slack over 15 ps of the flow's own timing.
+* The grade's top wakeup trunk is 51% SLVT (1,142 of the top's 1,150 SLVT
+  cells). With those cells LVT the placed top misses the wakeup budget by
+  36 ps, and as placed it misses by 2.5 ps, which the clock tree stage and
+  routing recover (+2.2 ps on the final top at the flow's budget, +15.7 ps
+  at sign-off, +29.2 ps flat).
+* The grade's tile budgets come from the placed top, timed with ideal clocks
+  and the tiles clocked ahead by their insertion delay, not from the routed
+  top. Only the wakeup share was also read on the final top (195.5 ps
+  against 223.5 ps budgeted).
+* The gate benches are locked and drive clk at 1.176 ns on the grade's
+  netlists too. They run without cell delays, so the period does not change
+  what they check.
+* The grade has 192,631 placed instances, 1.4% under release 1.1, mostly
+  because each tile has 336 fewer placed cells (21,787 against 22,123).
+
+Release 1.3
+-----------
+
+The first two entries are what release 1.3 left open at its release run.
+Release 1.3.1 takes them up with the cases ``workload_busy`` and
+``workload_mix`` on the same layouts (Design review, findings W1 to W5).
+
+* The full-issue workload never holds a waiting source, so it gates every
+  slice in every cycle (56,800 of 56,800 slice-cycles), and the power of
+  release 1.3 is that of such a workload. One with a waiting source in every
+  slice gates nothing and draws about release 1.1's power. No run of release
+  1.3 measures it, as the locked bench has no such case.
+* The drop scaled to release 1.1's power per rail is an estimate. Its
+  per-tile sums are checked against 3% at 1.25 times and pass (worst 2.52%),
+  but the bound from the worst top point anywhere plus the worst tile point,
+  scaled the same way, is 4.66% on VDD and 4.76% on VSS at SS, over 3%, and
+  is printed, not held. That point is an input buffer of the top's own
+  logic, whose power did not change, so the rail's ratio overstates it.
+  Release 1.1's own bound at its power was 2.58%.
+* The mutant runs of ``wiq_tile-lp`` simulate a flat copy of the tile, to
+  which the gating assertion does not bind, so a mutant that only stops the
+  gating is not seen there. ``make lp-gating-bad`` tests the three broken
+  enables of the review instead.
+* The top's downsizing in the ECO stage was taken back by the repair, so its
+  recovery is the SLVT swap alone, and its trunk buffers were not sized
+  apart from the flow's timing repair.
