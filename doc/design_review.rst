@@ -366,3 +366,95 @@ that still needs a tag. The plan was fixed as stated below.
        corner, and a change goes to the integration notes.
      - ``make drop`` with the reference runs of release 1.1 (scaled drop per
        rail), and the insertion delay table of ``runs/power.rst``.
+
+Review of the power at waiting workloads
+----------------------------------------
+
+Release 1.3 took its power from the locked full-issue workload, in which no
+entry ever waits, so every slice is gated in every cycle. Release 1.3.1
+keeps the layouts, netlists and views of release 1.3 and signs them off
+again at two cases written from the specification: ``workload_busy``, which
+issues at the full rate while every slice of every tile holds a waiting
+entry, and ``workload_mix``, in which each source waits at dispatch with a
+stated chance. This section was written from the plan's section on the power
+at waiting workloads, whose cases one reviewer worked through against the
+requirements. The plan was fixed as stated below. No run of release 1.3.1
+has been recorded yet, so the last column names the test or run that is to
+show each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - W1
+     - The first fill of ``workload_busy`` let ready ops issue as they
+       arrived. A picked entry is free again in the next cycle, so the ready
+       ops cycle through entries 0 to 3 and every waiter is written into the
+       lowest free entry. All five waiters then sit in slice 0, and slices 1
+       to 4 are gated in 4,000 of the 5,000 slice-cycles of each tile's
+       figure window (80%, against at most 2%).
+     - serious
+     - Every bank is first filled to 40 entries with ops that wait on held
+       tags. Entries 7, 15, 23, 31 and 39, one in each slice, are kept
+       waiting and the rest are released, and full issue then runs through
+       the freed entries. The fill takes up to twelve dispatch groups, and
+       the waiters keep about six of them live, which leaves about ten
+       free.
+     - The gated share of each tile and each slice over the figure window
+       of ``workload_busy``, held to at most 2% by ``make
+       lp131-busy-check``, which must fail on the locked ``workload`` case
+       (``make lp131-busy-check-bad``).
+   * - W2
+     - The run list of each level already held twelve runs, the most the
+       bench takes, so ``workload_busy`` could not be added to it. With
+       release 1.3's design description, ``bench_issue_rate`` would come
+       from the locked ``workload`` run and pass whatever the busy case
+       issues.
+     - serious
+     - Each busy configuration has a design description of its own with
+       twelve runs and sets ``[power] workload`` to ``workload_busy``. The
+       coverage and mutant bars must be met again on that list.
+     - ``wiq_tile-lp-busy`` and ``wiq_top-lp-busy`` with the release bars,
+       with ``bench_issue_rate`` at least 8 taken from the busy run.
+   * - W3
+     - The generator drew one wake range for each traffic phase and one
+       waiting chance for each source pattern. A mix stated as "half with
+       one waiting source and 15% with both" could not be met. It also
+       accepted traffic keys it did not know, so a case naming new keys
+       would be generated without its mix and without a message.
+     - minor
+     - The mix is stated in independent terms: each source waits with
+       probability 0.4, and 80% of the waiting sources are woken 1 to 3
+       cycles after their producer issues, the rest 8 to 30 cycles after.
+       The generator takes these settings and refuses a key it does not
+       know.
+     - ``make vectors-1176-check``, every locked vector file byte-equal to
+       release 1.1's. A case with an unknown traffic key must stop
+       generation.
+   * - W4
+     - With the enable of every slice forced off, the bench fails at the
+       first lost wakeup in any slice. That shows only that some slice holds
+       a waiter.
+     - minor
+     - The forced-off copy forces off only the highest slice (entries 32 to
+       39). The gated share by slice shows the others.
+     - ``make lp131-slice-off``, in which ``workload_busy`` must fail in the
+       testbench itself.
+   * - W5
+     - The drop sum of 2.52% that release 1.3 reported as held was a scaled
+       sum over each tile. Within it the tile's own part scales to 0.94%
+       against its share of 0.5%, and the top's VSS to 2.95% against 1.9%.
+       A sum can pass while the share of one level fails.
+     - minor
+     - The sign-off command judges the share of each level at the busy
+       power (tile 0.5%, top 1.9%), and the project's check holds VDD_VEC to
+       1.615%. The top stays open as long as the tile's busy run is open. A
+       scaled figure is not called held.
+     - The drop check (``make drop`` in ``make lp131-checks``) at SS and TT
+       on the busy runs, measured per rail, with the per-tile sums and the
+       bump-to-cell bound.
