@@ -84,3 +84,63 @@ lp-gated-share: $(GATE_CELLS) | $(LP_SRC)/.applied
 	  || { echo "lp-gated-share: FAIL, not every tile reported its share"; exit 1; }
 	@grep '^gated_share: ' $(LP_SHARE)/workload.log
 	@awk '/^gated_share: / { gated += $$7; all += $$9 } END { printf "lp-gated-share: %d of %d slice-cycles gated (%.2f%%)\n", gated, all, 100 * gated / all }' $(LP_SHARE)/workload.log
+
+# Waiting workloads with Poppy (release 1.3.1)
+# Poppy ends a run that the bench fails with exit 0, so every log is read for its verdict.
+LP_WAITING = $(LP)/waiting
+LP_WAITING_CASES = workload workload_busy workload_mix
+LP_WAITING_CELLS = $(LP)/gatesim/cells/asap7_cells.v
+LP_SLICE_OFF = $(LP)/slice_off
+LP_BENCH_SIM = poppy sim --top wiq_tb --seed 1 --threads 1 +period_ns=1.176
+
+# Write a file list of the top's bench: list, root of the gated copy, file to leave out
+lp_bench_files = $(PYTHON) -c 'import json, sys; out, root, skip = sys.argv[1:4]; \
+  d = json.load(open("designs/wiq_top_lp.json")); \
+  files = [f.replace("$(LP_SRC)/", root + "/", 1) for f in d["files"] + d["bench"]["files"] if f != skip]; \
+  open(out, "w").write("\n".join([sys.argv[4]] + files + [sys.argv[5]]) + "\n")' \
+  $(1) $(2) $(3) $(LP_WAITING_CELLS) tests/gating/wiq_gating_share.sv
+
+.PHONY: lp131-share lp131-slice-off lp131-cells
+
+lp131-cells:
+	@$(MAKE) --no-print-directory -s $(LP_WAITING_CELLS) GATE_DIR=$(LP)/gatesim
+
+# Run the three cases side by side on the gated RTL
+lp131-share: lp131-cells | $(LP_SRC)/.applied
+	@mkdir -p $(LP_WAITING)
+	@$(call lp_bench_files,$(LP_WAITING)/files.f,$(LP_SRC),none)
+	bash scripts/with_vectors.sh 1176 $(MAKE) --no-print-directory -j3 $(LP_WAITING_CASES:%=lp131-share-%)
+	@echo "lp131-share: PASS, $(LP_WAITING_CASES) pass the bench with every tile's window counted"
+
+# Run one case and hold its log to a bench pass and a window line from each tile
+lp131-share-%:
+	@echo "lp131-share: running $* on the gated RTL"
+	@$(LP_BENCH_SIM) -f $(LP_WAITING)/files.f +test=$* > $(LP_WAITING)/$*.log 2>&1 \
+	  || { tail -20 $(LP_WAITING)/$*.log; echo "lp131-share: FAIL, $* ended with an error"; exit 1; }
+	@test "$$(grep '^BENCH ' $(LP_WAITING)/$*.log | tail -1)" = "BENCH PASS" \
+	  || { tail -20 $(LP_WAITING)/$*.log; echo "lp131-share: FAIL, $* does not end in BENCH PASS"; exit 1; }
+	@test $$(grep -c '^gated_window: ' $(LP_WAITING)/$*.log) -eq 8 \
+	  || { echo "lp131-share: FAIL, $* has no gated_window line from every tile"; exit 1; }
+	@awk -v run=$* 'BEGIN { rate = "none" } /^FIGURE issue_rate / { rate = $$3 } /^gated_window: / { gated += $$11; all += $$13 } \
+	  END { printf "lp131-share: %s issue rate %s, %d of %d window slice-cycles gated\n", run, rate, gated, all }' \
+	  $(LP_WAITING)/$*.log
+
+# Hold slice 4 off in a copy and run workload_busy without the assertion
+# The bench alone must stop the run, with a mismatch line before BENCH FAIL.
+lp131-slice-off: lp131-cells | $(LP_SRC)/.applied
+	rm -rf $(LP_SLICE_OFF)
+	@mkdir -p $(LP_SLICE_OFF)
+	cp -r $(LP_SRC) $(LP_SLICE_OFF)/src
+	patch -d $(LP_SLICE_OFF)/src -p1 --no-backup-if-mismatch -s < eco/gating_bad_top_off.patch
+	@$(call lp_bench_files,$(LP_SLICE_OFF)/files.f,$(LP_SLICE_OFF)/src,tests/gating/wiq_gating_check.sv)
+	@log=$(LP_SLICE_OFF)/workload_busy.log; status=0; \
+	bash scripts/with_vectors.sh 1176 $(LP_BENCH_SIM) -f $(LP_SLICE_OFF)/files.f +test=workload_busy \
+	  > $$log 2>&1 || status=$$?; \
+	first=$$(grep -m1 -E '^run workload_busy: (clk|reg_clk) cycle [0-9]+: .* expected .*, got ' $$log); \
+	echo "lp131-slice-off: exit $$status, first mismatch: $${first:-none}"; \
+	if [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $$log | tail -1)" = "BENCH FAIL" ] && [ -n "$$first" ] \
+	  && ! grep -q 'wakeup gating: slice' $$log; then \
+	  echo "lp131-slice-off: PASS, the bench fails workload_busy with slice 4 held off"; \
+	else \
+	  tail -20 $$log; echo "lp131-slice-off: FAIL, the bench did not stop the copy at a mismatch; see $$log"; exit 1; \
+	fi
