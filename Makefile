@@ -694,6 +694,21 @@ lp131-power-mix: lp-top lp-src
 
 lp131-signoff: lp131-signoff-tile lp131-signoff-top lp131-signoff-typical lp131-power-mix
 
+# Checks of the waiting workloads (release 1.3.1)
+# The checks read the logs of make lp131-share as they stand, and the vectors under their lock.
+BUSY_CHECK = bash scripts/with_vectors.sh 1176 $(PYTHON) scripts/busy_check.py --vectors $(ECO1_VECTORS)
+
+.PHONY: lp131-busy-check lp131-busy-check-bad
+
+# Hold workload_busy to full issue, at most 2% gated and tag buses as busy as the workload's
+lp131-busy-check:
+	$(BUSY_CHECK) --log $(LP_WAITING)/workload_busy.log --mix $(LP_WAITING)/workload_mix.log
+
+# See the check fail the workload for its gating alone, then on bad inputs of its own
+lp131-busy-check-bad:
+	$(BUSY_CHECK) --log $(LP_WAITING)/workload.log --case workload --expect gated
+	$(BUSY_CHECK) --log $(LP_WAITING)/workload_busy.log --self-test $(LP_WAITING)/self_test
+
 # Sign off the ECO top beside the tile of release 1.0, run power and drop again at TT, and run
 # the project's own checks on the ECO layout
 ECO1_SIGNOFF := build/signoff_eco1
