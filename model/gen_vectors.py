@@ -631,7 +631,12 @@ class Scenario:
                                                 if not op.ready[k] and op.src[k] in self.rename.held]
                 assert waits, f"{self.name}: cycle {cycle}: bank {tile.bank} entry {entry} waits on no held tag"
                 kept.update(waits)
-        self.release_held(sorted(self.rename.held - kept), cycle)
+
+        # Broadcast in a drawn order, since the tags go back to the pool in the order they are
+        # sent, and dst tags handed out in sorted runs would toggle fewer bus bits.
+        released = sorted(self.rename.held - kept)
+        self.rng.shuffle(released)
+        self.release_held(released, cycle)
         print(f"  {self.name}: cycle {cycle}: {len(kept)} held tags kept for entries {entries} of every bank")
 
     def group_tags(self, group):
