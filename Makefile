@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 8
 STAMPS := build/stamps
 
-.PHONY: all vectors bench function ci early tile-placed check-layout signoff signoff-1.0 release release-1.0 release-1.1 release-1.2 release-1.3 release-defs-check signoff-tile signoff-top signoff-typical signoff-typical-tile signoff-typical-top final-checks bench-isobusy cells drop drop-scaled-bad upf-check upf-check-bad handoff handoff-prepare handoff-eco1 handoff-eco1-prepare clean FORCE
+.PHONY: all vectors bench function ci early tile-placed check-layout signoff signoff-1.0 release release-1.0 release-1.1 release-1.2 release-1.3 release-1.3.1 release-defs-check signoff-tile signoff-top signoff-typical signoff-typical-tile signoff-typical-top final-checks bench-isobusy cells drop drop-scaled-bad upf-check upf-check-bad handoff handoff-prepare handoff-eco1 handoff-eco1-prepare clean FORCE
 
 all: synth tile
 
@@ -67,10 +67,12 @@ check-layout: build/tile/3_stitched.def
 SIGNOFF_FLAGS ?=
 
 # Every configuration in signoff/: release 1.0, ECO 1 with its bench on the RTL of release 1.0,
-# the 900 MHz grade and release 1.3, each followed by the project's own checks
-signoff: signoff-1.0 signoff-eco eco1-bench-release grade-signoff lp-signoff
+# the 900 MHz grade, release 1.3 and its busy runs of release 1.3.1, each followed by the project's
+# own checks
+signoff: signoff-1.0 signoff-eco eco1-bench-release grade-signoff lp-signoff lp131-signoff
 	$(MAKE) grade-checks
 	$(MAKE) lp-checks
+	$(MAKE) lp131-checks
 
 signoff-1.0: signoff-tile signoff-top signoff-typical
 	$(MAKE) final-checks
@@ -101,11 +103,21 @@ release-1.3:
 	$(MAKE) lp-checks
 	$(MAKE) handoff-lp
 
-release: release-1.3
+# Release 1.3.1: release 1.3's layouts signed off again at workload_busy, with the release bars,
+# from a clean clone: both sign-off runs of release 1.3 and both busy runs, every own check of
+# release 1.3 and release 1.3.1, the digests of release 1.3's DEFs and the hand-off
+release-1.3.1:
+	$(MAKE) -j2 lp-signoff lp131-signoff SIGNOFF_FLAGS=--release
+	$(MAKE) lp-checks
+	$(MAKE) lp131-checks
+	$(MAKE) handoff-lp131
 
-# Releases 1.0, 1.1 and 1.2 must rebuild to the final DEFs of their release runs
+release: release-1.3.1
+
+# Releases 1.0 to 1.3 must rebuild to the final DEFs of their release runs
 # The grade's top is placed on the grade tile's abstract, views and GDS, so the tile is built in
-# full first. Neither GDS nor views of the top are built, as the digests list only the DEFs.
+# full first, and so is the gated tile under release 1.3's top. Neither GDS nor views of a top are
+# built, as the digests list only the DEFs.
 release-defs-check:
 	$(MAKE) tile-final tile-views
 	$(MAKE) top-final
@@ -113,9 +125,12 @@ release-defs-check:
 	$(MAKE) grade-tile
 	$(MAKE) grade-synth-top
 	$(MAKE) top-final $(GRADE_LAYOUT)
+	$(MAKE) lp-tile lp-synth-top
+	$(MAKE) top-final $(LP_LAYOUT)
 	sha256sum -c eco/release_1.0_defs.sha256
 	sha256sum -c eco/release_1.1_defs.sha256
 	sha256sum -c eco/release_1.2_defs.sha256
+	sha256sum -c eco/release_1.3_defs.sha256
 
 signoff-tile: vectors synth
 	$(MAKE) tile-final tile-gds tile-views
@@ -644,15 +659,22 @@ lp-levers: lp-levers-tile lp-levers-top
 
 # Hand-off of release 1.3, checked and collected as that of release 1.2, with the mode files at 1.176 ns
 HANDOFF_LP_DIR ?= build/handoff_lp
+HANDOFF_LP_RELEASE ?= 1.3
 
-.PHONY: handoff-lp handoff-lp-prepare
+.PHONY: handoff-lp handoff-lp-prepare handoff-lp131
 
 handoff-lp-prepare:
-	$(PYTHON) scripts/handoff.py prepare --release 1.3 --commit $(HANDOFF_COMMIT) --work $(HANDOFF_LP_WORK)
+	$(PYTHON) scripts/handoff.py prepare --release $(HANDOFF_LP_RELEASE) --commit $(HANDOFF_COMMIT) --work $(HANDOFF_LP_WORK)
 
 handoff-lp: handoff-lp-sdc
-	$(PYTHON) scripts/handoff.py collect --release 1.3 --work $(HANDOFF_LP_WORK) --folder $(HANDOFF_LP_DIR)
+	$(PYTHON) scripts/handoff.py collect --release $(HANDOFF_LP_RELEASE) --work $(HANDOFF_LP_WORK) \
+	  --folder $(HANDOFF_LP_DIR)
 	$(MAKE) handoff-shift-check HANDOFF_CHECK_DIR=$(HANDOFF_LP_DIR)
+
+# Release 1.3.1 hands off release 1.3's views and constraints, once the busy runs have passed too,
+# with its integration notes
+handoff-lp131:
+	$(MAKE) handoff-lp HANDOFF_LP_RELEASE=1.3.1 HANDOFF_LP_WORK=build/handoff_lp131_work HANDOFF_LP_DIR=build/handoff_lp131
 
 # Power at waiting workloads (release 1.3.1)
 # Release 1.3's layouts, netlists and views, unchanged, signed off at the most active full-issue
@@ -693,6 +715,29 @@ lp131-power-mix: lp-top lp-src
 	  -D tile_report=$(MIX_TILE)_tt/report.json --out $(MIX_TOP)_tt
 
 lp131-signoff: lp131-signoff-tile lp131-signoff-top lp131-signoff-typical lp131-power-mix
+
+# Run the own checks of release 1.3.1: the drop measured at the busy power at SS and TT, with no
+# scaling, the power by class of the busy and mix workloads, the waiting cases on the gated RTL,
+# the top slice held off, the locked vectors and the DEFs of release 1.3
+LP131_CHECKS = DROP_TOP=$(LP131_TOP) DROP_TOP_TT=$(LP131_TOP)_tt DROP_TILE=$(LP131_TILE) DROP_TILE_TT=$(LP131_TILE)_tt \
+  POWER_TILE_LEF=$(LP)/top/tile/wiq_tile.lef
+
+.PHONY: lp131-checks lp131-power-classes lp131-defs-check
+
+lp131-checks:
+	bash scripts/with_vectors.sh 1176 $(MAKE) -k drop lp131-power-classes lp131-share lp131-busy-check \
+	  lp131-busy-check-bad lp131-slice-off vectors-1176-check lp131-defs-check $(LP131_CHECKS)
+
+lp131-power-classes:
+	$(MAKE) power-classes $(LP131_CHECKS) POWER_TILE=$(LP131_TILE) POWER_TOP=$(LP131_TOP) POWER_OUT=$(LP)/power_classes_busy
+	$(MAKE) power-classes $(LP131_CHECKS) POWER_TILE=$(LP131_TILE)_tt POWER_TOP=$(LP131_TOP)_tt \
+	  POWER_OUT=$(LP)/power_classes_busy/tt
+	$(MAKE) power-classes $(LP131_CHECKS) POWER_TILE=$(MIX_TILE) POWER_TOP=$(MIX_TOP) POWER_OUT=$(LP)/power_classes_mix
+	$(MAKE) power-classes $(LP131_CHECKS) POWER_TILE=$(MIX_TILE)_tt POWER_TOP=$(MIX_TOP)_tt \
+	  POWER_OUT=$(LP)/power_classes_mix/tt
+
+lp131-defs-check:
+	sha256sum -c eco/release_1.3_defs.sha256
 
 # Checks of the waiting workloads (release 1.3.1)
 # The checks read the logs of make lp131-share as they stand, and the vectors under their lock.

@@ -61,6 +61,8 @@ class Release:
     copies: tuple = ()
     previous: str = ""
     summary: tuple = ()
+    notes: tuple = ()
+    signoffs: tuple = ()
 
     @property
     def top(self):
@@ -129,6 +131,16 @@ RELEASES = {
                    summary=("Release 1.3 is release 1.1 with entry-slice wakeup gating in the tile, both levels",
                             "laid out again at a clk period of 1.176 ns for less power. Ports, pin order,",
                             "outlines and UPF are those of release 1.1.")),
+    "1.3.1": Release("1.3.1", (LP_TILE, LP_TOP), Path("build/handoff_lp131"), Path("build/handoff_lp131_work"),
+                     "release 1.3 must keep the pin order of release 1.0", copies=(Path("build/lp/src"),),
+                     previous="1.3",
+                     summary=("Release 1.3.1 is release 1.3 signed off again at its most active full-issue",
+                              "workload, workload_busy, in which every wakeup slice holds a waiting source. The",
+                              "layouts, netlists, views and constraints are those of release 1.3, and the",
+                              "integration notes give the power of each workload."),
+                     notes=(("doc/integration.rst", "Integration notes, with the power of each workload"),),
+                     signoffs=(("wiq_tile-lp-busy", Path("build/lp/signoff_tile_busy")),
+                               ("wiq_top-lp-busy", Path("build/lp/signoff_top_busy")))),
 }
 
 
@@ -192,6 +204,8 @@ def items(release):
                       "Pin order of the core on each die edge", release.shared))
     for name, purpose in SHIFT_SCRIPTS:
         found.append(Item(Path(name).name, release.repo_copy / name, purpose, release.shared))
+    for name, purpose in release.notes:
+        found.append(Item(Path(name).name, release.repo_copy / name, purpose, release.name))
     return found
 
 
@@ -205,16 +219,21 @@ def missing(paths):
     return problems
 
 
-def read_report(level):
-    path = level.signoff / "report.json"
+def read_report(config, signoff):
+    path = signoff / "report.json"
     if not path.is_file():
-        return None, [f"{path} is missing, so {level.config} has no sign-off"]
+        return None, [f"{path} is missing, so {config} has no sign-off"]
     report = json.loads(path.read_text())
-    if report.get("name") != level.config:
-        return report, [f"{path} is the sign-off of {report.get('name')}, not of {level.config}"]
+    if report.get("name") != config:
+        return report, [f"{path} is the sign-off of {report.get('name')}, not of {config}"]
     if report.get("verdict") != "PASS":
         return report, [f"{path} gives the verdict {report.get('verdict')}, not PASS"]
     return report, []
+
+
+# Every sign-off that the release names, its levels' own first
+def signoffs(release):
+    return [(level.config, level.signoff) for level in release.levels] + list(release.signoffs)
 
 
 # Write a file only when its content changes, so that make sees the date move only then
@@ -233,6 +252,7 @@ def committed(revision, name):
 
 def export_repo_files(release, revision):
     names = git("ls-tree", "-r", "--name-only", revision, "constraints").split() + list(REPO_FILES)
+    names += [name for name, _ in release.notes]
     changed = 0
     for name in names:
         data = committed(revision, name)
@@ -247,8 +267,8 @@ def signed_off_inputs(release, reports, revision):
     layout = drawn_sources(release) | final_defs(release)
     problems = []
     checked = 0
-    for level in release.levels:
-        for name, recorded in reports[level.config]["inputs"].items():
+    for config, _ in signoffs(release):
+        for name, recorded in reports[config]["inputs"].items():
             if name.startswith("build/"):
                 path = Path(name)
                 if path not in layout and not any(path.is_relative_to(copy) for copy in release.copies):
@@ -263,7 +283,7 @@ def signed_off_inputs(release, reports, revision):
             if digest is None:
                 problems.append(f"{where} is missing")
             elif digest != recorded:
-                problems.append(f"{where} differs from the file that {level.config} was signed off with")
+                problems.append(f"{where} differs from the file that {config} was signed off with")
     say(f"{checked} inputs compared with the sign-off records")
     return problems
 
@@ -286,17 +306,18 @@ def describe(revision):
 def prepare(release, revision):
     reports = {}
     problems = []
-    for level in release.levels:
-        report, found = read_report(level)
+    for config, signoff in signoffs(release):
+        report, found = read_report(config, signoff)
         problems += found
         if report is not None:
-            reports[level.config] = report
+            reports[config] = report
     sources = sorted(drawn_sources(release) | final_defs(release), key=str)
     sources += [level.final_def.with_suffix(".odb") for level in release.levels]
     problems += missing(sources)
     if problems:
         fail(problems)
-    say(f"{len(sources)} files of the layouts and their sign-off present, sign-off PASS at both levels")
+    say(f"{len(sources)} files of the layouts and their sign-off present, sign-off PASS for "
+        f"{', '.join(config for config, _ in signoffs(release))}")
 
     sha, version = describe(revision)
     problems = signed_off_inputs(release, reports, sha)
@@ -392,14 +413,14 @@ def collect(release):
         writer.writerows(rows)
     width = max(len(row["file"]) for row in rows)
     lines = ["Whirligig-IQ hand-off" + (f", release {release.name}" if release.labelled else ""), ""]
-    if release.previous:
+    if release.summary:
+        lines += [*release.summary, ""]
+    elif release.previous:
         lines += [
             f"Release {release.name} changes only wiq_top. The files of wiq_tile are those of",
             f"release {release.previous}, and the UPF and pin order are the same in both releases.",
             "",
         ]
-    elif release.summary:
-        lines += [*release.summary, ""]
     lines += [
         f"Commit: {version}",
         f"Files: {len(rows)}, {sum(row['size_bytes'] for row in rows)} bytes",
