@@ -722,11 +722,11 @@ lp131-signoff: lp131-signoff-tile lp131-signoff-top lp131-signoff-typical lp131-
 LP131_CHECKS = DROP_TOP=$(LP131_TOP) DROP_TOP_TT=$(LP131_TOP)_tt DROP_TILE=$(LP131_TILE) DROP_TILE_TT=$(LP131_TILE)_tt \
   POWER_TILE_LEF=$(LP)/top/tile/wiq_tile.lef
 
-.PHONY: lp131-checks lp131-power-classes lp131-defs-check
+.PHONY: lp131-checks lp131-power-classes lp131-defs-check vectors-key-check
 
 lp131-checks:
 	bash scripts/with_vectors.sh 1176 $(MAKE) -k drop lp131-power-classes lp131-share lp131-busy-check \
-	  lp131-busy-check-bad lp131-slice-off vectors-1176-check lp131-defs-check $(LP131_CHECKS)
+	  lp131-busy-check-bad lp131-slice-off vectors-1176-check vectors-key-check lp131-defs-check $(LP131_CHECKS)
 
 lp131-power-classes:
 	$(MAKE) power-classes $(LP131_CHECKS) POWER_TILE=$(LP131_TILE) POWER_TOP=$(LP131_TOP) POWER_OUT=$(LP)/power_classes_busy
@@ -738,6 +738,24 @@ lp131-power-classes:
 
 lp131-defs-check:
 	sha256sum -c eco/release_1.3_defs.sha256
+
+# The generator must refuse a traffic key it does not know: the workload case with "noise"
+# misspelt, in a copy of the generator's root
+KEY_CHECK := build/key_check
+
+vectors-key-check:
+	rm -rf $(KEY_CHECK)
+	@mkdir -p $(KEY_CHECK)/rtl $(KEY_CHECK)/tests/cases
+	cp -r model $(KEY_CHECK)/
+	cp rtl/wiq_pkg.sv $(KEY_CHECK)/rtl/
+	sed 's/"noise":/"noize":/' tests/cases/workload.json > $(KEY_CHECK)/tests/cases/workload.json
+	@status=0; cd $(KEY_CHECK) && $(PYTHON) model/gen_vectors.py workload > generate.log 2>&1 || status=$$?; \
+	tail -1 generate.log; \
+	if [ $$status -ne 0 ] && grep -q 'unknown traffic key noize' generate.log; then \
+	  echo "vectors-key-check: PASS, the generator refuses the unknown key noize"; \
+	else \
+	  echo "vectors-key-check: FAIL, exit $$status without refusing the key; see $(KEY_CHECK)/generate.log"; exit 1; \
+	fi
 
 # Checks of the waiting workloads (release 1.3.1)
 # The checks read the logs of make lp131-share as they stand, and the vectors under their lock.

@@ -485,3 +485,58 @@ Every lever is chosen from the power breakdown by class of each level
 The shorter trees change the clock insertion delay that the core balances
 against. Its figures at SS, TT and FF, against release 1.1's, are in the
 integration notes, section "Rename and the execution clusters".
+
+
+Power at waiting workloads
+--------------------------
+
+Release 1.3.1 is release 1.3 signed off again at the workloads that hold
+waiting sources. Its layouts, netlists, views, constraints and RTL are those
+of release 1.3, and its final DEFs must rebuild to the digests in
+``eco/release_1.3_defs.sha256``. Two cases are added to the testbench in
+files of their own, while the locked cases, the testbench and their vectors
+at 1176 ps stay byte-equal (``make vectors-1176-check``).
+
+============== ============================================== =========================================
+Case           Traffic                                        Figures over the 1,000-cycle window
+============== ============================================== =========================================
+workload       every op written with both sources ready or    8.000 issues per cycle, every slice-cycle
+(locked)       woken in its write cycle                       gated
+workload_busy  one op to every bank in every cycle at full    8.000 issues per cycle, at most 2% of each
+               rate, while every slice of every tile holds a  tile's slice-cycles gated, tag-bus bit
+               waiting entry                                  toggles a cycle at least those of workload
+workload_mix   one op to every bank in every cycle that       issue rate, gated share and power
+               credits allow, each source waiting with        recorded, with no target
+               probability 0.4
+============== ============================================== =========================================
+
+Entries are allocated lowest-free-first, and a picked entry is free again in
+the next cycle, so ready ops cycle through the lowest three or four entries,
+and a waiter dispatched among them lands in slice 0. The busy case therefore
+builds its waiters from a full bank. Every bank is filled to 40 entries with
+ops that each wait on a held tag of their own, the tags of entries 7, 15, 23,
+31 and 39 stay held, and the rest are broadcast. Full issue then runs through
+the freed entries for the figure window, and the five waiters are woken
+after it. The fill takes up to twelve dispatch groups, because banks 4 to 7
+start behind ``cred_vec_hold``, and the waiters keep six of them live
+through the window. That leaves ten free groups, where full issue needs two
+or three, since a group lives about eight cycles from its first dispatch to
+its last issue.
+
+In the mix, about 48% of ops have one waiting source and 16% have both. Of
+the waiting sources, 80% wait on a producer whose tag is broadcast 1 to 3
+cycles after it issues (single-cycle producers) and the rest on one whose tag
+follows 8 to 30 cycles after it (loads and floating point). These shares are
+an assumption of this specification, not a measured trace.
+
+The drop limit applies at 1.25 times the power of the most active full-issue
+workload, which is now ``workload_busy``. The sign-off configurations
+``wiq_tile-lp-busy`` and ``wiq_top-lp-busy`` read release 1.3's layouts and
+take power and drop from that case. Each has a design description of its own
+with twelve runs, the bench's maximum: workload_busy, workload_mix, groups
+and nine more locked runs. The runs of workload and random seed 2 stay in
+``wiq_tile-lp`` and ``wiq_top-lp`` on the same netlists. The sign-off
+command judges each level's own share of the drop at the busy power (tile
+0.5%, top 1.9%), and the project's check holds VDD_VEC at the top to 1.615%
+and both sums, per tile and from the worst top point, to 3% at 1.25 times,
+measured at SS and TT with no scaling.

@@ -57,6 +57,7 @@ testbench_lane() {
   step lp131-share make lp131-share
   step lp131-busy-check make lp131-busy-check
   step lp131-busy-check-bad make lp131-busy-check-bad
+  step vectors-key make vectors-key-check
 }
 
 layout_lane() {
@@ -96,7 +97,7 @@ wait $layout_pid
 
 # Count the steps of every lane
 # A lane that stopped short leaves steps unrecorded, so the step count must match too.
-expected=36
+expected=37
 passed=$(cat build/ci/*.result | grep -c '^pass ')
 failed=$(cat build/ci/*.result | grep -c '^fail ')
 failures=$(cat build/ci/*.result | awk '$1 == "fail" { printf " %s", $2 }')
