@@ -54,6 +54,7 @@ testbench_lane() {
   step eco1-bench-release make eco1-bench-release
   step vectors-1176 make vectors-1176-check
   step lp-tile-function bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_tile_lp.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/lp_tile_function
+  step lp131-tile-function bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_tile_lp_busy.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/lp131_tile_function
   step lp131-share make lp131-share
   step lp131-busy-check make lp131-busy-check
   step lp131-busy-check-bad make lp131-busy-check-bad
@@ -97,7 +98,7 @@ wait $layout_pid
 
 # Count the steps of every lane
 # A lane that stopped short leaves steps unrecorded, so the step count must match too.
-expected=37
+expected=38
 passed=$(cat build/ci/*.result | grep -c '^pass ')
 failed=$(cat build/ci/*.result | grep -c '^fail ')
 failures=$(cat build/ci/*.result | awk '$1 == "fail" { printf " %s", $2 }')
