@@ -40,6 +40,20 @@ wiq_tile-lp,setup_slack_ns,0.034243
 wiq_tile-lp,synth_cells,18888
 wiq_tile-lp,timed_endpoints,8900
 wiq_tile-lp,wire_length_um,174493
+wiq_tile-lp-busy,bench_issue_rate,8
+wiq_tile-lp-busy,bench_live_groups,16
+wiq_tile-lp-busy,cell_area_um2,3036.56
+wiq_tile-lp-busy,core_area_um2,5212.52
+wiq_tile-lp-busy,die_area_um2,5212.52
+wiq_tile-lp-busy,excepted_endpoints,0
+wiq_tile-lp-busy,exceptions,4
+wiq_tile-lp-busy,hold_slack_ns,0.011499
+wiq_tile-lp-busy,period_ns,1.176
+wiq_tile-lp-busy,power_mw,5.89058
+wiq_tile-lp-busy,setup_slack_ns,0.034243
+wiq_tile-lp-busy,synth_cells,18888
+wiq_tile-lp-busy,timed_endpoints,8900
+wiq_tile-lp-busy,wire_length_um,174493
 wiq_top,bench_issue_rate,8
 wiq_top,cell_area_um2,2445.49
 wiq_top,core_area_um2,30618.5
@@ -99,3 +113,18 @@ wiq_top-lp,setup_slack_ns,0.041115
 wiq_top-lp,synth_cells,9882
 wiq_top-lp,timed_endpoints,16549
 wiq_top-lp,wire_length_um,311544
+wiq_top-lp-busy,bench_issue_rate,8
+wiq_top-lp-busy,bench_live_groups,16
+wiq_top-lp-busy,cell_area_um2,2397.49
+wiq_top-lp-busy,core_area_um2,30618.5
+wiq_top-lp-busy,die_area_um2,54452.2
+wiq_top-lp-busy,excepted_endpoints,2926
+wiq_top-lp-busy,exceptions,19
+wiq_top-lp-busy,hold_slack_ns,0.016555
+wiq_top-lp-busy,max_delays_ns,15.176
+wiq_top-lp-busy,period_ns,1.176
+wiq_top-lp-busy,power_mw,55.1441
+wiq_top-lp-busy,setup_slack_ns,0.041115
+wiq_top-lp-busy,synth_cells,9882
+wiq_top-lp-busy,timed_endpoints,16549
+wiq_top-lp-busy,wire_length_um,311544
