@@ -705,14 +705,16 @@ lp131-signoff-typical: lp131-signoff-top
 
 # The power of workload_mix at SS and TT, the top counting each tile with the mix tile's own run
 # The top finds a tile run only by its GDS, so the tile's runs read it in lvs too.
-lp131-power-mix: lp-top lp-src
-	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_tile_lp_busy.toml $(POWER_ONLY),lvs $(MIX) --out $(MIX_TILE)
-	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_lp_busy.toml $(POWER_ONLY) $(MIX) \
-	  -D tile_report=$(MIX_TILE)/report.json --out $(MIX_TOP)
-	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_tile_lp_busy.toml $(POWER_ONLY),lvs $(MIX) \
-	  -D power_corner=TT --out $(MIX_TILE)_tt
-	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_lp_busy.toml $(POWER_ONLY) $(MIX) -D power_corner=TT \
-	  -D tile_report=$(MIX_TILE)_tt/report.json --out $(MIX_TOP)_tt
+# The pattern targets stay out of .PHONY, which make would not match against a pattern.
+mix_suffix = $(if $(filter TT,$(1)),_tt)
+
+lp131-power-mix: lp131-power-mix-SS lp131-power-mix-TT
+
+lp131-power-mix-%: lp-top lp-src
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_tile_lp_busy.toml $(POWER_ONLY),lvs $(MIX) -D power_corner=$* \
+	  --out $(MIX_TILE)$(call mix_suffix,$*)
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_lp_busy.toml $(POWER_ONLY) $(MIX) -D power_corner=$* \
+	  -D tile_report=$(MIX_TILE)$(call mix_suffix,$*)/report.json --out $(MIX_TOP)$(call mix_suffix,$*)
 
 lp131-signoff: lp131-signoff-tile lp131-signoff-top lp131-signoff-typical lp131-power-mix
 
