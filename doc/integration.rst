@@ -52,9 +52,10 @@ south  32.3   VDD     VSS    VDD     VSS     VDD     VSS
 
 The file ``flow/top/bumps.csv`` holds the same map with exact positions.
 The static drop inside the block is held to 1.9% of the supply at the top
-level and 0.5% in each tile, at the workload's power at the slow corner. The
-core's grid and package must keep their own share so that the total stays
-within 3% at 1.25 times the power of the full-issue workload.
+level and 0.5% in each tile, at the power of the most active full-issue
+workload at the slow corner, which from release 1.3.1 is ``workload_busy``.
+The core's grid and package must keep their own share so that the total
+stays within 3% at 1.25 times that power.
 
 Clocks and resets
 -----------------
@@ -135,10 +136,29 @@ tiles and 8.036 mW of its own, 28.53 mW in all against
 67.8 mW in release 1.1, and 31.21 mW at TT against 78.9 mW.
 
 That workload dispatches every op with its sources ready or woken in the
-write cycle, so no slice of any tile ever compares. A workload that keeps a
-source waiting in every slice of a bank gates nothing there and draws about
-the power of release 1.1, so size the supply for release 1.1's power. The
-drop of release 1.3 scaled to that power is given in the power record.
+write cycle, so no slice of any tile ever compares. The power depends on how
+many slices hold a waiting source, so release 1.3.1 gives it for three
+workloads on release 1.3's layouts, unchanged. ``workload_busy`` issues 8
+ops a cycle while every slice of every tile holds a waiting entry, so it
+gates nothing, and ``workload_mix`` lets each source wait at dispatch with
+probability 0.4, an assumption of the specification rather than a measured
+trace. The figures come from the sign-off command's power check, without
+glitch power.
+
+================= =========== ================= ================= ==============
+Workload          Issue rate  Block at SS       Block at TT       Tile at SS
+================= =========== ================= ================= ==============
+workload          8.000       28.53 mW          31.21 mW          2.562 mW
+workload_mix      5.811       42.72 mW          48.81 mW          4.307 mW
+workload_busy     8.000       55.14 mW          63.46 mW          5.891 mW
+================= =========== ================= ================= ==============
+
+Size the supply for ``workload_busy``, the most active full-issue workload.
+Release 1.1 drew 67.79 mW at SS on its workload, so even with nothing gated
+release 1.3 draws 19% less, because the slice gates take the place of the
+last buffer level of the wakeup bus. The grid is signed off at
+``workload_busy``: at SS the top drops 1.47% on VDD, 0.86% on VDD_VEC and
+1.43% on VSS, and each tile 0.33%, within the shares of 1.9% and 0.5%.
 
 The clock trees were built again with fewer, larger leaf clusters, so the
 block's insertion delay is shorter. Balance the core's clock to these
