@@ -376,11 +376,10 @@ keeps the layouts, netlists and views of release 1.3 and signs them off
 again at two cases written from the specification: ``workload_busy``, which
 issues at the full rate while every slice of every tile holds a waiting
 entry, and ``workload_mix``, in which each source waits at dispatch with a
-stated chance. This section was written from the plan's section on the power
-at waiting workloads, whose cases one reviewer worked through against the
-requirements. The plan was fixed as stated below. No run of release 1.3.1
-has been recorded yet, so the last column names the test or run that is to
-show each fix.
+stated chance. This section was written from the specification's section
+"Power at waiting workloads", whose cases one reviewer worked through against
+the requirements. The plan was fixed as stated below, and the last column
+names the test or run that shows each fix.
 
 .. list-table::
    :header-rows: 1
@@ -434,8 +433,8 @@ show each fix.
        The generator takes these settings and refuses a key it does not
        know.
      - ``make vectors-1176-check``, every locked vector file byte-equal to
-       release 1.1's. A case with an unknown traffic key must stop
-       generation.
+       release 1.1's, and ``make vectors-key-check``, in which a copy of the
+       workload case with ``noise`` misspelt must stop generation.
    * - W4
      - With the enable of every slice forced off, the bench fails at the
        first lost wakeup in any slice. That shows only that some slice holds

@@ -341,3 +341,80 @@ the workload run passes, because no entry waits for a source in that run.
 ``make lp-gated-share`` runs the workload on the gated RTL with a counter
 bound beside the assertion and prints, for each tile, the slice-cycles in
 which the copy was gated.
+
+
+Waiting workloads
+-----------------
+
+Release 1.3.1 adds two cases of its own, ``workload_busy`` and
+``workload_mix`` (``tests/cases/``), which the vector generator writes at
+1176 ps beside the locked ones. The locked cases, the testbench and their
+vectors stay byte-equal to release 1.1's (``make vectors-1176-check``). The
+generator refuses a traffic key that it does not know, and ``make
+vectors-key-check`` misspells ``noise`` in a copy of the workload case to
+see it stop. Release 1.3's generator took the same copy silently and wrote
+its vectors.
+
+``workload_busy`` fills every bank to 40 entries with ops that each wait on
+a held tag of their own, keeps entries 7, 15, 23, 31 and 39 of every bank
+waiting, and broadcasts the other tags in a drawn order. It then dispatches
+one ready op to every bank in every cycle for the 1,000-cycle figure window
+and wakes the five waiters after it. Its idle tag buses carry fewer repeated
+valid tags than the workload's (``noise`` 0.5 against 0.6), so that the
+buses toggle at least as often. ``workload_mix`` lets each source wait with
+probability 0.4 on a producer still in flight, and 20% of the waiting sources
+wait on a producer whose tag follows 8 to 30 cycles after it issues. The
+generator prints what it drew, and over the figure window 39.6% of the
+sources waited, 19.9% of them on a long producer.
+
+================ ============ ==================== ==================== ==============
+Case             Issue rate   Gated window         Tag-bus toggles a    Waiting
+                              slice-cycles         cycle                sources
+================ ============ ==================== ==================== ==============
+workload         8.000        40,000 of 40,000     62.10                none
+workload_busy    8.000        0 of 40,000          62.58                5 entries a
+                                                                        bank
+workload_mix     5.811        20,261 of 40,000     not held             39.6%
+================ ============ ==================== ==================== ==============
+
+The mix issues 5.8 ops a cycle, because its waiting ops hold dispatch groups
+longer, and ``cred_hold`` stops dispatch while the group reserve is taken.
+Over all tiles its slices 0 to 4 are gated in 0.03%, 3.3%, 51.7%, 98.2% and
+100% of the window's cycles, since the waiting ops fill the low entries.
+
+================================ ============================================ ==========================
+Run                              Design                                       Checks
+================================ ============================================ ==========================
+sign-off ``bench``,              the gated RTL with the gating assertion,     the locked bench on
+wiq_tile-lp-busy and             twelve runs: workload_busy, workload_mix,    both cases, issue rate
+wiq_top-lp-busy                  groups and nine more locked runs             from workload_busy
+sign-off ``gatesim``             release 1.3's synthesized and final          the same runs
+                                 netlists
+sign-off ``mutants``,            the gated RTL                                the bars again on the
+``coverage``                                                                  busy run list
+``make lp131-share``             the gated RTL of the top with the            bench pass and the
+                                 assertion and the share counter, workload,   gated share per tile and
+                                 workload_busy and workload_mix               slice over the window
+``make lp131-busy-check``        the logs and vectors of lp131-share          issue rate 8.000, at most
+                                                                              2% gated in every tile,
+                                                                              toggles at least the
+                                                                              workload's
+``make lp131-busy-check-bad``    the workload case, and bad inputs the        each must fail for its
+                                 check writes itself                          own reason
+``make lp131-slice-off``         a copy with slice 4's enable held off,       the bench itself must fail
+                                 without the assertion                        workload_busy
+================================ ============================================ ==========================
+
+The share counter (``tests/gating/wiq_gating_share.sv``) counts by the
+bench's clock, so that a tile whose clock stops while the vector row is off
+still counts the window's cycles. ``make lp131-busy-check-bad`` sees the
+check fail the workload case for its gating alone, and its self-test fails a
+log with an issue rate of 7.999, a log missing one tile's window line, a copy
+of the busy vectors with the buses held in the window and a cut vector file,
+each for its own reason.
+
+With slice 4 held off, the bench stops ``workload_busy`` at
+``run workload_busy: clk cycle 75: iss_valid expected ff, got fe``. That
+cycle lies in the fill, before the figure window, where bank 0's entries 32
+to 38 are released and never woken, so the bench sees a lost wakeup in the
+top slice without the assertion.
