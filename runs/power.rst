@@ -528,3 +528,155 @@ flops, passed in the same runs, so a slice is gated exactly when none of
 its entries waits. The workload dispatches every op with both sources ready or
 woken by a tag in its write cycle, which the write port's ungated
 comparators catch, so no entry ever waits.
+
+
+Waiting workloads (release 1.3.1)
+---------------------------------
+
+Release 1.3's figures above come from the locked full-issue workload, in
+which no entry ever waits. Release 1.3.1 runs the power check of the sign-off
+command on the same layouts with two cases of its own (Verification,
+section "Waiting workloads"). ``workload_busy`` issues 8 ops a cycle while
+every slice of every tile holds a waiting entry, and ``workload_mix`` lets
+each source wait at dispatch with probability 0.4. The busy figures come
+from ``wiq_tile-lp-busy`` and ``wiq_top-lp-busy`` and their typical runs,
+the mix figures from the same configurations with ``power_workload =
+"workload_mix"`` (``make lp131-power-mix``), each top counting its tiles
+with the power of the tile's run on the same case and corner. The runs are
+those of the release run of 1.3.1 (record "Releases").
+
+=============== ========== ============ ============ ========= ========= ==========
+Workload        Issue rate Gated window Block SS     Block TT  Tile SS   Tile TT
+                           slice-cycles
+=============== ========== ============ ============ ========= ========= ==========
+workload        8.000      100%         28.530 mW    31.207 mW 2.562 mW  2.726 mW
+workload_mix    5.811      50.7%        42.723 mW    48.811 mW 4.307 mW  4.884 mW
+workload_busy   8.000      0%           55.144 mW    63.458 mW 5.891 mW  6.758 mW
+=============== ========== ============ ============ ========= ========= ==========
+
+Release 1.1 drew 67.793 mW at SS and 78.851 mW at TT on its workload. With
+nothing gated, release 1.3 draws 55.144 mW at SS and 63.458 mW at TT, 18.7%
+and 19.5% less, so the gating costs no power against release 1.1 even when
+it saves none. The tile's
+wakeup bus with its slice gates draws 2.085 mW where release 1.1's buffered
+bus drew 3.194 mW, because each gate takes the place of the last buffer level
+into its slice, and the relaid tile's comparators draw 2.021 mW against
+2.422 mW. The two runs differ in workload as well as layout, and
+``workload_busy`` toggles its tag buses 62.58 bits a cycle against the
+workload's 62.10, so the comparison is not flattered by a quieter bus.
+
+The tile at SS on ``workload_busy``, in mW (``make lp131-power-classes``):
+
+============================== ====== ======== ========= ======= ===== ======
+Class                           Cells Internal Switching Leakage Total  Share
+============================== ====== ======== ========= ======= ===== ======
+select tree                     2,007    0.049     0.017   0.024 0.089   1.5%
+wakeup bus buffer               2,452    0.308     1.759   0.019 2.085  35.4%
+of it, slice gates              2,025    0.252     1.524   0.015 1.791  30.4%
+comparator                     11,533    1.459     0.482   0.081 2.021  34.3%
+bus OR and ready merge            956    0.170     0.038   0.015 0.223   3.8%
+write port                      2,170    0.442     0.259   0.054 0.755  12.8%
+readout                           543    0.051     0.031   0.007 0.089   1.5%
+allocation                        448    0.076     0.008   0.005 0.089   1.5%
+clock and scan                  1,370    0.152     0.221   0.046 0.420   7.1%
+other                             580    0.108     0.000   0.011 0.120   2.0%
+tile total                     22,059    2.814     2.815   0.261 5.891 100.0%
+============================== ====== ======== ========= ======= ===== ======
+
+The top at SS on ``workload_busy``, in mW:
+
+========================= ====== ======== ========= ======= ======
+Class                      Cells Internal Switching Leakage  Total
+========================= ====== ======== ========= ======= ======
+wakeup repeaters           2,260    1.434     1.681   0.141  3.256
+dispatch                   5,829    1.381     0.898   0.047  2.326
+group logic and cred_hold  2,374    0.153     0.035   0.064  0.252
+counts and credits         4,062    0.475     0.037   0.054  0.566
+issue                        695    0.235     0.286   0.016  0.537
+register port              1,746    0.332     0.014   0.023  0.369
+clock and scan               825    0.225     0.463   0.015  0.703
+other                        142    0.008     0.000   0.003  0.012
+top's own logic           17,933    4.243     3.413   0.364  8.019
+eight tiles                    8                            47.125
+block total                                                 55.144
+========================= ====== ======== ========= ======= ======
+
+On ``workload_mix`` at SS the tile draws 4.307 mW and the block 42.723 mW.
+Half of each tile's slice-cycles are gated, almost all of them in slices 3
+and 4, and the tile's wakeup bus and comparators draw 1.261 and 1.253 mW,
+between the workload's and the busy case's. The top's own logic draws
+8.269 mW, a little more than on ``workload_busy``, because the waiting ops
+hold groups and credits longer and the counts change more often.
+
+============================== ====== ======== ========= ======= ===== ======
+Tile at SS on workload_mix      Cells Internal Switching Leakage Total  Share
+============================== ====== ======== ========= ======= ===== ======
+select tree                     2,007    0.058     0.025   0.022 0.105   2.4%
+wakeup bus buffer               2,452    0.190     1.046   0.024 1.261  29.3%
+of it, slice gates              2,025    0.134     0.808   0.020 0.962  22.3%
+comparator                     11,533    0.864     0.288   0.101 1.253  29.1%
+bus OR and ready merge            956    0.174     0.051   0.012 0.237   5.5%
+write port                      2,170    0.441     0.262   0.053 0.756  17.6%
+readout                           543    0.047     0.030   0.006 0.083   1.9%
+allocation                        448    0.076     0.010   0.005 0.091   2.1%
+clock and scan                  1,370    0.147     0.215   0.042 0.404   9.4%
+other                             580    0.105     0.002   0.008 0.115   2.7%
+tile total                     22,059    2.103     1.931   0.273 4.307 100.0%
+============================== ====== ======== ========= ======= ===== ======
+
+========================= ====== ======== ========= ======= ======
+Top at SS on workload_mix  Cells Internal Switching Leakage  Total
+========================= ====== ======== ========= ======= ======
+wakeup repeaters           2,260    1.440     1.687   0.140  3.268
+dispatch                   5,829    1.404     0.926   0.046  2.376
+group logic and cred_hold  2,374    0.170     0.071   0.040  0.280
+counts and credits         4,062    0.534     0.132   0.049  0.715
+issue                        695    0.234     0.290   0.017  0.541
+register port              1,746    0.332     0.014   0.023  0.369
+clock and scan               825    0.229     0.466   0.015  0.709
+other                        142    0.008     0.000   0.003  0.012
+top's own logic           17,933    4.350     3.586   0.334  8.269
+eight tiles                    8                            34.453
+block total                                                 42.723
+========================= ====== ======== ========= ======= ======
+
+The breakdowns at TT are written by the same target to
+``build/lp/power_classes_busy/tt`` and ``build/lp/power_classes_mix/tt``.
+
+Measured drop at the busy power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command judged each level's share at ``workload_busy``'s
+power and passed both. ``make drop`` on the busy runs (no scaling) adds each
+tile's worst point to the top's drop at that tile's pins, and the worst top
+point anywhere to the worst tile point, and holds both sums to 3% at 1.25
+times. In %:
+
+================================ =========== =========== ===========
+Busy power, SS / TT              VDD         VDD_VEC     VSS
+================================ =========== =========== ===========
+top, worst point (share 1.9)     1.47 / 1.41 0.86 / 0.80 1.43 / 1.35
+tile's own (share 0.5)           0.33 / 0.33 0.33 / 0.33 0.30 / 0.30
+worst tile sum at 1.25x          1.22 / 1.17 1.48 / 1.41 1.37 / 1.31
+bump-to-cell bound at 1.25x      2.25 / 2.17 1.48 / 1.41 2.17 / 2.07
+================================ =========== =========== ===========
+
+Every figure passes, and VDD_VEC at the top stays under the project's
+1.615%. Release 1.3 had scaled its drop at the workload's power to release
+1.1's power by each rail's power ratio, which gave 2.52% for the worst tile
+sum and 4.76% for the bound at SS. The limit applies at the power of the
+most active full-issue workload, which is ``workload_busy`` at 55.14 mW, and
+there the measured sums are 1.48% and 2.25%. These figures replace the
+estimate and close its open point. The scaling overstated the drop, because the worst points of both
+levels are input and repeater buffers near the pins (``wk_tag22_column3``
+and ``rebuffer3826`` at the top's south edge, ``input3706`` in the tile),
+whose current follows the buses and not the rail's total. The tile's own
+worst drop was 0.324% at 2.562 mW and is 0.326% at 5.891 mW.
+
+.. code-block:: text
+
+   drop/VDD      1.47 % (at most 1.9), 9.26 mV at wk_tag22_column3 (283.662, 11.07)
+   drop/VDD_VEC  0.85889 % (at most 1.9), 5.41 mV at u_tile7 (284.202, 132.483)
+   drop/VSS      1.4325 % (at most 1.9), 9.03 mV at rebuffer3826 (39.744, 10.8)
+   drop/VDD      0.32619 % (at most 0.5), 2.06 mV at input3706 (29.862, 72.09)
+   drop/VSS      0.3 % (at most 0.5), 1.89 mV at input3707 (29.97, 71.82)

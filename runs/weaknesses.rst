@@ -95,3 +95,30 @@ Release 1.3.1 takes them up with the cases ``workload_busy`` and
 * The top's downsizing in the ECO stage was taken back by the repair, so its
   recovery is the SLVT swap alone, and its trunk buffers were not sized
   apart from the flow's timing repair.
+
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 measures the power of ``workload_busy`` and ``workload_mix``
+and the drop at the busy power on release 1.3's layouts, so the first two
+entries of release 1.3 are closed (record "Power recovery at 850 MHz",
+section "Waiting workloads"). These stay open.
+
+* ``workload_busy`` reaches the tag-bus toggles of the workload (62.58 bits
+  a cycle against 62.10) with fewer repeated valid tags on its idle buses
+  than the workload carries. More of its bus bits are invalid random values,
+  so it is at least as active in toggles, not in valid tags a cycle.
+* With slice 4 held off, the bench stops ``workload_busy`` at cycle 75, in
+  the fill, at an op of entries 32 to 38 whose held tag was broadcast and
+  never reached it. The run does not get to the waiter of entry 39 after the
+  figure window, so that waiter's lost wakeup is not seen on its own.
+* The mix of ``workload_mix`` is an assumption of the specification, not a
+  measured trace. Its issue rate (5.811) and gated share (50.7%) are
+  recorded, not held.
+* The power of every workload comes from a run without cell delays, so
+  glitch power is left out, as in release 1.3.
+* The mutant runs of ``wiq_tile-lp-busy`` simulate the same flat copy of the
+  tile as those of ``wiq_tile-lp``, so the gating assertion does not bind
+  there either. Both busy configurations met the mutant and coverage bars on
+  their run lists (tile 100% and top 93.3% of the drawn mutants killed).
