@@ -85,8 +85,12 @@ Release 1.3.1 adds no layout. Its targets sign off the layouts of release
        39) is forced off, which must fail in the testbench itself
    * - ``make lp131-checks``
      - the own checks of release 1.3.1: the drop at the busy power measured
-       at SS and TT, the power by class of the mix and busy workloads, and
-       the checks above
+       at SS and TT, the power by class of the mix and busy workloads, the
+       checks above, the locked vectors, the generator's key check and the
+       digests of release 1.3's DEFs
+   * - ``make vectors-key-check``
+     - a copy of the workload case with ``noise`` misspelt, which the vector
+       generator must refuse
    * - ``make handoff-lp131``
      - the hand-off views of release 1.3, with a manifest naming release
        1.3.1
