@@ -216,13 +216,20 @@ DROP_SCALED_BAD ?= build/ir/scaled_bad
 drop-scaled-bad:
 	$(PYTHON) scripts/metrics/ir_tiles.py --top $(DROP_TOP) --tile $(DROP_TILE) --self-test $(DROP_SCALED_BAD)
 
+# The measured check must pass the runs under test, then fail copies of them with each drop raised
+# past its limit, and one with a rail's voltages missing
+DROP_MEASURED_BAD ?= build/ir/measured_bad
+
+drop-measured-bad:
+	$(PYTHON) scripts/metrics/ir_tiles.py --top $(DROP_TOP) --tile $(DROP_TILE) --measured-self-test $(DROP_MEASURED_BAD)
+
 # Split each level's workload power by function class and hold the sum to the sign-off total
 POWER_TILE ?= build/signoff_tile
 POWER_TOP ?= build/signoff_top
 POWER_TILE_LEF ?= build/tile/views/wiq_tile.lef
 POWER_OUT ?= build/power_classes
 
-.PHONY: power-classes power-classes-bad release-1.1-power drop-scaled-bad
+.PHONY: power-classes power-classes-bad release-1.1-power drop-scaled-bad drop-measured-bad
 
 power-classes:
 	$(PYTHON) scripts/metrics/power_classes.py --level tile --run $(POWER_TILE) --json $(POWER_OUT)/tile.json
@@ -722,12 +729,12 @@ lp131-signoff: lp131-signoff-tile lp131-signoff-top lp131-signoff-typical lp131-
 # scaling, the power by class of the busy and mix workloads, the waiting cases on the gated RTL,
 # the top slice held off, the locked vectors and the DEFs of release 1.3
 LP131_CHECKS = DROP_TOP=$(LP131_TOP) DROP_TOP_TT=$(LP131_TOP)_tt DROP_TILE=$(LP131_TILE) DROP_TILE_TT=$(LP131_TILE)_tt \
-  POWER_TILE_LEF=$(LP)/top/tile/wiq_tile.lef
+  POWER_TILE_LEF=$(LP)/top/tile/wiq_tile.lef DROP_MEASURED_BAD=$(LP)/drop_measured_bad
 
 .PHONY: lp131-checks lp131-power-classes lp131-defs-check vectors-key-check
 
 lp131-checks:
-	bash scripts/with_vectors.sh 1176 $(MAKE) -k drop lp131-power-classes lp131-share lp131-busy-check \
+	bash scripts/with_vectors.sh 1176 $(MAKE) -k drop drop-measured-bad lp131-power-classes lp131-share lp131-busy-check \
 	  lp131-busy-check-bad lp131-slice-off vectors-1176-check vectors-key-check lp131-defs-check $(LP131_CHECKS)
 
 lp131-power-classes:

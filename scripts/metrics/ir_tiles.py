@@ -222,6 +222,17 @@ def run_check(top, tile, reference_top, reference_tile):
     return done.returncode, done.stdout + done.stderr
 
 
+def expect_failure(label, name, top, tile, reference_top, reference_tile, reason):
+    """Run one bad case, which must fail for its own reason; give the problem if it does not."""
+    say(f"{label}: {name}")
+    status, output = run_check(top, tile, reference_top, reference_tile)
+    lines = [line for line in output.splitlines() if line.startswith("metrics-ir: FAIL: ") and reason in line]
+    if status == 1 and lines:
+        say(f"{label}: {name} FAILS as it must: {lines[0][len('metrics-ir: '):]}")
+        return None
+    return f"{name} exits with {status} and no failure that says '{reason}'"
+
+
 def figures_of(output):
     return {words[1]: float(words[2]) for words in (line.split() for line in output.splitlines())
             if len(words) == 3 and words[0] == "FIGURE"}
@@ -316,16 +327,76 @@ def self_test(top, tile, scratch):
     cases.append(("reference top without reference tile", top, None, "go together"))
 
     # Run every case and look for its own reason
+    failures = [expect_failure("self-test", name, top, tile, reference_top, reference_tile, reason)
+                for name, reference_top, reference_tile, reason in cases]
+    return verdict(say, [failure for failure in failures if failure])
+
+
+def copy_measured(run, folder, scale=None):
+    """Copy what the measured check reads of a run, with each named rail's drop multiplied."""
+    (folder / "ir").mkdir(parents=True)
+    (folder / "power").mkdir()
+    shutil.copy(run / "report.json", folder / "report.json")
+    shutil.copy(run / "power" / "clocks.tcl", folder / "power" / "clocks.tcl")
+    for script in (run / "ir").glob("*.tcl"):
+        shutil.copy(script, folder / "ir" / script.name)
+    for table in (run / "ir").glob("*.voltage.csv"):
+        net = table.name.split(".")[0]
+        factor = (scale or {}).get(net)
+        if factor is None:
+            shutil.copy(table, folder / "ir" / table.name)
+            continue
+        volts = supply_volts(run, net)
+        with table.open() as source, (folder / "ir" / table.name).open("w", newline="") as target:
+            reader = csv.DictReader(source)
+            writer = csv.DictWriter(target, fieldnames=reader.fieldnames)
+            writer.writeheader()
+            for row in reader:
+                value = float(row["Voltage"])
+                row["Voltage"] = f"{value * factor:.6f}" if net == "VSS" else f"{volts - (volts - value) * factor:.6f}"
+                writer.writerow(row)
+    return folder
+
+
+def measured_self_test(top, tile, scratch):
+    """The measured check must pass the runs under test and fail each raised drop for its own reason."""
+    say(f"measured self-test: {top} and {tile} as they are")
+    status, output = run_check(top, tile, None, None)
+    found = figures_of(output)
+    corner = corner_of(top)
+    if status != 0:
+        say(f"FAIL: measured self-test: the runs under test exit with {status}, so no bad case can be told apart")
+        print(output, end="")
+        return 1
+
+    # Raise each drop just past its limit, from the worst figure of the runs under test
+    top_vec = found[f"ir_{corner}_worst_VDD_VEC_pct"]
+    top_vss = found[f"ir_{corner}_worst_VSS_pct"]
+    tile_vdd = found[f"ir_{corner}_tile_VDD_pct"]
+    vec_limit = TOP_SHARE * (1 - VECTOR_KEEP)
+    vec_factor = (vec_limit + TOP_SHARE) / 2 / top_vec
+    shutil.rmtree(scratch, ignore_errors=True)
+    scratch.mkdir(parents=True)
+    cases = [
+        (f"the tile's VDD drop times {1.2 * TILE_SHARE / tile_vdd:.2f}", {}, {"VDD": 1.2 * TILE_SHARE / tile_vdd},
+         f"the tile's VDD drops"),
+        (f"the top's VDD_VEC drop times {vec_factor:.2f}, between {vec_limit:.3f}% and {TOP_SHARE}%",
+         {"VDD_VEC": vec_factor}, {}, f"over {vec_limit:.3f}%"),
+        (f"the top's VSS drop times {1.2 * TOP_SHARE / top_vss:.2f}", {"VSS": 1.2 * TOP_SHARE / top_vss}, {},
+         "from bump to cell at 1.25 times"),
+        (f"the top's VDD_VEC drop times {2.5 / top_vec:.2f}", {"VDD_VEC": 2.5 / top_vec}, {},
+         "% at 1.25 times the power, over"),
+        ("the top's VDD_VEC voltages missing", None, {}, "missing input"),
+    ]
     failures = []
-    for name, reference_top, reference_tile, reason in cases:
-        say(f"self-test: {name}")
-        status, output = run_check(top, tile, reference_top, reference_tile)
-        lines = [line for line in output.splitlines() if line.startswith("metrics-ir: FAIL: ") and reason in line]
-        if status == 1 and lines:
-            say(f"self-test: {name} FAILS as it must: {lines[0][len('metrics-ir: '):]}")
-        else:
-            failures.append(f"{name} exits with {status} and no failure that says '{reason}'")
-    return verdict(say, failures)
+    for index, (name, top_scale, tile_scale, reason) in enumerate(cases):
+        case = scratch / f"case{index}"
+        bad_top = copy_measured(top, case / "top", top_scale or {})
+        if top_scale is None:
+            (bad_top / "ir" / "VDD_VEC.voltage.csv").unlink()
+        bad_tile = copy_measured(tile, case / "tile", tile_scale)
+        failures.append(expect_failure("measured self-test", name, bad_top, bad_tile, None, None, reason))
+    return verdict(say, [failure for failure in failures if failure])
 
 
 def main():
@@ -340,14 +411,19 @@ def main():
                         help="record the power of --reference-top and --reference-tile in FILE, and check nothing")
     parser.add_argument("--self-test", metavar="FOLDER",
                         help="run the bad references, written to FOLDER, against the runs under test instead")
+    parser.add_argument("--measured-self-test", metavar="FOLDER",
+                        help="run copies of the runs with raised drops, written to FOLDER, through the check instead")
     args = parser.parse_args()
     top, tile = Path(args.top), Path(args.tile)
-    if args.self_test:
-        try:
-            return self_test(top, tile, Path(args.self_test))
-        except (MissingInput, OSError, ValueError, KeyError) as error:
-            say(f"FAIL: self-test: {error}")
-            return 1
+    tests = [(args.measured_self_test, measured_self_test, "measured self-test"),
+             (args.self_test, self_test, "self-test")]
+    for folder, test, label in tests:
+        if folder:
+            try:
+                return test(top, tile, Path(folder))
+            except (MissingInput, OSError, ValueError, KeyError) as error:
+                say(f"FAIL: {label}: {error}")
+                return 1
     if args.write_reference_power:
         if not (args.reference_top and args.reference_tile):
             say("FAIL: --write-reference-power needs --reference-top and --reference-tile")
