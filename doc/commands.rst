@@ -88,6 +88,9 @@ Release 1.3.1 adds no layout. Its targets sign off the layouts of release
        at SS and TT, the power by class of the mix and busy workloads, the
        checks above, the locked vectors, the generator's key check and the
        digests of release 1.3's DEFs
+   * - ``make drop-measured-bad``
+     - the measured drop check on copies of the runs under test with each
+       drop raised past its limit, each of which it must fail
    * - ``make vectors-key-check``
      - a copy of the workload case with ``noise`` misspelt, which the vector
        generator must refuse

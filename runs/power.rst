@@ -662,7 +662,10 @@ bump-to-cell bound at 1.25x      2.25 / 2.17 1.48 / 1.41 2.17 / 2.07
 ================================ =========== =========== ===========
 
 Every figure passes, and VDD_VEC at the top stays under the project's
-1.615%. Release 1.3 had scaled its drop at the workload's power to release
+1.615%. ``make drop-measured-bad`` sees the same check fail on copies of the
+busy runs with one drop raised past each of its limits (the tile's 0.5%, the
+top's VDD_VEC at 1.615%, a tile sum and the bump-to-cell bound at 3%) and
+with a rail's voltages missing. Release 1.3 had scaled its drop at the workload's power to release
 1.1's power by each rail's power ratio, which gave 2.52% for the worst tile
 sum and 4.76% for the bound at SS. The limit applies at the power of the
 most active full-issue workload, which is ``workload_busy`` at 55.14 mW, and

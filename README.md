@@ -26,7 +26,7 @@ figures of release 1.3 are explained in "Power recovery at 850 MHz". Release
 does not change reads "as 1.3". Slacks are given for the tile, the top and
 flat across both levels.
 
-| Target | Specification | 1.1 (`525f362`) | 1.2, 900 MHz (`99413a3`) | 1.3 (`eafcf0a`) | 1.3.1 (`3622e6e`) | Record |
+| Target | Specification | 1.1 (`525f362`) | 1.2, 900 MHz (`99413a3`) | 1.3 (`eafcf0a`) | 1.3.1 (`77682da`) | Record |
 |---|---|---|---|---|---|---|
 | Setup at SS | 850 MHz (1.176 ns) with 5% OCV, 1.2 at 1.110 ns, at least +20 ps from 1.3 | +36.9, +51.1, +64.2 ps | +23.3, +9.2, +13.7 ps | +34.2, +41.1, +38.4 ps | as 1.3 | Releases |
 | Hold, worst at FF | at SS and FF | +7.1, +16.8, +5.1 ps | +9.8, +16.7, +9.8 ps | +11.5, +16.6, +12.0 ps | as 1.3 | same |
