@@ -103,7 +103,7 @@ lp_bench_files = $(PYTHON) -c 'import json, sys; out, root, skip = sys.argv[1:4]
 .PHONY: lp131-share lp131-slice-off lp131-cells
 
 lp131-cells:
-	@$(MAKE) --no-print-directory -s $(LP_WAITING_CELLS) GATE_DIR=$(LP)/gatesim
+	@$(MAKE) --no-print-directory -s $(LP_WAITING_CELLS) GATE_DIR=$(LP)/gatesim GATE_CELLS=$(LP_WAITING_CELLS)
 
 # Run the three cases side by side on the gated RTL
 lp131-share: lp131-cells | $(LP_SRC)/.applied
