@@ -105,12 +105,14 @@ release-1.3:
 
 # Release 1.3.1: release 1.3's layouts signed off again at workload_busy, with the release bars,
 # from a clean clone: both sign-off runs of release 1.3 and both busy runs, every own check of
-# release 1.3 and release 1.3.1, the digests of release 1.3's DEFs and the hand-off
+# release 1.3 and release 1.3.1, the digests of release 1.3's DEFs, the hand-off, and then the
+# layouts of releases 1.0 to 1.2 rebuilt to their digests
 release-1.3.1:
 	$(MAKE) -j2 lp-signoff lp131-signoff SIGNOFF_FLAGS=--release
 	$(MAKE) lp-checks
 	$(MAKE) lp131-checks
 	$(MAKE) handoff-lp131
+	$(MAKE) release-defs-check
 
 release: release-1.3.1
 

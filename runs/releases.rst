@@ -14,8 +14,55 @@ Release Commit            clk      Sign-off configurations   Command
 1.0     ``4dd1439``       1.176 ns wiq_tile, wiq_top         ``make release-1.0``
 1.1     ``525f362``       1.176 ns wiq_tile, wiq_top-eco1    ``make release-1.1``
 1.2     ``99413a3``       1.110 ns wiq_tile-900, wiq_top-900 ``make release-1.2``
-1.3     ``eafcf0a`` 1.176 ns wiq_tile-lp, wiq_top-lp   ``make release-1.3`` (``make release``)
+1.3     ``eafcf0a``       1.176 ns wiq_tile-lp, wiq_top-lp   ``make release-1.3``
+1.3.1   ``77682da``       1.176 ns wiq_tile-lp-busy,         ``make release-1.3.1`` (``make release``)
+                                   wiq_top-lp-busy
 ======= ================= ======== ========================= =========================================
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is commit ``77682da``, release 1.3 signed off again at the
+workloads that hold waiting sources. Its layouts, netlists, views and
+constraints are those of release 1.3, unchanged, and two cases of its own,
+``workload_busy`` and ``workload_mix``, join the testbench's vectors. The
+sign-off configurations ``signoff/wiq_tile_lp_busy.toml``
+(``wiq_tile-lp-busy``) and ``signoff/wiq_top_lp_busy.toml``
+(``wiq_top-lp-busy``) include the locked limits of their level, read
+release 1.3's layouts and take power and drop from ``workload_busy``. Each
+has a design description of its own with twelve runs, and adds the goals of
+release 1.3 and ``bench_issue_rate`` at least 8 (the top's is locked).
+
+``make release``, which runs ``make release-1.3.1``, was run in a fresh
+clone of ``77682da`` with an empty build folder and no home folder set, from
+01:55 to RELEASE_END (RELEASE_MINUTES minutes on eight threads). It built
+release 1.3's layouts from RTL to GDS and views, ran the sign-off command
+with the release bars on ``wiq_tile-lp``, ``wiq_top-lp``,
+``wiq_tile-lp-busy`` and ``wiq_top-lp-busy``, ran power and drop again at
+TT, the power of ``workload_mix`` at SS and TT, every own check of
+``make lp-checks`` and ``make lp131-checks``, and collected the hand-off
+(``make handoff-lp131``). Its lines:
+
+.. code-block:: text
+
+RELEASE_LINES
+
+All four configurations gave **SIGNOFF PASS** and every own check passed.
+Release 1.3's final DEFs equal the digests in
+``eco/release_1.3_defs.sha256``. ``make release-defs-check``, run next in
+the same clone, rebuilt the final DEFs of releases 1.0, 1.1 and 1.2 and
+found all seven DEFs of releases 1.0 to 1.3 equal to their digests
+(DEFS_MINUTES minutes). ``signoff/pending`` and ``tb/pending`` do not exist.
+The hand-off's manifest names release 1.3.1 and commit ``77682da`` on every
+row, release 1.3 on the views and both releases on the UPF, pin order and
+shift scripts.
+
+The record "Power recovery at 850 MHz", section "Waiting workloads", gives
+the power of the three workloads and the measured drop, and the
+verification record, section "Waiting workloads", the cases. Every figure of
+release 1.3.1 in the targets table comes from this run. The check lines of
+the busy sign-off runs are in ``runs/signoff_wiq_tile_lp_busy.txt`` and
+``runs/signoff_wiq_top_lp_busy.txt``.
 
 Release 1.3
 -----------
@@ -173,6 +220,9 @@ Command                Release Folder                    Sources
                                                          off
 ``make handoff-900``   1.2     ``build/handoff_900/``    the grade's layouts in ``build/g900``
 ``make handoff-lp``    1.3     ``build/handoff_lp/``     the layouts in ``build/lp``
+``make handoff-lp131`` 1.3.1   ``build/handoff_lp131/``  the layouts in ``build/lp``, once the busy
+                                                         runs have passed too, with the integration
+                                                         notes
 ====================== ======= ========================= ==============================================
 
 The manifest is written as ``MANIFEST.csv`` and ``MANIFEST.txt``. For 1.1,
