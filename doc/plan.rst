@@ -415,7 +415,8 @@ RTL                              rtl/ and the ECO 1      the same, and
 sign-off configurations          wiq_tile, wiq_top-eco1  wiq_tile-lp, wiq_top-lp
 layout settings                  flow defaults           ``flow/*/settings_lp.tcl``
                                                          (``WIQ_SETTINGS=lp``)
-mode files                       ``wiq_*_func.sdc`` and the others, unchanged
+mode files                       ``wiq_*_func.sdc`` and  the same
+                                 the others
 ================================ ======================= ==========================
 
 Wakeup gating by slice

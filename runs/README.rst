@@ -46,6 +46,8 @@ top, 1.3 recovery             final        +26.2    0     +17.3  n/a      n/a 2,
 top, 1.3 BUFx2 repeaters      sign-off     +46.5    0     +16.7  n/a      0   2,461   power.rst
 tile, release 1.3 ``eafcf0a`` sign-off     +34.2    0     +11.5  n/a      0   3,037   releases.rst
 top, release 1.3 ``eafcf0a``  sign-off     +41.1    0     +16.6  n/a      0   2,397   releases.rst
+tile, 1.3.1 busy ``47058b3``  sign-off     +34.2    0     +11.5  n/a      0   3,037   releases.rst
+top, 1.3.1 busy ``47058b3``   sign-off     +41.1    0     +16.6  n/a      0   2,397   releases.rst
 ============================= ============ ======== ===== ====== ======== === ======= ============================
 
 The first synthesis slacks are the synthesis tool's own estimate. The
@@ -83,11 +85,14 @@ release_1.1.rst          the release run of 1.1 from a clean clone
 signoff_wiq_top_eco1.txt the check lines of the ECO top's release sign-off run
 releases.rst             every release with its commit and release run, the hand-off and CI
 power.rst                release 1.3: power by class before and after each lever, the gated share,
-                         and release 1.3 against release 1.1
+                         and release 1.3 against release 1.1; release 1.3.1: the power of the
+                         three workloads and the drop measured at workload_busy
 signoff_wiq_tile_lp.txt  the check lines of the gated tile's release sign-off run
 signoff_wiq_top_lp.txt   the check lines of the release 1.3 top's release sign-off run
 wiq_tile_lp.png          the final gated tile of release 1.3
 wiq_top_lp.png           the routed top of release 1.3, and ``wiq_top_lp_small.png`` at a smaller size
+signoff_wiq_tile_lp_busy the check lines of the busy tile's release sign-off run (release 1.3.1),
+.txt                     and ``signoff_wiq_top_lp_busy.txt`` those of the busy top
 weaknesses.rst           the known weaknesses that stay open, by release
 ../doc/commands.rst      every build command, by release
 ======================== ========================================================================

@@ -26,7 +26,7 @@ figures of release 1.3 are explained in "Power recovery at 850 MHz". Release
 does not change reads "as 1.3". Slacks are given for the tile, the top and
 flat across both levels.
 
-| Target | Specification | 1.1 (`525f362`) | 1.2, 900 MHz (`99413a3`) | 1.3 (`eafcf0a`) | 1.3.1 (`77682da`) | Record |
+| Target | Specification | 1.1 (`525f362`) | 1.2, 900 MHz (`99413a3`) | 1.3 (`eafcf0a`) | 1.3.1 (`47058b3`) | Record |
 |---|---|---|---|---|---|---|
 | Setup at SS | 850 MHz (1.176 ns) with 5% OCV, 1.2 at 1.110 ns, at least +20 ps from 1.3 | +36.9, +51.1, +64.2 ps | +23.3, +9.2, +13.7 ps | +34.2, +41.1, +38.4 ps | as 1.3 | Releases |
 | Hold, worst at FF | at SS and FF | +7.1, +16.8, +5.1 ps | +9.8, +16.7, +9.8 ps | +11.5, +16.6, +12.0 ps | as 1.3 | same |
@@ -93,17 +93,20 @@ seconds.
 
 ## Closed and open
 
-Releases 1.0 to 1.3 are closed. Each gave SIGNOFF PASS at both levels with
-the release bars in a fresh clone of its commit, passed every own check and
-handed off its views. Releases 1.0, 1.1 and 1.2 were rebuilt to their
-release DEFs from the commit of release 1.3, whose own DEFs are recorded as
-digests. Review findings R1 to R17, G1 to G6 and P1 to P5 have their tests
-and runs (Design review).
+Releases 1.0 to 1.3.1 are closed. Each gave SIGNOFF PASS with the release
+bars in a fresh clone of its commit, passed every own check and handed off
+its views. In the release run of 1.3.1 (`47058b3`), `wiq_tile-lp`,
+`wiq_top-lp`, `wiq_tile-lp-busy` and `wiq_top-lp-busy` gave SIGNOFF PASS, and
+the final DEFs of releases 1.0 to 1.3 rebuilt to their digests. Review
+findings R1 to R17, G1 to G6, P1 to P5 and W1 to W5 have their tests and
+runs (Design review).
 
 Release 1.3 measured its power on the full-issue workload alone, in which
 every slice is gated in every cycle. Release 1.3.1 adds the cases
 `workload_busy` and `workload_mix` and signs off power and drop at
-`workload_busy` on the same layouts (Design review, findings W1 to W5). The
-record "Known weaknesses" lists what stays open.
-
-PENDING-1.3.1
+`workload_busy` on the same layouts. With nothing gated the block draws
+55.14 mW at SS, under release 1.1's 67.79 mW, and the drop measured at that
+power replaces release 1.3's scaled estimate and closes its open point. The
+record "Known weaknesses" lists what stays open, among it that the mix is an
+assumption of the specification and that `workload_busy` matches the
+workload's bus toggles with fewer valid tags a cycle.
