@@ -415,6 +415,7 @@ each for its own reason.
 
 With slice 4 held off, the bench stops ``workload_busy`` at
 ``run workload_busy: clk cycle 75: iss_valid expected ff, got fe``. That
-cycle lies in the fill, before the figure window, where bank 0's entries 32
-to 38 are released and never woken, so the bench sees a lost wakeup in the
-top slice without the assertion.
+cycle lies just after the fill's held tags are broadcast, before the figure
+window. Bank 0 was to issue an op of entries 32 to 38, whose tag went out
+while slice 4 compared nothing, so the bench sees a lost wakeup in the top
+slice without the assertion.

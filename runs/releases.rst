@@ -15,14 +15,14 @@ Release Commit            clk      Sign-off configurations   Command
 1.1     ``525f362``       1.176 ns wiq_tile, wiq_top-eco1    ``make release-1.1``
 1.2     ``99413a3``       1.110 ns wiq_tile-900, wiq_top-900 ``make release-1.2``
 1.3     ``eafcf0a``       1.176 ns wiq_tile-lp, wiq_top-lp   ``make release-1.3``
-1.3.1   ``77682da``       1.176 ns wiq_tile-lp-busy,         ``make release-1.3.1`` (``make release``)
+1.3.1   ``47058b3``       1.176 ns wiq_tile-lp-busy,         ``make release-1.3.1`` (``make release``)
                                    wiq_top-lp-busy
 ======= ================= ======== ========================= =========================================
 
 Release 1.3.1
 -------------
 
-Release 1.3.1 is commit ``77682da``, release 1.3 signed off again at the
+Release 1.3.1 is commit ``47058b3``, release 1.3 signed off again at the
 workloads that hold waiting sources. Its layouts, netlists, views and
 constraints are those of release 1.3, unchanged, and two cases of its own,
 ``workload_busy`` and ``workload_mix``, join the testbench's vectors. The
@@ -34,26 +34,34 @@ has a design description of its own with twelve runs, and adds the goals of
 release 1.3 and ``bench_issue_rate`` at least 8 (the top's is locked).
 
 ``make release``, which runs ``make release-1.3.1``, was run in a fresh
-clone of ``77682da`` with an empty build folder and no home folder set, from
+clone of ``47058b3`` with an empty build folder and no home folder set, from
 01:55 to RELEASE_END (RELEASE_MINUTES minutes on eight threads). It built
 release 1.3's layouts from RTL to GDS and views, ran the sign-off command
 with the release bars on ``wiq_tile-lp``, ``wiq_top-lp``,
 ``wiq_tile-lp-busy`` and ``wiq_top-lp-busy``, ran power and drop again at
 TT, the power of ``workload_mix`` at SS and TT, every own check of
 ``make lp-checks`` and ``make lp131-checks``, and collected the hand-off
-(``make handoff-lp131``). Its lines:
+(``make handoff-lp131``), then rebuilt the layouts of releases 1.0 to 1.2
+(``make release-defs-check``). Its lines:
 
 .. code-block:: text
 
 RELEASE_LINES
 
+The first release run, of ``77682da``, gave the same four SIGNOFF PASS
+lines and passed ``make lp-checks``, but stopped in ``make lp131-checks``.
+The cell models of the waiting-workload runs were built by a make call
+into which the calling make had exported the default model path, so the
+rule named ``build/gatesim`` and a clean build found none for
+``build/lp/gatesim``. In the working folder the models were already there,
+which hid it. ``ff559bb`` passes the path to that call, and ``47058b3`` also
+ends the recipe with ``make release-defs-check``.
+
 All four configurations gave **SIGNOFF PASS** and every own check passed.
 Release 1.3's final DEFs equal the digests in
-``eco/release_1.3_defs.sha256``. ``make release-defs-check``, run next in
-the same clone, rebuilt the final DEFs of releases 1.0, 1.1 and 1.2 and
-found all seven DEFs of releases 1.0 to 1.3 equal to their digests
-(DEFS_MINUTES minutes). ``signoff/pending`` and ``tb/pending`` do not exist.
-The hand-off's manifest names release 1.3.1 and commit ``77682da`` on every
+``eco/release_1.3_defs.sha256``, and the last step found all seven final
+DEFs of releases 1.0 to 1.3 equal to their digests. ``signoff/pending`` and ``tb/pending`` do not exist.
+The hand-off's manifest names release 1.3.1 and commit ``47058b3`` on every
 row, release 1.3 on the views and both releases on the UPF, pin order and
 shift scripts.
 
