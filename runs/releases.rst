@@ -35,7 +35,7 @@ release 1.3 and ``bench_issue_rate`` at least 8 (the top's is locked).
 
 ``make release``, which runs ``make release-1.3.1``, was run in a fresh
 clone of ``47058b3`` with an empty build folder and no home folder set, from
-01:55 to RELEASE_END (RELEASE_MINUTES minutes on eight threads). It built
+03:09 to 04:29 (80 minutes on eight threads). It built
 release 1.3's layouts from RTL to GDS and views, ran the sign-off command
 with the release bars on ``wiq_tile-lp``, ``wiq_top-lp``,
 ``wiq_tile-lp-busy`` and ``wiq_top-lp-busy``, ran power and drop again at
@@ -46,7 +46,27 @@ TT, the power of ``workload_mix`` at SS and TT, every own check of
 
 .. code-block:: text
 
-RELEASE_LINES
+   SIGNOFF PASS wiq_tile-lp: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wiq_tile-lp-busy: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wiq_top-lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS wiq_top-lp-busy: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   gating_bad: PASS, the gated tile passes and every broken enable fails the assertion
+   lp131-share: PASS, workload workload_busy workload_mix pass the bench with every tile's window counted
+   busy_check: PASS, workload_busy issues at full rate, gates at most 2% in each tile and toggles its tag buses at least as often as workload
+   busy_check: PASS, the check fails for gated alone, as expected
+   busy_check: PASS, each of 4 bad inputs fails for its own reason
+   lp131-slice-off: PASS, the bench fails workload_busy with slice 4 held off
+   vectors-1176-check: every vector file at 1176 ps equals release 1.1
+   vectors-key-check: PASS, the generator refuses the unknown key noize
+   handoff: PASS, 28 files in build/handoff_lp131, commit 47058b39d5519d198dcd334a34575317297fff85
+   handoff-shift-check: PASS, build/handoff_lp131 at SS fails with the kit's model and passes with the edited one
+   build/tile/9_final.def: OK
+   build/top/10_final.def: OK
+   build/eco1/top/10_final.def: OK
+   build/g900/tile/9_final.def: OK
+   build/g900/top/10_final.def: OK
+   build/lp/tile/9_final.def: OK
+   build/lp/top/10_final.def: OK
 
 The first release run, of ``77682da``, gave the same four SIGNOFF PASS
 lines and passed ``make lp-checks``, but stopped in ``make lp131-checks``.
@@ -60,17 +80,19 @@ ends the recipe with ``make release-defs-check``.
 All four configurations gave **SIGNOFF PASS** and every own check passed.
 Release 1.3's final DEFs equal the digests in
 ``eco/release_1.3_defs.sha256``, and the last step found all seven final
-DEFs of releases 1.0 to 1.3 equal to their digests. ``signoff/pending`` and ``tb/pending`` do not exist.
-The hand-off's manifest names release 1.3.1 and commit ``47058b3`` on every
-row, release 1.3 on the views and both releases on the UPF, pin order and
-shift scripts.
+DEFs of releases 1.0 to 1.3 equal to their digests. ``signoff/pending`` and
+``tb/pending`` do not exist. The hand-off's manifest is headed release 1.3.1
+and gives commit ``47058b3`` on every row, release 1.3 on the views, both
+releases on the UPF, pin order and shift scripts, and 1.3.1 on the
+integration notes. Every figure of the busy and mix runs equals that of the
+runs made in the working folder before the release commit.
 
 The record "Power recovery at 850 MHz", section "Waiting workloads", gives
 the power of the three workloads and the measured drop, and the
 verification record, section "Waiting workloads", the cases. Every figure of
 release 1.3.1 in the targets table comes from this run. The check lines of
-the busy sign-off runs are in ``runs/signoff_wiq_tile_lp_busy.txt`` and
-``runs/signoff_wiq_top_lp_busy.txt``.
+the busy sign-off runs, written from their reports, are in
+``runs/signoff_wiq_tile_lp_busy.txt`` and ``runs/signoff_wiq_top_lp_busy.txt``.
 
 Release 1.3
 -----------
@@ -252,7 +274,8 @@ The constraints, UPF and pin order are taken from the commit, HEAD by
 default, or ``HANDOFF_COMMIT``. ``python3 scripts/handoff.py verify --folder
 DIR`` checks a copy against its manifest. ``make release-1.1`` ends with
 ``make handoff-eco1``, ``make release-1.2`` with ``make handoff-900`` and
-``make release-1.3`` with ``make handoff-lp``.
+``make release-1.3`` with ``make handoff-lp`` and ``make release-1.3.1``
+with ``make handoff-lp131``, followed by ``make release-defs-check``.
 
 The SDC files of release 1.2 are written from the grade's mode files at
 1.110 ns. Its hand-off also holds ``handoff_liberty.py``, which writes a
