@@ -324,9 +324,10 @@ CI
 --
 
 The test command is ``make ci``, which ``.ci/run`` calls. In a fresh clone
-of commit ``eafcf0a`` with an empty build folder and no home folder set, on
-an otherwise idle machine, it passed all 33 steps in 523 seconds (8 minutes
-43 seconds). After a common setup (tools, lock, vectors, the patched copy of
+of commit ``6a8d4fe`` (release 1.3.1's sources and the records that followed
+its release commit) with an empty build folder and no home folder set, on an
+otherwise idle machine, it passed all 38 steps in 637 seconds (10 minutes 37
+seconds). At ``eafcf0a`` it had passed 33 steps in 523 seconds. After a common setup (tools, lock, vectors, the patched copy of
 ECO 1 and the gated copy of release 1.3) it runs two lanes side by side, and
 every step is recorded and counted.
 
@@ -339,6 +340,12 @@ The testbench lane runs these steps:
 * the digests of the 1176 ps vectors
 * the lock, design and bench of ``wiq_tile-lp`` on the gated copy, with the
   gating assertion, and its mutants and coverage
+* the same for ``wiq_tile-lp-busy``, whose twelve runs hold
+  ``workload_busy`` and ``workload_mix``
+* the three workloads on the gated RTL with the assertion and the share
+  counter (``make lp131-share``), the busy check and its failing cases
+  (``make lp131-busy-check``, ``make lp131-busy-check-bad``) and the
+  generator's key check (``make vectors-key-check``)
 
 The layout lane runs synthesis, the tile through scan stitching,
 equivalence of that netlist with the RTL, the early constraint check of both
@@ -348,6 +355,7 @@ on the synthesized and the stitched netlist, equivalence of the stitched
 tile, the top's early check on its synthesized netlist against the grade
 tile's views, and the layout check. For release 1.3 it adds synthesis of the
 gated tile and the early check of both patched netlists, the gated tile's
-and the top's (ECO 1's synthesis, checked by ``wiq_top-lp``). In that run
-the layout lane ended about 7 minutes after the setup and the testbench lane set
-the time.
+and the top's (ECO 1's synthesis, checked by ``wiq_top-lp``). The
+testbench lane sets the time. In the run of ``6a8d4fe`` its steps of release
+1.3.1 took about 2 minutes, the busy tile's mutants and coverage nearly all
+of it.

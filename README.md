@@ -70,7 +70,7 @@ signed off. Every result is rebuilt from the committed files.
 | `make signoff` | every sign-off configuration in `signoff/` |
 
 The record "Build commands" lists every target. In a fresh clone of
-`eafcf0a` on an idle machine, `make ci` passed all 33 steps in 8 minutes 43
+`6a8d4fe` on an idle machine, `make ci` passed all 38 steps in 10 minutes 37
 seconds.
 
 ## Documents
