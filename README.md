@@ -45,7 +45,7 @@ flat across both levels.
 | IR drop, top (VDD, VDD_VEC, VSS) | 1.9% of the 2.4% at workload power, VDD_VEC 1.6% | SS 1.60, 1.08, 1.70%; TT 1.50, 1.02, 1.53% | SS 1.66, 1.12, 1.64%; TT 1.59, 1.06, 1.47% | SS 1.34, 0.37, 1.24%; TT 1.21, 0.32, 1.13% | at workload_busy: SS 1.47, 0.86, 1.43%; TT 1.41, 0.80, 1.35% | Static IR drop |
 | IR drop, tile | 0.5% | 0.366% SS, 0.368% TT | 0.383%, 0.386% | 0.324%, 0.329% | 0.326%, 0.331% at workload_busy | same |
 | IR drop, total | 3% at 1.25 times the workload's power | 2.58% (SS), worst tile sum 1.81% | 2.54%, 1.86% | 2.08%, 0.87% (a scaled estimate, replaced in 1.3.1) | measured at workload_busy: 2.25% (SS), worst tile sum 1.48% | same |
-| Power, SS and TT | for the record | 67.8, 78.9 mW | 69.8, 81.5 mW | 28.5, 31.2 mW (workload) | workload 28.5, 31.2; workload_mix 42.7, 48.8; workload_busy 55.1, 63.5 mW | Power recovery at 850 MHz |
+| Power, SS and TT | for the record | 67.8, 78.9 mW | 69.8, 81.5 mW | workload 28.5, 31.2; mix 42.7, 48.8; busy 55.1, 63.5 mW (mix and busy measured in 1.3.1) | workload 28.5, 31.2; workload_mix 42.7, 48.8; workload_busy 55.1, 63.5 mW | Power recovery at 850 MHz |
 | Block power at SS | from 1.3 at most 61.0 mW, tile 6.55 mW | 67.8 mW, tile 7.40 mW | 69.8 mW | **28.53 mW, tile 2.562 mW** | workload 28.53 mW; mix 42.72 mW; **busy 55.14 mW, tile 5.891 mW** | same |
 | Four-state off and on | no unknown past the clamps, all banks issue again | PASS, fails with the clamps held open | same | same | as 1.3 | Releases |
 | Scan chains | inside one domain | 4 per tile, 11 at the top | same | same | as 1.3 | same |
