@@ -98,3 +98,29 @@ $(HANDOFF_LP_WORK)/sdc/wiq_top_%.sdc: handoff-lp-prepare flow/handoff_sdc.tcl
 	  $(HANDOFF_PNR_RUN) -log $(HANDOFF_LP_WORK)/logs/wiq_top_$*.log flow/handoff_sdc.tcl
 
 handoff-lp-sdc: $(HANDOFF_LP_SDC)
+
+# Release 1.4: both levels with spare cells in build/sp, with the 850 MHz mode files and the
+# layout settings chosen by WIQ_SETTINGS
+HANDOFF_SP_WORK ?= build/handoff_sp_work
+HANDOFF_SP_CONSTRAINTS = $(HANDOFF_SP_WORK)/repo/constraints
+HANDOFF_SP_SDC = $(foreach mode,func shift,$(HANDOFF_SP_WORK)/sdc/wiq_tile_$(mode).sdc) \
+                 $(foreach mode,func vecoff shift,$(HANDOFF_SP_WORK)/sdc/wiq_top_$(mode).sdc)
+
+.PHONY: handoff-sp-sdc
+
+$(HANDOFF_SP_WORK)/sdc/wiq_tile_%.sdc: handoff-sp-prepare flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_SP_WORK)/logs
+	WIQ_SETTINGS=sp TILE_OUT=build/sp/tile \
+	HANDOFF_LEVEL=tile HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(HANDOFF_SP_CONSTRAINTS) \
+	HANDOFF_SPEF=build/sp/signoff_tile/parasitics/SS.spef HANDOFF_SDC=$@ \
+	  $(HANDOFF_PNR_RUN) -log $(HANDOFF_SP_WORK)/logs/wiq_tile_$*.log flow/handoff_sdc.tcl
+
+$(HANDOFF_SP_WORK)/sdc/wiq_top_%.sdc: handoff-sp-prepare flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_SP_WORK)/logs
+	WIQ_SETTINGS=sp TOP_RESULTS=$(abspath build/sp/top) TILE_VIEWS=build/sp/tile/views \
+	TILE_LEF=build/sp/top/tile/wiq_tile.lef \
+	HANDOFF_LEVEL=top HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(HANDOFF_SP_CONSTRAINTS) \
+	HANDOFF_SPEF=build/sp/signoff_top/parasitics/SS.spef HANDOFF_SDC=$@ \
+	  $(HANDOFF_PNR_RUN) -log $(HANDOFF_SP_WORK)/logs/wiq_top_$*.log flow/handoff_sdc.tcl
+
+handoff-sp-sdc: $(HANDOFF_SP_SDC)
