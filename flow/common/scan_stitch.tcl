@@ -13,12 +13,40 @@ proc scan_stitch_port {block port_name} {
   return $term
 }
 
+# Position in a walk where a flop lengthens it least
+proc scan_stitch_cheapest {walk inst} {
+  lassign [scan_stitch_center $inst] x y
+  set best_cost ""
+  set best_index 0
+  for {set index 0} {$index <= [llength $walk]} {incr index} {
+    set cost 0
+    if {$index > 0} {
+      lassign [scan_stitch_center [lindex $walk [expr {$index - 1}]]] ax ay
+      incr cost [expr {abs($ax - $x) + abs($ay - $y)}]
+    }
+    if {$index < [llength $walk]} {
+      lassign [scan_stitch_center [lindex $walk $index]] bx by
+      incr cost [expr {abs($bx - $x) + abs($by - $y)}]
+    }
+    if {$index > 0 && $index < [llength $walk]} {
+      incr cost [expr {-abs($bx - $ax) - abs($by - $ay)}]
+    }
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best_cost $cost
+      set best_index $index
+    }
+  }
+  return $best_index
+}
+
 # Stitch placed scan flops into chains by location. ports lists one {scan_in scan_out}
 # pair per chain, and flops the instance names to share among them. The flops are cut
 # into stripes of equal count from west to east, one per chain, and each stripe is walked
 # in columns, down and up by turns, so that a chain ends on the edge where it began.
+# spares, a dict from a scan_in port to spare flops, adds each of those flops to that port's
+# chain where it lengthens the walk least, after the stripes are cut from the other flops.
 # Returns the chains as lists of instance names.
-proc scan_stitch {ports flops {columns 4}} {
+proc scan_stitch {ports flops {columns 4} {spares {}}} {
   set block [ord::get_db_block]
   set chain_count [llength $ports]
   if {$chain_count == 0 || [llength $flops] < $chain_count} {
@@ -71,6 +99,23 @@ proc scan_stitch {ports flops {columns 4}} {
       lappend walk {*}[lmap item $part { lindex $item 0 }]
     }
     lset chains [lindex $order $stripe] $walk
+  }
+
+  # Add the spare flops, each where it lengthens its chain least
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set in_name [lindex $ports $chain 0]
+    if {![dict exists $spares $in_name]} {
+      continue
+    }
+    set walk [lindex $chains $chain]
+    foreach name [dict get $spares $in_name] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst findITerm SI] eq "NULL" || ![$inst isPlaced]} {
+        error "scan_stitch: spare $name is not a placed scan flop"
+      }
+      set walk [linsert $walk [scan_stitch_cheapest $walk $inst] $inst]
+    }
+    lset chains $chain $walk
   }
 
   # Connect each chain from its scan_in port through SI and QN to its scan_out port

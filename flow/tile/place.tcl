@@ -42,6 +42,12 @@ global_placement -timing_driven -density [expr {[utilization] + $place_density_m
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 
+# Spare groups on the sites of their table, placed fixed, for a release that carries them
+if {$spare_table ne ""} {
+  source flow/common/spares.tcl
+  spares_insert $spare_table $spare_vt $scan_enable
+}
+
 # Legalize
 detailed_placement -max_displacement $detail_max_displacement
 check_placement

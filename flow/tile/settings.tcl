@@ -82,6 +82,9 @@ set output_band_depth 2.16
 set output_band_ports {iss_* rpt_*}
 set output_band_cells {u_readout.iss_* u_select.grant_valid_q* u_select.grant_group_q*}
 set detail_max_displacement 20
+# A release with spare cells names its table of sites, which flow/common/spares.tcl reads
+set spare_table ""
+set spare_vt _ASAP7_75t_L
 
 # Repair
 set setup_margin 0.0
@@ -112,6 +115,8 @@ set hold_margin 10
 set vt_recovery_margin ""
 # With a margin set, cells whose paths keep that much setup slack are downsized first.
 set power_recovery_margin ""
+# With this set, recovery leaves the scan enable tree alone.
+set recovery_holds_scan_enable 0
 
 # Detailed route
 # Detailed routing starts only while setup on the global routes misses by less than this, in ps.

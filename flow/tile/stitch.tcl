@@ -4,14 +4,22 @@ source flow/tile/common.tcl
 source flow/common/scan_stitch.tcl
 load_stage 2_place ss $sdc_func
 
-# Stitch every scan flop
+# Stitch every scan flop. Spare flops join the chains that their table gives, after the
+# stripes are cut from the others.
+set spares [dict create]
+if {$spare_table ne ""} {
+  source flow/common/spares.tcl
+  dict for {chain names} [spares_flops $spare_table] {
+    dict set spares "scan_in\[$chain\]" $names
+  }
+}
 set flops {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
     lappend flops [$inst getName]
   }
 }
-scan_stitch $scan_chains $flops
+scan_stitch $scan_chains $flops 4 $spares
 
 # Place clock, reset and scan ports again, now that the chains give the scan ports their loads.
 # Pins taken from an earlier release stay where they are.

@@ -106,6 +106,9 @@ set place_route_target 0.85
 set age_bits_south 70
 set band_repeater BUFx4f_ASAP7_75t_L
 set port_buffer BUFx4f_ASAP7_75t_L
+# A release with spare cells names its table of sites, which flow/common/spares.tcl reads
+set spare_table ""
+set spare_vt _ASAP7_75t_L
 
 # Global route
 set signal_layers M2-M7
@@ -146,6 +149,8 @@ set eco_hold_margin 15
 set vt_recovery_margin ""
 # With a margin set, cells whose paths keep that much setup slack are downsized first.
 set power_recovery_margin ""
+# With this set, recovery leaves the scan enable tree alone.
+set recovery_holds_scan_enable 0
 
 # Final
 # The feed points stand for the bumps' pads in the drop estimate. M8 and M9 take the extraction

@@ -31,7 +31,19 @@ if {$setup >= $setup_margin && $hold >= $eco_hold_margin && $slews == 0 && $load
 
   # Downsize where setup keeps the recovery margin
   if {$recover_power} {
+    # Hold the scan enable's tree where the release asks. Its nets are constant under case
+    # analysis, so recovery sees no slew on them and can downsize their drivers past the limit.
+    set held {}
+    if {$recovery_holds_scan_enable} {
+      source [file join $repo flow common scan_enable.tcl]
+      set held [scan_enable_tree scan_en]
+      set_dont_touch [get_cells $held]
+      puts "eco: [llength $held] cells of the scan enable tree held"
+    }
     repair_timing -recover_power 100 -setup_margin $power_recovery_margin -hold_margin $eco_hold_margin
+    if {[llength $held]} {
+      unset_dont_touch [get_cells $held]
+    }
     puts [format "eco: power recovered down to %.1f ps of setup, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
   }
   detailed_placement -max_displacement $detail_max_displacement

@@ -288,6 +288,18 @@ global_placement -timing_driven -routability_driven -density $place_density \
   -routability_target_rc_metric $place_route_target {*}$place_options -incremental
 estimate_parasitics -placement
 
+# Spare groups on the sites of their table, placed fixed, for a release that carries them. The
+# sites are taken from the registers of the placement kept here, which the registers then leave
+# only to be legalized. The spare flops are spliced into the stitched chains.
+if {$spare_table ne ""} {
+  write_def [file join $results 4_place_global.def]
+  source [file join $repo flow common spares.tcl]
+  spares_insert $spare_table $spare_vt scan_en
+  dict for {chain names} [spares_flops $spare_table] {
+    spares_splice "scan_in\[$chain\]" "scan_out\[$chain\]" $names
+  }
+}
+
 # Repair with scan_en free for a while, so that it gets a buffer tree. Under its case analysis
 # the repair would leave it driving every scan flop from the port.
 unset_case_analysis [get_ports scan_en]
