@@ -67,12 +67,13 @@ check-layout: build/tile/3_stitched.def
 SIGNOFF_FLAGS ?=
 
 # Every configuration in signoff/: release 1.0, ECO 1 with its bench on the RTL of release 1.0,
-# the 900 MHz grade, release 1.3 and its busy runs of release 1.3.1, each followed by the project's
-# own checks
-signoff: signoff-1.0 signoff-eco eco1-bench-release grade-signoff lp-signoff lp131-signoff
+# the 900 MHz grade, release 1.3 and its busy runs of release 1.3.1, and release 1.4, each followed
+# by the project's own checks
+signoff: signoff-1.0 signoff-eco eco1-bench-release grade-signoff lp-signoff lp131-signoff sp-signoff
 	$(MAKE) grade-checks
 	$(MAKE) lp-checks
 	$(MAKE) lp131-checks
+	$(MAKE) sp-checks
 
 signoff-1.0: signoff-tile signoff-top signoff-typical
 	$(MAKE) final-checks
@@ -114,7 +115,17 @@ release-1.3.1:
 	$(MAKE) handoff-lp131
 	$(MAKE) release-defs-check
 
-release: release-1.3.1
+# Release 1.4: both levels laid out again with spare cells, with the release bars, from a clean
+# clone: the four sign-off runs and their TT power and drop, every own check of releases 1.3 and
+# 1.3.1 on the new layouts, the spare checks, the hand-off, and then the layouts of releases 1.0
+# to 1.3 rebuilt to their digests
+release-1.4:
+	$(MAKE) -j2 sp-signoff SIGNOFF_FLAGS=--release
+	$(MAKE) sp-checks
+	$(MAKE) handoff-sp
+	$(MAKE) release-defs-check
+
+release: release-1.4
 
 # Releases 1.0 to 1.3 must rebuild to the final DEFs of their release runs
 # The grade's top is placed on the grade tile's abstract, views and GDS, so the tile is built in
@@ -783,6 +794,151 @@ lp131-busy-check-bad:
 	$(BUSY_CHECK) --log $(LP_WAITING)/workload.log --case workload --expect gated
 	$(BUSY_CHECK) --log $(LP_WAITING)/workload_busy.log --self-test $(LP_WAITING)/self_test
 
+# Spare cells for metal-only changes (release 1.4)
+# Release 1.3's netlists laid out again at both levels with spare groups on the sites of a table
+# for each level. Its settings carry the suffix _sp and take those of release 1.3 first, and its
+# results go to build/sp.
+SP := build/sp
+SP_LAYOUT = WIQ_SETTINGS=sp TILE_DIR=$(SP)/tile TILE_NETLIST=$(LP_SYNTH)/wiq_tile/synth.v \
+  TILE_PICTURE=runs/wiq_tile_sp.png TOP_DIR=$(SP)/top TOP_NETLIST=$(ECO1_SYNTH)/synth.v \
+  TILE_GDS=$(SP)/tile/wiq_tile.gds TOP_PICTURE=runs/wiq_top_sp_placed.png TOP_ROUTED_PICTURE=runs/wiq_top_sp.png \
+  TILE_GRADE_FILES="flow/tile/settings_sp.tcl flow/tile/settings_lp.tcl flow/tile/spares.csv flow/common/spares.tcl \
+    flow/common/scan_enable.tcl \
+    flow/tile/pins_release_1.1.csv flow/common/pin_table.tcl flow/common/vt_recovery.tcl" \
+  TOP_GRADE_FILES="flow/top/settings_sp.tcl flow/top/settings_lp.tcl flow/top/spares.csv flow/common/spares.tcl \
+    flow/common/scan_enable.tcl \
+    flow/top/pins_release_1.1.csv flow/common/pin_table.tcl flow/common/vt_recovery.tcl"
+
+.PHONY: sp-tile sp-tile-placed sp-top sp-top-placed
+
+sp-tile-placed: lp-synth-tile
+	$(MAKE) $(SP)/tile/3_stitched.def $(SP_LAYOUT)
+
+sp-tile: lp-synth-tile
+	$(MAKE) tile-final tile-gds tile-views $(SP_LAYOUT)
+
+sp-top-placed: lp-synth-top sp-tile
+	$(MAKE) $(SP)/top/4_place.def $(SP_LAYOUT)
+
+sp-top: lp-synth-top sp-tile
+	$(MAKE) top-final top-gds top-views $(SP_LAYOUT)
+
+# Sign off each level of release 1.4 on workload and on workload_busy, on vectors made at 1176 ps
+SP_TILE := $(SP)/signoff_tile
+SP_TOP := $(SP)/signoff_top
+SP_TILE_BUSY := $(SP)/signoff_tile_busy
+SP_TOP_BUSY := $(SP)/signoff_top_busy
+
+.PHONY: sp-signoff sp-signoff-tile sp-signoff-top sp-signoff-busy-tile sp-signoff-busy-top sp-signoff-typical
+
+sp-signoff-tile: sp-tile lp-src
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_tile_sp.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(SP_TILE)
+
+sp-signoff-top: sp-top sp-signoff-tile
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_sp.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(SP_TOP)
+
+sp-signoff-busy-tile: sp-tile lp-src
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_tile_sp_busy.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(SP_TILE_BUSY)
+
+sp-signoff-busy-top: sp-top sp-signoff-busy-tile
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_sp_busy.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(SP_TOP_BUSY)
+
+# Power and drop again at TT for the record, each top with its tile's own typical run
+sp-signoff-typical: sp-signoff-top sp-signoff-busy-top
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_tile_sp.toml $(TYPICAL_TILE) --out $(SP_TILE)_tt
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_sp.toml $(TYPICAL) \
+	  -D tile_report=$(SP_TILE)_tt/report.json --out $(SP_TOP)_tt
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_tile_sp_busy.toml $(TYPICAL_TILE) --out $(SP_TILE_BUSY)_tt
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_sp_busy.toml $(TYPICAL) \
+	  -D tile_report=$(SP_TILE_BUSY)_tt/report.json --out $(SP_TOP_BUSY)_tt
+
+sp-signoff: sp-signoff-tile sp-signoff-top sp-signoff-busy-tile sp-signoff-busy-top sp-signoff-typical
+
+# Run the own checks of releases 1.3 and 1.3.1 on the layouts of release 1.4. Checks of the RTL,
+# the cases and the generator run as they do for release 1.3.1.
+SP_CHECKS = TILE_SIGNOFF=$(SP_TILE) TOP_SIGNOFF=$(SP_TOP) \
+  METRICS_DIR=$(SP)/metrics METRICS_TILE_START=$(SP)/tile/1_floorplan.def METRICS_TILE_LEF=$(SP)/tile/views/wiq_tile.lef \
+  CELLS_TILE=$(SP_TILE)/layout/final.def CELLS_TILE_SYNTH=$(LP_SYNTH)/wiq_tile/synth.v \
+  CELLS_TILE_LEF=$(SP)/tile/views/wiq_tile.lef CELLS_TOP=$(SP_TOP)/layout/final.def \
+  CELLS_TOP_SYNTH=$(ECO1_SYNTH)/synth.v DROP_TOP=$(SP_TOP_BUSY) DROP_TOP_TT=$(SP_TOP_BUSY)_tt \
+  DROP_TILE=$(SP_TILE_BUSY) DROP_TILE_TT=$(SP_TILE_BUSY)_tt \
+  UPF_NETLIST=$(SP)/top/10_final.v UPF_DEF=$(SP)/top/10_final.def UPF_TILE_LEF=$(SP)/tile/views/wiq_tile.lef \
+  BENCH_BINARY=$(SP_TOP)/bench/obj/bench ISOBUSY_LOG=$(SP)/isobusy.log \
+  GATE_DIR=$(SP)/gatesim GATE_TILE_NETLIST=$(SP)/tile/9_final.v GATE_TILE_LEF=$(SP)/tile/views/wiq_tile.lef \
+  GATE_TOP_DB=$(SP)/top/10_final.odb POWER_TILE=$(SP_TILE) POWER_TOP=$(SP_TOP) \
+  POWER_TILE_LEF=$(SP)/top/tile/wiq_tile.lef POWER_OUT=$(SP)/power_classes \
+  DROP_SCALED_BAD=$(SP)/drop_scaled_bad DROP_MEASURED_BAD=$(SP)/drop_measured_bad CLOCK_CORNERS="ss tt ff"
+
+.PHONY: sp-checks sp-layout-check sp-pin-order-check sp-power-classes sp-equiv-placed sp-tile-equiv sp-insertion lp-insertion
+
+sp-checks:
+	bash scripts/with_vectors.sh 1176 $(MAKE) -k metrics cells drop drop-scaled-bad drop-measured-bad upf-check \
+	  upf-check-bad bench-isobusy gate gate-offon-bad lp-gating-bad lp-gated-share lp-proof lp-proof-bad lp-equiv-tile \
+	  sp-equiv-placed sp-tile-equiv sp-layout-check sp-pin-order-check sp-power-classes lp131-share lp131-busy-check \
+	  lp131-busy-check-bad lp131-slice-off vectors-1176-check vectors-key-check sp-spare-check-tile sp-spare-check-top \
+	  sp-spare-check-bad sp-insertion $(SP_CHECKS)
+
+# Prove the placed and routed tile netlists, spares and all, against the gated RTL
+sp-equiv-placed: $(LP_SYNTH)/wiq_tile/synth.v | $(LP_SRC)/.applied
+	$(LP_EQ_RUN) $(SP)/tile/3_stitched.v $(LP_SYNTH)/wiq_tile/stages $(LP_SRC)/rtl $(LP_EQ)/sp_placed
+
+sp-tile-equiv: $(LP_SYNTH)/wiq_tile/synth.v | $(LP_SRC)/.applied
+	$(LP_EQ_RUN) $(SP)/tile/8_eco.v $(LP_SYNTH)/wiq_tile/stages $(LP_SRC)/rtl $(LP_EQ)/sp_routed
+
+# Hold both final layouts to the floorplan, pin and scan targets
+sp-layout-check:
+	$(PYTHON) flow/check_layout.py $(SP)/tile/9_final.def
+	TILE_LEF=$(SP)/top/tile/wiq_tile.lef $(PYTHON) flow/check_layout.py $(SP)/top/10_final.def \
+	  --level top --settings flow/top/config.tcl --limits signoff/wiq_top.limits.toml
+
+# The final top of release 1.4 must give the committed pin order
+sp-pin-order-check:
+	$(PYTHON) flow/top/pin_order.py $(SP)/top/10_final.def -o $(SP)/pin_order.rst
+	cmp doc/pin_order.rst $(SP)/pin_order.rst
+	@echo "sp-pin-order-check: the final top of release 1.4 gives doc/pin_order.rst unchanged"
+
+# Split the power of both levels by class, on workload and on workload_busy, at SS and TT
+sp-power-classes:
+	$(MAKE) power-classes power-classes-bad $(SP_CHECKS)
+	$(MAKE) power-classes $(SP_CHECKS) POWER_TILE=$(SP_TILE)_tt POWER_TOP=$(SP_TOP)_tt POWER_OUT=$(SP)/power_classes/tt
+	$(MAKE) power-classes $(SP_CHECKS) POWER_TILE=$(SP_TILE_BUSY) POWER_TOP=$(SP_TOP_BUSY) \
+	  POWER_OUT=$(SP)/power_classes_busy
+	$(MAKE) power-classes $(SP_CHECKS) POWER_TILE=$(SP_TILE_BUSY)_tt POWER_TOP=$(SP_TOP_BUSY)_tt \
+	  POWER_OUT=$(SP)/power_classes_busy/tt
+
+# Insertion delay of both levels at SS, TT and FF beside release 1.3's, as its sign-off runs gave it
+# (eco/release_1.3_insertion.json, written by make lp-insertion)
+sp-insertion:
+	$(MAKE) metrics-clock $(SP_CHECKS)
+	$(PYTHON) scripts/metrics/insertion.py --reference-json eco/release_1.3_insertion.json \
+	  --run $(SP)/metrics/signoff/clock --json $(SP)/insertion.json
+
+lp-insertion:
+	$(MAKE) metrics-clock $(LP_CHECKS)
+	$(PYTHON) scripts/metrics/insertion.py --run $(LP)/metrics/signoff/clock --write-reference eco/release_1.3_insertion.json
+
+# Hand-off of release 1.4, checked and collected as that of release 1.3
+HANDOFF_SP_DIR ?= build/handoff_sp
+
+.PHONY: handoff-sp handoff-sp-prepare
+
+handoff-sp-prepare:
+	$(PYTHON) scripts/handoff.py prepare --release 1.4 --commit $(HANDOFF_COMMIT) --work $(HANDOFF_SP_WORK)
+
+handoff-sp: handoff-sp-sdc
+	$(PYTHON) scripts/handoff.py collect --release 1.4 --work $(HANDOFF_SP_WORK) --folder $(HANDOFF_SP_DIR)
+	$(MAKE) handoff-shift-check HANDOFF_CHECK_DIR=$(HANDOFF_SP_DIR)
+
+# Pictures of both levels with the spares marked
+.PHONY: sp-pictures
+
+sp-pictures:
+	PICTURE_MARK='spare_*' $(MAKE) tile-picture top-route-picture $(SP_LAYOUT)
+
 # Sign off the ECO top beside the tile of release 1.0, run power and drop again at TT, and run
 # the project's own checks on the ECO layout
 ECO1_SIGNOFF := build/signoff_eco1
@@ -823,6 +979,55 @@ eco1-checks:
 eco1-layout-check:
 	$(PYTHON) flow/check_layout.py $(ECO1_TOP)/10_final.def --level top --settings flow/top/config.tcl \
 	  --limits signoff/wiq_top.limits.toml --regions $(ECO1_TOP)/9_eco_regions.rpt
+
+# Checks of the spare groups (release 1.4)
+# Each check reads the table of its level and fails on a missing, misplaced, misconnected or
+# moved spare cell, and on a register out of reach of every group of its clock.
+SPARE_CHECK = $(PYTHON) scripts/spare_check.py
+SPARE_TILE = --level tile --table flow/tile/spares.csv --placed $(SP)/tile/3_stitched.def
+SPARE_TOP = --level top --table flow/top/spares.csv --placed $(SP)/top/4_place.def \
+  --final $(SP)/top/10_final.def --block-lef $(SP)/top/tile/wiq_tile.lef
+
+.PHONY: sp-spare-check-tile-placed sp-spare-check-tile sp-spare-check-top sp-spare-check-bad
+
+# Check the placed tile alone, as continuous integration does
+sp-spare-check-tile-placed:
+	$(SPARE_CHECK) $(SPARE_TILE)
+
+# Check the tile as placed and as finished
+sp-spare-check-tile:
+	$(SPARE_CHECK) $(SPARE_TILE) --final $(SP)/tile/9_final.def
+
+# Check the top, and record each group's distance from the credit hold register
+sp-spare-check-top:
+	$(SPARE_CHECK) $(SPARE_TOP) --near 'u_group_alloc.cred_hold_q$$_SDFF_PP1_' --json $(SP)/spare_check_top.json
+
+# See the check fail on edited copies of each level's DEFs and pass on the DEFs themselves
+sp-spare-check-bad:
+	$(SPARE_CHECK) $(SPARE_TILE) --final $(SP)/tile/9_final.def --self-test $(SP)/spare_check_bad/tile
+	$(SPARE_CHECK) $(SPARE_TOP) --near 'u_group_alloc.cred_hold_q$$_SDFF_PP1_' --self-test $(SP)/spare_check_bad/top
+
+# Power of the spare groups (release 1.4)
+# Split each level's power change from release 1.3 into the spares' own power, their share of the
+# clock trees and the rest, on workload and on workload_busy; the top adds its tiles' change. The
+# split reads release 1.3's sign-off runs beside release 1.4's, so it runs for the record after
+# make lp-signoff lp131-signoff sp-signoff, and not in a release run.
+SPARE_POWER = $(PYTHON) scripts/metrics/spare_power.py
+SPARE_POWER_TILE = --level tile --run $(SP)/signoff_tile --reference $(LP)/signoff_tile
+SPARE_POWER_TOP = --level top --run $(SP)/signoff_top --reference $(LP)/signoff_top
+
+.PHONY: sp-spare-power sp-spare-power-bad
+
+sp-spare-power:
+	$(SPARE_POWER) $(SPARE_POWER_TILE) --json $(SP)/spare_power/tile.json
+	$(SPARE_POWER) $(SPARE_POWER_TOP) --json $(SP)/spare_power/top.json
+	$(SPARE_POWER) --level tile --run $(SP_TILE_BUSY) --reference $(LP131_TILE) --json $(SP)/spare_power/tile_busy.json
+	$(SPARE_POWER) --level top --run $(SP_TOP_BUSY) --reference $(LP131_TOP) --json $(SP)/spare_power/top_busy.json
+
+# See the split fail on bad copies of each level's run and pass on the runs themselves
+sp-spare-power-bad:
+	$(SPARE_POWER) $(SPARE_POWER_TILE) --self-test $(SP)/spare_power/bad/tile
+	$(SPARE_POWER) $(SPARE_POWER_TOP) --self-test $(SP)/spare_power/bad/top
 
 # Continuous integration
 ci:

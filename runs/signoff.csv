@@ -54,6 +54,34 @@ wiq_tile-lp-busy,setup_slack_ns,0.034243
 wiq_tile-lp-busy,synth_cells,18888
 wiq_tile-lp-busy,timed_endpoints,8900
 wiq_tile-lp-busy,wire_length_um,174493
+wiq_tile-sp,bench_issue_rate,8
+wiq_tile-sp,bench_live_groups,16
+wiq_tile-sp,cell_area_um2,3076.93
+wiq_tile-sp,core_area_um2,5212.52
+wiq_tile-sp,die_area_um2,5212.52
+wiq_tile-sp,excepted_endpoints,0
+wiq_tile-sp,exceptions,4
+wiq_tile-sp,hold_slack_ns,0.011718
+wiq_tile-sp,period_ns,1.176
+wiq_tile-sp,power_mw,2.64608
+wiq_tile-sp,setup_slack_ns,0.030348
+wiq_tile-sp,synth_cells,18888
+wiq_tile-sp,timed_endpoints,8964
+wiq_tile-sp,wire_length_um,174443
+wiq_tile-sp-busy,bench_issue_rate,8
+wiq_tile-sp-busy,bench_live_groups,16
+wiq_tile-sp-busy,cell_area_um2,3076.93
+wiq_tile-sp-busy,core_area_um2,5212.52
+wiq_tile-sp-busy,die_area_um2,5212.52
+wiq_tile-sp-busy,excepted_endpoints,0
+wiq_tile-sp-busy,exceptions,4
+wiq_tile-sp-busy,hold_slack_ns,0.011718
+wiq_tile-sp-busy,period_ns,1.176
+wiq_tile-sp-busy,power_mw,5.94441
+wiq_tile-sp-busy,setup_slack_ns,0.030348
+wiq_tile-sp-busy,synth_cells,18888
+wiq_tile-sp-busy,timed_endpoints,8964
+wiq_tile-sp-busy,wire_length_um,174443
 wiq_top,bench_issue_rate,8
 wiq_top,cell_area_um2,2445.49
 wiq_top,core_area_um2,30618.5
@@ -128,3 +156,33 @@ wiq_top-lp-busy,setup_slack_ns,0.041115
 wiq_top-lp-busy,synth_cells,9882
 wiq_top-lp-busy,timed_endpoints,16549
 wiq_top-lp-busy,wire_length_um,311544
+wiq_top-sp,bench_issue_rate,8
+wiq_top-sp,bench_live_groups,16
+wiq_top-sp,cell_area_um2,2487.97
+wiq_top-sp,core_area_um2,30618.5
+wiq_top-sp,die_area_um2,54452.2
+wiq_top-sp,excepted_endpoints,2926
+wiq_top-sp,exceptions,19
+wiq_top-sp,hold_slack_ns,0.015962
+wiq_top-sp,max_delays_ns,15.176
+wiq_top-sp,period_ns,1.176
+wiq_top-sp,power_mw,29.2185
+wiq_top-sp,setup_slack_ns,0.039511
+wiq_top-sp,synth_cells,9882
+wiq_top-sp,timed_endpoints,16633
+wiq_top-sp,wire_length_um,314369
+wiq_top-sp-busy,bench_issue_rate,8
+wiq_top-sp-busy,bench_live_groups,16
+wiq_top-sp-busy,cell_area_um2,2487.97
+wiq_top-sp-busy,core_area_um2,30618.5
+wiq_top-sp-busy,die_area_um2,54452.2
+wiq_top-sp-busy,excepted_endpoints,2926
+wiq_top-sp-busy,exceptions,19
+wiq_top-sp-busy,hold_slack_ns,0.015962
+wiq_top-sp-busy,max_delays_ns,15.176
+wiq_top-sp-busy,period_ns,1.176
+wiq_top-sp-busy,power_mw,55.5839
+wiq_top-sp-busy,setup_slack_ns,0.039511
+wiq_top-sp-busy,synth_cells,9882
+wiq_top-sp-busy,timed_endpoints,16633
+wiq_top-sp-busy,wire_length_um,314369

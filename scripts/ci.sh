@@ -87,6 +87,8 @@ layout_lane() {
   # The gated tile is not laid out here, so the top's check has no views of it and leaves the
   # paths through the tiles to sign-off
   step lp-top-early signoff run signoff/wiq_top_lp.toml -j 8 --early build/eco1/synth/wiq_top/synth.v --out build/ci/lp_top_early
+  step sp-tile-placement make sp-tile-placed
+  step sp-spare-check make sp-spare-check-tile-placed
 }
 
 testbench_lane &
@@ -98,7 +100,7 @@ wait $layout_pid
 
 # Count the steps of every lane
 # A lane that stopped short leaves steps unrecorded, so the step count must match too.
-expected=38
+expected=40
 passed=$(cat build/ci/*.result | grep -c '^pass ')
 failed=$(cat build/ci/*.result | grep -c '^fail ')
 failures=$(cat build/ci/*.result | awk '$1 == "fail" { printf " %s", $2 }')

@@ -113,6 +113,12 @@ LP_TILE = Level("wiq_tile", "wiq_tile-lp", "1.3", ("func", "shift"), Path("build
 LP_TOP = Level("wiq_top", "wiq_top-lp", "1.3", ("func", "vecoff", "shift"), Path("build/lp/signoff_top"),
                Path("build/lp/top/10_final.def"), Path("build/lp/top/wiq_top.gds"),
                Path("build/lp/top/views/wiq_top.lef"), Path("build/lp/top/views"))
+SP_TILE = Level("wiq_tile", "wiq_tile-sp", "1.4", ("func", "shift"), Path("build/sp/signoff_tile"),
+                Path("build/sp/tile/9_final.def"), Path("build/sp/tile/wiq_tile.gds"),
+                Path("build/sp/top/tile/wiq_tile.lef"), Path("build/sp/tile/views"))
+SP_TOP = Level("wiq_top", "wiq_top-sp", "1.4", ("func", "vecoff", "shift"), Path("build/sp/signoff_top"),
+               Path("build/sp/top/10_final.def"), Path("build/sp/top/wiq_top.gds"),
+               Path("build/sp/top/views/wiq_top.lef"), Path("build/sp/top/views"))
 
 # Releases after 1.0 are signed off on patched copies of the sources, so each copy is held to the
 # sign-off record as it stands, like a layout.
@@ -141,6 +147,16 @@ RELEASES = {
                      notes=(("doc/integration.rst", "Integration notes, with the power of each workload"),),
                      signoffs=(("wiq_tile-lp-busy", Path("build/lp/signoff_tile_busy")),
                                ("wiq_top-lp-busy", Path("build/lp/signoff_top_busy")))),
+    "1.4": Release("1.4", (SP_TILE, SP_TOP), Path("build/handoff_sp"), Path("build/handoff_sp_work"),
+                   "release 1.4 must keep the pin order of release 1.0", copies=(Path("build/lp/src"),),
+                   summary=("Release 1.4 is release 1.3 laid out again at both levels with groups of spare cells",
+                            "in the base layers for metal-only changes. Ports, pin order, outlines, bump map,",
+                            "grid and UPF are those of release 1.3, and the scan chains are longer by the spare",
+                            "flops, with the same count and inversion. The integration notes give the chain",
+                            "lengths, the insertion delays and the power of each workload."),
+                   notes=(("doc/integration.rst", "Integration notes, with the chains, insertion delays and power"),),
+                   signoffs=(("wiq_tile-sp-busy", Path("build/sp/signoff_tile_busy")),
+                             ("wiq_top-sp-busy", Path("build/sp/signoff_top_busy")))),
 }
 
 
