@@ -118,12 +118,18 @@ release-1.3.1:
 # Release 1.4: both levels laid out again with spare cells, with the release bars, from a clean
 # clone: the four sign-off runs and their TT power and drop, every own check of releases 1.3 and
 # 1.3.1 on the new layouts, the spare checks, the hand-off, and then the layouts of releases 1.0
-# to 1.3 rebuilt to their digests
+# to 1.3 rebuilt to their digests. A failing own check does not stop the hand-off and the rebuilds:
+# its status is kept in build/sp/checks.status, the recipe goes on, and the target then fails.
 release-1.4:
 	$(MAKE) -j2 sp-signoff SIGNOFF_FLAGS=--release
-	$(MAKE) sp-checks
+	mkdir -p $(SP)
+	$(MAKE) sp-checks; echo $$? > $(SP)/checks.status
 	$(MAKE) handoff-sp
 	$(MAKE) release-defs-check
+	@if [ "$$(cat $(SP)/checks.status)" != 0 ]; then \
+	  echo "release-1.4: FAIL, make sp-checks exited $$(cat $(SP)/checks.status); its log names each failing check"; \
+	  exit 1; fi
+	@echo "release-1.4: PASS, every own check passed"
 
 release: release-1.4
 
@@ -933,11 +939,13 @@ handoff-sp: handoff-sp-sdc
 	$(PYTHON) scripts/handoff.py collect --release 1.4 --work $(HANDOFF_SP_WORK) --folder $(HANDOFF_SP_DIR)
 	$(MAKE) handoff-shift-check HANDOFF_CHECK_DIR=$(HANDOFF_SP_DIR)
 
-# Pictures of both levels with the spares marked
+# Pictures of both final layouts with the spares marked
 .PHONY: sp-pictures
 
 sp-pictures:
-	PICTURE_MARK='spare_*' $(MAKE) tile-picture top-route-picture $(SP_LAYOUT)
+	$(PYTHON) scripts/spare_picture.py $(SP)/tile/9_final.def runs/wiq_tile_sp_spares.png
+	$(PYTHON) scripts/spare_picture.py $(SP)/top/10_final.def runs/wiq_top_sp_spares.png \
+	  --block-lef $(SP)/top/tile/wiq_tile.lef --width 2000
 
 # Sign off the ECO top beside the tile of release 1.0, run power and drop again at TT, and run
 # the project's own checks on the ECO layout

@@ -8,10 +8,5 @@ foreach lef $cell_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-# Mark the cells that a release names, such as its spares
-if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
-  select -type Inst -name $::env(PICTURE_MARK) -highlight 0
-}
-
 # Leave the supply nets out, so that the cells show
 save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

@@ -25,12 +25,6 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-# Mark the cells that a release names, such as its spares
-set mark [setting PICTURE_MARK ""]
-if {$mark ne ""} {
-  select -type Inst -name $mark -highlight 0
-}
-
 set resolution [setting PICTURE_RESOLUTION 0.1]
 save_image -resolution $resolution $image
 puts "wrote $image"
