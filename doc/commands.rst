@@ -10,7 +10,7 @@ signed off.
 Releases
 --------
 
-``make release`` builds the release in force, release 1.3.1. Each earlier
+``make release`` builds the release in force, release 1.4. Each earlier
 release keeps its own recipe, which you run from a clean clone of its
 commit.
 
@@ -21,7 +21,14 @@ commit.
    * - Command
      - What it does
    * - ``make release``
-     - release 1.3.1, the same as ``make release-1.3.1``
+     - release 1.4, the same as ``make release-1.4``
+   * - ``make release-1.4``
+     - release 1.4 from a clean clone: both levels with spares from RTL to
+       GDS, the sign-off runs of ``wiq_tile-sp``, ``wiq_top-sp``,
+       ``wiq_tile-sp-busy`` and ``wiq_top-sp-busy`` with the release bars,
+       power and drop at TT, ``make sp-checks``, ``make handoff-sp`` and
+       ``make release-defs-check``; it goes on past a failing own check and
+       then exits non-zero
    * - ``make release-1.3.1``
      - release 1.3.1 from a clean clone: release 1.3's layouts, the sign-off
        runs of ``wiq_tile-lp``, ``wiq_top-lp``, ``wiq_tile-lp-busy`` and
@@ -53,6 +60,46 @@ commit.
      - every sign-off configuration in ``signoff/``
    * - ``make signoff-eco``
      - the same without the release bars and the hand-off
+
+Release 1.4
+-----------
+
+Release 1.4 lays out both levels again with spare cells in ``build/sp``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make sp-tile``, ``make sp-top``
+     - the tile and the top of release 1.4 from RTL to GDS and views
+   * - ``make sp-signoff``
+     - the four sign-off runs of release 1.4 at SS, and power and drop again
+       at TT
+   * - ``make sp-checks``
+     - every own check of releases 1.3 and 1.3.1 on release 1.4's layouts,
+       the equivalence of the placed and routed tile, the layout and pin
+       order checks, the spare checks and the insertion delays
+   * - ``make sp-spare-check-tile``, ``make sp-spare-check-top``
+     - the spare check of each level's placed and final DEF against
+       ``flow/tile/spares.csv`` and ``flow/top/spares.csv``
+   * - ``make sp-spare-check-tile-placed``
+     - the same on the placed tile alone, as CI runs it
+   * - ``make sp-spare-check-bad``
+     - the spare check on edited copies of both levels, each of which must
+       fail for its own fault
+   * - ``make sp-insertion``
+     - insertion delays at SS, TT and FF against release 1.3's
+       (``eco/release_1.3_insertion.json``)
+   * - ``make sp-spare-power``, ``make sp-spare-power-bad``
+     - the power change from release 1.3 split into the spares' own power,
+       their tree share and the rest; needs release 1.3's sign-off runs
+       beside release 1.4's
+   * - ``make sp-pictures``
+     - both final layouts with the spares marked, into ``runs/``
+   * - ``make handoff-sp``
+     - the hand-off views of release 1.4 with a manifest
 
 Release 1.3.1
 -------------

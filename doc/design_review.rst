@@ -457,3 +457,68 @@ names the test or run that shows each fix.
      - The drop check (``make drop`` in ``make lp131-checks``) at SS and TT
        on the busy runs, measured per rail, with the per-tile sums and the
        bump-to-cell bound.
+
+Review of the spare cells
+-------------------------
+
+Release 1.4 lays out release 1.3 again at both levels with groups of spare
+cells for metal-only changes. This section holds the findings on the
+specification's section "Spare cells for metal-only changes", taken against
+the top's placed logic, stitching, the clock tree, hold in shift, the spare
+check on a clean layout and the power goals. The plan was fixed as stated below, and the last column names the
+test or run that shows each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - S1
+     - The top's own logic also fills the south row's channels, and sites
+       fixed before placement know no register position, so the rule that
+       every top register lies within 35 um of a group of its clock would
+       fail.
+     - serious
+     - Sites from placed registers of the same netlist, checked on release
+       1.4's placed and final top. In release 1.4 they are taken from the
+       top's last global placement, which the spares do not change, and the
+       search keeps a group within 8 um of ``cred_hold_q``.
+     - The spare check's distance item on both DEFs of each level (record
+       "Spare cells of release 1.4"). The tile passes at 17.74 um. At the
+       top every ``clk`` register passes, ``cred_hold_q`` lies 8.51 um from
+       group ``mid1a``, and five ``reg_clk`` registers stay at up to
+       37.50 um, an open item (record "Known weaknesses").
+   * - S2
+     - Spare flops made dont_touch cannot be connected, so stitching, the
+       tree builder and hold repair stop at them, and a check that every
+       spare input is tied fails on their live pins.
+     - serious
+     - Only the gates, ties and tie nets are dont_touch. The flops are
+       placed fixed but stay free for stitching, the tree and hold buffers,
+       and the check works pin by pin.
+     - The spare check on the placed and final DEFs of both levels and its
+       self-test of 24 edited copies each, hold at FF in mode shift in all
+       four sign-off runs, and ``make gate`` through every chain.
+   * - S3
+     - Goals of release 1.3 plus 2% leave too little for the spares' own
+       cost and the spread of laying the same netlist out again.
+     - serious
+     - Goals at release 1.3's figures plus 4%: 2.665 and 29.67 mW on
+       ``workload``, 6.127 and 57.35 mW on ``workload_busy``, at SS, with
+       the power record split into the spares' own power and the rest.
+     - The power goals of the four configurations (2.646, 29.219, 5.944
+       and 55.584 mW) and ``make sp-spare-power``.
+   * - S4
+     - The plan's utilization and chain figures were wrong, and the ASAP7
+       scan flop has only QN, so an odd number of spares on a chain would
+       turn its inversion over.
+     - minor
+     - The tile's chains take 8 spare flops each (556, 555, 555, 555), the
+       top's ``clk`` spares split 14 and 12 (703, 702), and chain 10 takes
+       2 (51).
+     - The scan shift simulation through every chain (``make gate``), and
+       the chain table in the integration notes.

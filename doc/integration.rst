@@ -236,6 +236,45 @@ Synchronizer flops are on no chain. Outside scan mode ``scan_out`` carries
 the last flop of each chain, which can be unknown after reset, so you must
 not use it there.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 adds spare cells to both levels (specification, section "Spare
+cells for metal-only changes"). Its spare flops sit on the chains of their
+clock, an even number on each, so every chain keeps its inversion: chains 8
+and 10 still invert from ``scan_in`` to ``scan_out``, and the others do
+not. The spare gates' inputs are tied inside their group, and no port
+changes.
+
+======= ============================= ======
+Chain   Spare flops                   Flops
+======= ============================= ======
+0, 4    8 in each of 4 tiles          2,224
+1 to 3  8 in each of 4 tiles          2,220
+5 to 7  8 in each of 4 tiles          2,220
+8       14 of the top's               703
+9       12 of the top's               702
+10      2 of the top's (``reg_clk``)  51
+======= ============================= ======
+
+Its clocks arrive as follows, from the measurement of the release run of
+release 1.4 (``make sp-insertion``; record "Spare cells of release 1.4"):
+
+=========================== ============ ============ ============
+Insertion delay             SS           TT           FF
+=========================== ============ ============ ============
+top ``clk`` registers       313 ps       232 ps       186 ps
+tile ``clk`` pins           165 ps                    101 ps
+inside the tile             147 ps       108 ps       87 ps
+``reg_clk`` registers       75 ps        55 ps        44 ps
+=========================== ============ ============ ============
+
+The tiles' registers lie within 3 ps of the top's mean at SS and FF, so
+balance the core against about 313 ps at SS (186 ps at FF). The skew among
+the top's registers is 23 ps and inside a tile 30 ps at SS. The block draws
+29.22 mW at SS and 31.98 mW at TT on ``workload``, and 55.58 mW and
+63.92 mW on ``workload_busy``, the power at which the drop is held.
+
 Timing the shift mode
 ~~~~~~~~~~~~~~~~~~~~~
 

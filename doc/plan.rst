@@ -541,3 +541,142 @@ command judges each level's own share of the drop at the busy power (tile
 0.5%, top 1.9%), and the project's check holds VDD_VEC at the top to 1.615%
 and both sums, per tile and from the worst top point, to 3% at 1.25 times,
 measured at SS and TT with no scaling.
+
+Spare cells for metal-only changes
+----------------------------------
+
+Release 1.4 is release 1.3 laid out again at both levels with spare cells in
+the base layers, so that a change found after the base layers are made can
+be made in metal alone. The RTL, netlists, constraints, ports, pin positions
+and order, outlines, tile placements, bump map, grid and UPF are those of
+release 1.3. Releases 1.0 to 1.3.1 stay buildable and keep their final DEFs.
+
+Spares come in groups, each a run of 15 abutted cells in one row, of LVT,
+the flavour of most cells at both levels.
+
+========== ========= ====== =========================================
+Cell       Per group Sites  Use
+========== ========= ====== =========================================
+TIELOx1    1         3      ties of the group's inputs
+INVx2      2         4      inversion, buffering
+NAND2x1    2         6      any two-input function with the inverters
+NOR2x1     2         6
+AOI22x1    1         10     and-or terms, a mux with an inverter
+OAI21x1    1         8
+AO22x1     1         9      a mux or a two-term select
+XNOR2x1    1         12     a compare bit
+BUFx2      1         5      a drive fix
+SDFHx1     2         25     a state bit
+TIEHIx1    1         3      ties of the group's inputs
+========== ========= ====== =========================================
+
+A group takes 132 sites (7.128 um) and 1.92 um2. Its instances are named
+``spare_<group>_<cell>``, and synthesis never sees them. The stage that
+places them reads the level's table of sites (``flow/tile/spares.csv``,
+``flow/top/spares.csv``) after global placement and before detailed
+placement, and places every group fixed.
+
+The gates and ties are inert. The inputs of the NAND2 and OAI21 gates are on
+the group's TIEHI and every other gate input on its TIELO, every gate output
+is open, and the gates, the ties and the two tie nets are dont_touch. The
+flops are live. Each is clocked by the ungated clock of its domain as a sink
+of the clock tree, with D on the group's TIELO, SE on ``scan_en``, and SI and
+QN in a chain of its domain, so that a change which takes a flop needs no
+clock route and loses no test coverage. The flops are placed fixed but are
+not dont_touch, because OpenDB refuses to connect a pin of a dont_touch
+instance, and the stitcher, the tree builder and hold repair on the shift
+links must reach them.
+
+The ASAP7 scan flop has only QN, so every chain keeps its inversion by
+taking an even number of spares.
+
+======= ================================ ========== ====================
+Chain   Flops                            Spares     Inverts
+======= ================================ ========== ====================
+tile 0  556                              8          no
+tile 1  555 each                         8 each     yes
+to 3
+top 0   2,224 (chain 0 of four tiles)    32         no
+and 4
+top 1   2,220                            32 each    no
+to 3,
+5 to 7
+top 8   703                              14         yes
+top 9   702                              12         no
+top 10  51 (``reg_clk``)                 2          yes
+======= ================================ ========== ====================
+
+Sites
+~~~~~
+
+Sites follow the placed logic, and every register must lie within a distance
+of a group of its own clock, measured from the register's origin to the
+centre of the group's run (Manhattan): 20 um in the tile and 35 um at the
+top.
+
+The tile takes a 4 x 4 grid spread evenly over the extent of its registers
+in release 1.3's placed tile, which has the same netlist: a pitch of 17.6 um
+across and 18.0 um up, 16 groups, 240 cells and 32 flops. Its stitcher cuts
+the chains from the other flops as before and adds each column's eight spare
+flops to that column's chain where they lengthen it least. The groups take
+30.8 um2, 1.0% of the placed tile's cell area.
+
+The top's own logic lies in the middle band, the south band and the south
+row's channels. Its 14 groups are taken from the registers of its last
+global placement, after stitching, which the spares then do not change, so
+that the registers move only by legalization (at most 6 um) between the
+table and the final layout.
+
+=============== ======= ============================================
+Groups          Count   Range
+=============== ======= ============================================
+``mid<c>a``,    8       two in the middle band over each column
+``mid<c>b``
+``ch01``,       3       one in each channel of the south row
+``ch12``,
+``ch23``
+``regport``     1       the register port, with ``reg_clk`` flops
+``southw``,     2       one in the south band in each half of the
+``southe``              block
+=============== ======= ============================================
+
+``scripts/spare_sites.py`` moves each group over the free runs of its range
+to shorten the longest distance from a register to a group of its clock,
+and keeps the group nearest ``u_group_alloc.cred_hold_q`` within 8 um of it.
+The groups add 210 cells and 26.9 um2 at the top, and none lies in the hard
+blockage of the vector row's channels.
+
+Cost
+~~~~
+
+Spare flops load the clock tree, and spare cells leak. A tile's 32 flops and
+240 cells cost about 20 uW, 0.8% of the tile's 2.562 mW on ``workload``, and
+the top's 28 flops and 210 cells about 0.18 mW for the block with its tiles.
+Laying out the same netlist again moves power by more, so each power goal is
+release 1.3's figure at its workload plus 4%.
+
+================ ============ ===============================
+Configuration    Workload     Power goal at SS
+================ ============ ===============================
+``wiq_tile-sp``  workload     2.665 mW
+``wiq_top-sp``   workload     29.67 mW
+``wiq_tile-sp-   workload_    6.127 mW
+busy``           busy
+``wiq_top-sp-    workload_    57.35 mW
+busy``           busy
+================ ============ ===============================
+
+Setup must keep at least +20 ps at SS at each level and flat, and hold, SLVT,
+the drop at ``workload_busy``'s power and every other limit stay as they are.
+The four configurations include their level's locked limits unchanged and
+take the run lists of ``wiq_tile-lp``, ``wiq_top-lp``, ``wiq_tile-lp-busy``
+and ``wiq_top-lp-busy``. The sign-off command needs no entry for spares.
+
+The project's spare check (``scripts/spare_check.py``) reads each level's
+placed and final DEF pin by pin. It fails when a group misses a cell, a
+spare gate input is not on a tie of its own group, a spare gate output
+drives anything, a spare flop's D is not on its group's TIELO, its CLK not
+on its domain's ungated tree, its SE not on ``scan_en``, or its QN not on
+exactly one SI or ``scan_out`` of a chain of its domain (through hold
+buffers at most), a spare was resized, moved or removed after placement, or
+a register lies beyond its level's distance from a group of its clock.

@@ -48,6 +48,12 @@ tile, release 1.3 ``eafcf0a`` sign-off     +34.2    0     +11.5  n/a      0   3,
 top, release 1.3 ``eafcf0a``  sign-off     +41.1    0     +16.6  n/a      0   2,397   releases.rst
 tile, 1.3.1 busy ``47058b3``  sign-off     +34.2    0     +11.5  n/a      0   3,037   releases.rst
 top, 1.3.1 busy ``47058b3``   sign-off     +41.1    0     +16.6  n/a      0   2,397   releases.rst
+top, 1.4 ``reg_clk`` box      cts          -3.8     n/a   n/a    n/a      n/a n/a     spares.rst
+  x 24 to 72 um               global route -29.0    n/a   n/a    508      n/a n/a     spares.rst
+top, 1.4 box x 10 to 90 um    global route -8.2     n/a   n/a    99       n/a n/a     spares.rst
+top, 1.4 no box               global route +20.7    n/a   n/a    11       n/a n/a     spares.rst
+tile, release 1.4 ``730b029`` sign-off     +30.3    0     +11.7  n/a      0   3,077   releases.rst
+top, release 1.4 ``730b029``  sign-off     +39.5    0     +16.0  n/a      0   2,488   releases.rst
 ============================= ============ ======== ===== ====== ======== === ======= ============================
 
 The first synthesis slacks are the synthesis tool's own estimate. The
@@ -93,6 +99,12 @@ wiq_tile_lp.png          the final gated tile of release 1.3
 wiq_top_lp.png           the routed top of release 1.3, and ``wiq_top_lp_small.png`` at a smaller size
 signoff_wiq_tile_lp_busy the check lines of the busy tile's release sign-off run (release 1.3.1),
 .txt                     and ``signoff_wiq_top_lp_busy.txt`` those of the busy top
+spares.rst               release 1.4: spare placement and its three top attempts, the spare check,
+                         clocks, insertion delay and the power of the spares
+wiq_tile_sp_spares.png   the final tile of release 1.4 with the spares marked, and
+                         ``wiq_top_sp_spares.png`` the final top
+signoff_wiq_tile_sp.txt  the check lines of the four release sign-off runs of release 1.4, with
+                         ``signoff_wiq_top_sp.txt``, ``_tile_sp_busy.txt``, ``_top_sp_busy.txt``
 weaknesses.rst           the known weaknesses that stay open, by release
 ../doc/commands.rst      every build command, by release
 ======================== ========================================================================

@@ -15,9 +15,77 @@ Release Commit            clk      Sign-off configurations   Command
 1.1     ``525f362``       1.176 ns wiq_tile, wiq_top-eco1    ``make release-1.1``
 1.2     ``99413a3``       1.110 ns wiq_tile-900, wiq_top-900 ``make release-1.2``
 1.3     ``eafcf0a``       1.176 ns wiq_tile-lp, wiq_top-lp   ``make release-1.3``
-1.3.1   ``47058b3``       1.176 ns wiq_tile-lp-busy,         ``make release-1.3.1`` (``make release``)
+1.3.1   ``47058b3``       1.176 ns wiq_tile-lp-busy,         ``make release-1.3.1``
                                    wiq_top-lp-busy
+1.4     ``730b029``       1.176 ns wiq_tile-sp, wiq_top-sp,  ``make release-1.4`` (``make release``),
+                                   wiq_tile-sp-busy,         open: the top's spare check fails
+                                   wiq_top-sp-busy
 ======= ================= ======== ========================= =========================================
+
+Release 1.4
+-----------
+
+Release 1.4 is commit ``730b029``, release 1.3's function laid out again at
+both levels with 16 spare groups in each tile and 14 at the top (record
+"Spare cells of release 1.4"). The sign-off configurations
+``wiq_tile-sp``, ``wiq_top-sp``, ``wiq_tile-sp-busy`` and
+``wiq_top-sp-busy`` include the locked limits of their level and take power
+from ``workload`` and from ``workload_busy``.
+
+``make release``, which runs ``make release-1.4``, was run in a fresh clone
+of ``730b029`` with an empty build folder and no home folder set, from 11:31
+to 12:51 (80 minutes, two runs of eight threads side by side). It built both
+levels from RTL to GDS and views with the spares, ran the four sign-off
+runs with the release bars and power and drop again at TT, ran
+``make sp-checks`` (every own check of releases 1.3 and 1.3.1 on the new
+layouts, the spare checks and the insertion delays), collected the hand-off
+(``make handoff-sp``) and rebuilt the layouts of releases 1.0 to 1.3
+(``make release-defs-check``). Its lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS wiq_tile-sp: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wiq_tile-sp-busy: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wiq_top-sp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS wiq_top-sp-busy: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   metrics-slvt: PASS
+   metrics-ir: PASS
+   gating_bad: PASS, the gated tile passes and every broken enable fails the assertion
+   lp-proof-bad: PASS, the bad copy is not equivalent
+   lp131-share: PASS, workload workload_busy workload_mix pass the bench with every tile's window counted
+   lp131-slice-off: PASS, the bench fails workload_busy with slice 4 held off
+   spare_check: final build/sp/tile/9_final.def: 16 groups, 240 cells, 30.79 um2, spare flops per chain 0:8 1:8 2:8 3:8, farthest register g_entry\[0\].u_entry.src0_tag_q\[0\]$_DFF_P_ at 17.74 um (limit 20.0 um)
+   spare_check: PASS
+   spare_check: FAIL (distance) final: 5 registers lie farther than 35.0 um from every group of their clock; worst u_regport.addr_q\[1\]$_DFFE_PP_ (reg_clk) 37.50 um, ...
+   spare_check: final: u_group_alloc.cred_hold_q$_SDFF_PP1_ lies 8.51 um from group mid1a
+   spare_check: FAIL
+   make[2]: *** [Makefile:1011: sp-spare-check-top] Error 1
+   self-test: PASS, each of 24 bad inputs fails for its own fault
+   self-test: PASS, each of 24 bad inputs fails for its own fault
+   metrics-insertion: PASS, every insertion recorded
+   handoff: PASS, 28 files in build/handoff_sp, commit 730b0293f7831737d91c30144ac83e93293635fb
+   handoff-shift-check: PASS, build/handoff_sp at SS fails with the kit's model and passes with the edited one
+   build/tile/9_final.def: OK
+   build/top/10_final.def: OK
+   build/eco1/top/10_final.def: OK
+   build/g900/tile/9_final.def: OK
+   build/g900/top/10_final.def: OK
+   build/lp/tile/9_final.def: OK
+   build/lp/top/10_final.def: OK
+   release-1.4: FAIL, make sp-checks exited 2; its log names each failing check
+
+All four configurations gave **SIGNOFF PASS** with the release bars, and
+releases 1.0 to 1.3 rebuilt to their digests. Of the own checks, all but
+one passed: the top's spare check fails on the distance of five ``reg_clk``
+registers from their group (record "Known weaknesses"), so release 1.4 stays
+open on that item and ``make release`` exits non-zero. Every other item of
+the spare check passed at both levels. The final DEFs of the run are
+recorded in ``eco/release_1.4_defs.sha256``. The tile's equals that of the
+layouts before the release run, laid out from ``f1513b2``.
+
+The hand-off of release 1.4 holds the same files as release 1.3's, from
+``build/sp``; the integration notes give its chain lengths and insertion
+delays.
 
 Release 1.3.1
 -------------
@@ -324,10 +392,11 @@ CI
 --
 
 The test command is ``make ci``, which ``.ci/run`` calls. In a fresh clone
-of commit ``6a8d4fe`` (release 1.3.1's sources and the records that followed
-its release commit) with an empty build folder and no home folder set, on an
-otherwise idle machine, it passed all 38 steps in 637 seconds (10 minutes 37
-seconds). At ``eafcf0a`` it had passed 33 steps in 523 seconds. After a common setup (tools, lock, vectors, the patched copy of
+of commit ``730b029`` (release 1.4) with an empty build folder and no home
+folder set, on an otherwise idle machine, it passed all 40 steps in 591
+seconds (9 minutes 51 seconds), among them the placed tile of release 1.4
+(``sp-tile-placement``) and its spare check (``sp-spare-check``). At
+``6a8d4fe`` it had passed 38 steps in 637 seconds. At ``eafcf0a`` it had passed 33 steps in 523 seconds. After a common setup (tools, lock, vectors, the patched copy of
 ECO 1 and the gated copy of release 1.3) it runs two lanes side by side, and
 every step is recorded and counted.
 
