@@ -109,6 +109,8 @@ set port_buffer BUFx4f_ASAP7_75t_L
 # A release with spare cells names its table of sites, which flow/common/spares.tcl reads
 set spare_table ""
 set spare_vt _ASAP7_75t_L
+# A release may keep the reg_clk registers in a strip of the middle band, 0 um long without one
+set reg_clk_strip_length 0
 
 # Global route
 set signal_layers M2-M7

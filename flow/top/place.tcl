@@ -41,6 +41,24 @@ foreach row [$block getRows] {
 set south_rows [lmap item [lsort -integer -decreasing -index 0 $south_rows] { lindex $item 1 }]
 set middle_rows [lmap item [lsort -integer -decreasing -index 0 $middle_rows] { lindex $item 1 }]
 
+# Keep the reg_clk registers in a strip of the middle band that ends at a tile's east edge.
+# The placer keeps every other cell out of the strip, so it is only as large as the reach of
+# the register port's spare group needs.
+if {$reg_clk_strip_length > 0} {
+  set east [[[$block findInst $reg_clk_strip_tile] getBBox] xMax]
+  set bottom [expr {$band_y + [dbu [expr {$reg_clk_strip_first_row * $row_height}]]}]
+  set region [odb::dbRegion_create $block reg_clk_registers]
+  odb::dbBox_create $region [expr {$east - [dbu $reg_clk_strip_length]}] $bottom \
+    $east [expr {$bottom + [dbu [expr {$reg_clk_strip_rows * $row_height}]]}]
+  $region setRegionType INCLUSIVE
+  set members 0
+  foreach cell [all_registers -clock reg_clk -cells] {
+    $region addInst [$block findInst [get_full_name $cell]]
+    incr members
+  }
+  puts "reg_clk registers kept in a strip of the middle band: $members"
+}
+
 # Note what already stands in the band rows
 set taken [dict create]
 foreach row [concat $south_rows $middle_rows] {
