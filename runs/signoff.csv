@@ -158,7 +158,7 @@ wiq_top-lp-busy,timed_endpoints,16549
 wiq_top-lp-busy,wire_length_um,311544
 wiq_top-sp,bench_issue_rate,8
 wiq_top-sp,bench_live_groups,16
-wiq_top-sp,cell_area_um2,2487.97
+wiq_top-sp,cell_area_um2,2418.44
 wiq_top-sp,core_area_um2,30618.5
 wiq_top-sp,die_area_um2,54452.2
 wiq_top-sp,excepted_endpoints,2926
@@ -173,7 +173,7 @@ wiq_top-sp,timed_endpoints,16633
 wiq_top-sp,wire_length_um,314369
 wiq_top-sp-busy,bench_issue_rate,8
 wiq_top-sp-busy,bench_live_groups,16
-wiq_top-sp-busy,cell_area_um2,2487.97
+wiq_top-sp-busy,cell_area_um2,2418.44
 wiq_top-sp-busy,core_area_um2,30618.5
 wiq_top-sp-busy,die_area_um2,54452.2
 wiq_top-sp-busy,excepted_endpoints,2926
