@@ -486,12 +486,13 @@ test or run that shows each fix.
      - Sites from placed registers of the same netlist, checked on release
        1.4's placed and final top. In release 1.4 they are taken from the
        top's last global placement, which the spares do not change, and the
-       search keeps a group within 8 um of ``cred_hold_q``.
+       ``reg_clk`` registers are kept in a strip of the middle band so that
+       one group reaches them.
      - The spare check's distance item on both DEFs of each level (record
-       "Spare cells of release 1.4"). The tile passes at 17.74 um. At the
-       top every ``clk`` register passes, ``cred_hold_q`` lies 8.51 um from
-       group ``mid1a``, and five ``reg_clk`` registers stay at up to
-       37.50 um, an open item (record "Known weaknesses").
+       "Spare cells of release 1.4"). The tile passes at 17.74 um and the
+       top at 33.62 um. ``cred_hold_q`` lies in the south band, 33.62 um
+       from group ``southe``, not within 10 um of a group (record "Known
+       weaknesses").
    * - S2
      - Spare flops made dont_touch cannot be connected, so stitching, the
        tree builder and hold repair stop at them, and a check that every

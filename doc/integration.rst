@@ -257,23 +257,27 @@ Chain   Spare flops                   Flops
 10      2 of the top's (``reg_clk``)  51
 ======= ============================= ======
 
+The spare group nearest ``u_group_alloc.cred_hold_q``, the credit hold
+register that ECO 1 changed, is ``southe`` in the south band, 33.62 um from
+it. Every register of the top lies within 35 um of a group of its clock.
+
 Its clocks arrive as follows, from the measurement of the release run of
 release 1.4 (``make sp-insertion``; record "Spare cells of release 1.4"):
 
 =========================== ============ ============ ============
 Insertion delay             SS           TT           FF
 =========================== ============ ============ ============
-top ``clk`` registers       313 ps       232 ps       186 ps
-tile ``clk`` pins           165 ps                    101 ps
+top ``clk`` registers       299 ps       223 ps       179 ps
+tile ``clk`` pins           157 ps       117 ps       95 ps
 inside the tile             147 ps       108 ps       87 ps
-``reg_clk`` registers       75 ps        55 ps        44 ps
+``reg_clk`` registers       70 ps        51 ps        41 ps
 =========================== ============ ============ ============
 
-The tiles' registers lie within 3 ps of the top's mean at SS and FF, so
-balance the core against about 313 ps at SS (186 ps at FF). The skew among
-the top's registers is 23 ps and inside a tile 30 ps at SS. The block draws
-29.22 mW at SS and 31.98 mW at TT on ``workload``, and 55.58 mW and
-63.92 mW on ``workload_busy``, the power at which the drop is held.
+The tiles' registers lie within 5 ps of the top's mean at SS and FF, so
+balance the core against about 299 ps at SS (179 ps at FF). The skew among
+the top's registers is 21 ps and inside a tile 30 ps at SS. The block draws
+29.19 mW at SS and 31.95 mW at TT on ``workload``, and 55.56 mW and
+63.89 mW on ``workload_busy``, the power at which the drop is held.
 
 Timing the shift mode
 ~~~~~~~~~~~~~~~~~~~~~

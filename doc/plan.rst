@@ -641,10 +641,26 @@ Groups          Count   Range
 =============== ======= ============================================
 
 ``scripts/spare_sites.py`` moves each group over the free runs of its range
-to shorten the longest distance from a register to a group of its clock,
-and keeps the group nearest ``u_group_alloc.cred_hold_q`` within 8 um of it.
+to shorten the longest distance from a register to a group of its clock.
 The groups add 210 cells and 26.9 um2 at the top, and none lies in the hard
 blockage of the vector row's channels.
+
+The register port's pins sit on the west edge at the height of the middle
+band, while its ``reg_clk`` registers also feed the limit and read logic
+near the channel beside tile 0. Left free, the placer spreads them 75 um
+apart, and no single group reaches them all. Release 1.4 therefore keeps
+the ``reg_clk`` registers in a strip of the middle band that ends at tile
+0's east edge, 50 um long and 8 rows high from the band's fifth row. Each
+register in it lies within 26.1 um of the strip's centre (25 um across and
+1.1 um up). The placer keeps other cells out of the strip (108 um2), and
+its east end leaves the channel's mouth to the wakeup buses that climb
+there to the middle band.
+
+``u_group_alloc.cred_hold_q`` is placed in the south band under tile 1 in
+release 1.4, as in release 1.3, so the group in the channel between tiles
+1 and 2 cannot come within 10 um of it. A south-band group within 10 um of
+it would leave other south-band registers beyond 35 um, so the distance
+rule takes precedence, and the integration notes give its distance.
 
 Cost
 ~~~~

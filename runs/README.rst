@@ -54,6 +54,12 @@ top, 1.4 box x 10 to 90 um    global route -8.2     n/a   n/a    99       n/a n/
 top, 1.4 no box               global route +20.7    n/a   n/a    11       n/a n/a     spares.rst
 tile, release 1.4 ``730b029`` sign-off     +30.3    0     +11.7  n/a      0   3,077   releases.rst
 top, release 1.4 ``730b029``  sign-off     +39.5    0     +16.0  n/a      0   2,488   releases.rst
+top, 1.4 ``reg_clk`` region   placed       -14.2    -28.3 n/a    n/a      n/a n/a     spares.rst
+  west of tile 1
+top, 1.4 ``reg_clk`` strip    placed       +27.3    0     n/a    n/a      n/a n/a     spares.rst
+top, 1.4 ``reg_clk`` strip    final        +26.4    0     +17.5  0        0   2,485   spares.rst
+tile, release 1.4 ``8fd5be1`` sign-off     +30.3    0     +11.7  n/a      0   3,077   releases.rst
+top, release 1.4 ``8fd5be1``  sign-off     +50.7    0     +16.6  n/a      0   2,418   releases.rst
 ============================= ============ ======== ===== ====== ======== === ======= ============================
 
 The first synthesis slacks are the synthesis tool's own estimate. The

@@ -17,15 +17,15 @@ Release Commit            clk      Sign-off configurations   Command
 1.3     ``eafcf0a``       1.176 ns wiq_tile-lp, wiq_top-lp   ``make release-1.3``
 1.3.1   ``47058b3``       1.176 ns wiq_tile-lp-busy,         ``make release-1.3.1``
                                    wiq_top-lp-busy
-1.4     ``730b029``       1.176 ns wiq_tile-sp, wiq_top-sp,  ``make release-1.4`` (``make release``),
-                                   wiq_tile-sp-busy,         open: the top's spare check fails
+1.4     ``8fd5be1``       1.176 ns wiq_tile-sp, wiq_top-sp,  ``make release-1.4`` (``make release``)
+                                   wiq_tile-sp-busy,
                                    wiq_top-sp-busy
 ======= ================= ======== ========================= =========================================
 
 Release 1.4
 -----------
 
-Release 1.4 is commit ``730b029``, release 1.3's function laid out again at
+Release 1.4 is commit ``8fd5be1``, release 1.3's function laid out again at
 both levels with 16 spare groups in each tile and 14 at the top (record
 "Spare cells of release 1.4"). The sign-off configurations
 ``wiq_tile-sp``, ``wiq_top-sp``, ``wiq_tile-sp-busy`` and
@@ -33,8 +33,8 @@ both levels with 16 spare groups in each tile and 14 at the top (record
 from ``workload`` and from ``workload_busy``.
 
 ``make release``, which runs ``make release-1.4``, was run in a fresh clone
-of ``730b029`` with an empty build folder and no home folder set, from 11:31
-to 12:51 (80 minutes, two runs of eight threads side by side). It built both
+of ``8fd5be1`` with an empty build folder and no home folder set, from 18:16
+to 19:37 (80 minutes, two runs of eight threads side by side). It built both
 levels from RTL to GDS and views with the spares, ran the four sign-off
 runs with the release bars and power and drop again at TT, ran
 ``make sp-checks`` (every own check of releases 1.3 and 1.3.1 on the new
@@ -56,14 +56,12 @@ layouts, the spare checks and the insertion delays), collected the hand-off
    lp131-slice-off: PASS, the bench fails workload_busy with slice 4 held off
    spare_check: final build/sp/tile/9_final.def: 16 groups, 240 cells, 30.79 um2, spare flops per chain 0:8 1:8 2:8 3:8, farthest register g_entry\[0\].u_entry.src0_tag_q\[0\]$_DFF_P_ at 17.74 um (limit 20.0 um)
    spare_check: PASS
-   spare_check: FAIL (distance) final: 5 registers lie farther than 35.0 um from every group of their clock; worst u_regport.addr_q\[1\]$_DFFE_PP_ (reg_clk) 37.50 um, ...
-   spare_check: final: u_group_alloc.cred_hold_q$_SDFF_PP1_ lies 8.51 um from group mid1a
-   spare_check: FAIL
-   make[2]: *** [Makefile:1011: sp-spare-check-top] Error 1
+   spare_check: final build/sp/top/10_final.def: 14 groups, 210 cells, 26.94 um2, spare flops per chain 8:14 9:12 10:2, farthest register u_group_alloc.cred_hold_q$_SDFF_PP1_ at 33.62 um (limit 35.0 um)
+   spare_check: PASS
    self-test: PASS, each of 24 bad inputs fails for its own fault
    self-test: PASS, each of 24 bad inputs fails for its own fault
    metrics-insertion: PASS, every insertion recorded
-   handoff: PASS, 28 files in build/handoff_sp, commit 730b0293f7831737d91c30144ac83e93293635fb
+   handoff: PASS, 28 files in build/handoff_sp, commit 8fd5be14c0107a866b745cfbbc2c13d5d59c3d23
    handoff-shift-check: PASS, build/handoff_sp at SS fails with the kit's model and passes with the edited one
    build/tile/9_final.def: OK
    build/top/10_final.def: OK
@@ -72,16 +70,27 @@ layouts, the spare checks and the insertion delays), collected the hand-off
    build/g900/top/10_final.def: OK
    build/lp/tile/9_final.def: OK
    build/lp/top/10_final.def: OK
-   release-1.4: FAIL, make sp-checks exited 2; its log names each failing check
+   release-1.4: PASS, every own check passed
 
-All four configurations gave **SIGNOFF PASS** with the release bars, and
-releases 1.0 to 1.3 rebuilt to their digests. Of the own checks, all but
-one passed: the top's spare check fails on the distance of five ``reg_clk``
-registers from their group (record "Known weaknesses"), so release 1.4 stays
-open on that item and ``make release`` exits non-zero. Every other item of
-the spare check passed at both levels. The final DEFs of the run are
-recorded in ``eco/release_1.4_defs.sha256``. The tile's equals that of the
-layouts before the release run, laid out from ``f1513b2``.
+All four configurations gave **SIGNOFF PASS** with the release bars, every
+own check passed, and releases 1.0 to 1.3 rebuilt to their digests. The
+final DEFs of the run are recorded in ``eco/release_1.4_defs.sha256``; both
+equal those of the layouts built from ``6eccfbb`` before the run.
+
+Two earlier release runs did not close release 1.4:
+
+* ``730b029``: all four configurations gave SIGNOFF PASS and every other own
+  check passed, but the top's spare check failed, since five ``reg_clk``
+  registers lay 35.99 to 37.50 um from their group. ``6eccfbb`` keeps those
+  registers in a strip of the middle band (record "Spare cells of release
+  1.4").
+* ``6eccfbb``: both tile configurations passed, and both top configurations
+  failed only the record item, because the new top's cell area
+  (2,418.4 um2) lay 2.8% from the recorded 2,488.0 um2. ``8fd5be1`` records
+  the new figure (``runs/signoff.csv``). The run stopped at that failure,
+  before the own checks. The sign-off command's lock check was not
+  applicable in that clone, because the locked limits were not beside it,
+  and ran in the final run.
 
 The hand-off of release 1.4 holds the same files as release 1.3's, from
 ``build/sp``; the integration notes give its chain lengths and insertion

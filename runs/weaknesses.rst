@@ -126,25 +126,21 @@ section "Waiting workloads"). These stay open.
 Release 1.4
 -----------
 
-* The top's spare check fails on distance: five ``reg_clk`` registers
-  (``u_regport.addr_q[1]``, ``wdata_q[4]``, ``wdata_q[5]`` and both stages
-  of ``u_reg_rst_sync``) lie 35.99 to 37.50 um from the top's one
-  ``reg_clk`` group, against 35 um, in the placed and final top of the
-  release run. Those registers span from the reset synchronizer at the west
-  edge to the channel between tiles 0 and 1, and no single site reaches all
-  of them. Three placements missed (record "Spare cells of release 1.4"):
-  sites from the plan's description (51.6 um), searched sites on release
-  1.3's registers (43.5 um), and the register port kept in a box of the
-  middle band, which reached 29.7 um but lost the top's timing (global
-  route -29.0 ps with overflow 508, and -8.2 ps with 99 in a wider box).
-  Release 1.4 keeps the searched sites on its own placement, so
-  ``make sp-checks`` and ``make release`` exit non-zero on this check alone.
-* The plan puts ``cred_hold_q`` in the channel between tiles 1 and 2 and
-  the channel groups at mid-height. In release 1.4's placement
-  ``cred_hold_q`` sits in the middle band over tile 1, and group ``mid1a``
-  lies 8.51 um from it. The channel groups sit where their registers are
-  (``ch01`` at y = 28.6 um, ``ch12`` at 44.0 um, ``ch23`` at the channel's
-  top row).
+* The plan puts ``cred_hold_q`` in the channel between tiles 1 and 2, with
+  that channel's group within 10 um of it. In release 1.4's placement it
+  sits in the south band under tile 1 at (146.8, 8.1) um, as in release
+  1.3's, and its nearest group, ``southe``, lies 33.62 um from it. Only
+  group ``southw`` could come within 10 um of it there, and the site search
+  then leaves the south band's registers near x = 105 um at 37.69 um at
+  best, beyond the 35 um that the spare check holds. A metal-only change at
+  ``cred_hold_q`` therefore takes its cells from a group up to 34 um away.
+* The top's ``reg_clk`` registers stay in a strip of the middle band over
+  tile 0, 50 um by 8 rows, which the placer keeps free of other cells, so
+  that one ``reg_clk`` group reaches them all (30.05 um at most). Without
+  it five of them lay 35.99 to 37.50 um away in the release run of
+  ``730b029``. The channel groups sit where their registers are (``ch01``
+  at y = 28.6 um, ``ch12`` at 36.5 um, ``ch23`` at the channel's top row),
+  not at mid-height.
 * The top's sites were searched on release 1.4's own global placement, not
   taken from release 1.3's placed top, because placing the spares before
   stitching moved the registers by up to 78 um. A new global placement of
@@ -153,8 +149,9 @@ Release 1.4
   tree buffer's power among the clock pins below it. Split pro rata over all
   sinks it is about a quarter of that in the tile. The split
   (``make sp-spare-power``) reads release 1.3's sign-off runs beside release
-  1.4's, so it ran before the release run on the same layouts and is not
-  part of it.
+  1.4's, so it is not part of the release run. It was made on the layouts
+  of ``f1513b2``, and its top and block rows have not been measured on the
+  top of ``8fd5be1``, which was laid out again with the ``reg_clk`` strip.
 * The first release 1.4 tile showed that power recovery can downsize a
   cell of the ``scan_en`` tree, since recovery runs with ``scan_en`` held by
   case analysis. Release 1.4 keeps recovery off that tree. The flows of

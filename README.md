@@ -28,10 +28,10 @@ does not change reads "as 1.3"; release 1.4 is in "Spare cells of release
 1.4". Slacks are given for the tile, the top and
 flat across both levels.
 
-| Target | Specification | 1.1 (`525f362`) | 1.2, 900 MHz (`99413a3`) | 1.3 (`eafcf0a`) | 1.3.1 (`47058b3`) | 1.4, spares (`730b029`) | Record |
+| Target | Specification | 1.1 (`525f362`) | 1.2, 900 MHz (`99413a3`) | 1.3 (`eafcf0a`) | 1.3.1 (`47058b3`) | 1.4, spares (`8fd5be1`) | Record |
 |---|---|---|---|---|---|---|---|
-| Setup at SS | 850 MHz (1.176 ns) with 5% OCV, 1.2 at 1.110 ns, at least +20 ps from 1.3 | +36.9, +51.1, +64.2 ps | +23.3, +9.2, +13.7 ps | +34.2, +41.1, +38.4 ps | as 1.3 | +30.3, +39.5, +41.8 ps | Releases |
-| Hold, worst at FF | at SS and FF | +7.1, +16.8, +5.1 ps | +9.8, +16.7, +9.8 ps | +11.5, +16.6, +12.0 ps | as 1.3 | +11.7, +16.0, +11.3 ps | same |
+| Setup at SS | 850 MHz (1.176 ns) with 5% OCV, 1.2 at 1.110 ns, at least +20 ps from 1.3 | +36.9, +51.1, +64.2 ps | +23.3, +9.2, +13.7 ps | +34.2, +41.1, +38.4 ps | as 1.3 | +30.3, +50.7, +41.8 ps | Releases |
+| Hold, worst at FF | at SS and FF | +7.1, +16.8, +5.1 ps | +9.8, +16.7, +9.8 ps | +11.5, +16.6, +12.0 ps | as 1.3 | +11.7, +16.6, +11.7 ps | same |
 | Register port clock | 250 MHz, asynchronous | met, crossings checked | same | same | as 1.3 | as 1.3 | same |
 | Scan shift clock | 100 MHz | met at both levels | same | same | as 1.3 | as 1.3 | same |
 | Uncertainty | setup 35 ps, hold 8 ps | in every mode | same | same | as 1.3 | as 1.3 | Constraints |
@@ -39,19 +39,19 @@ flat across both levels.
 | Modes | func, vecoff (VDD_VEC off), shift | signed off at SS, TT, FF | same | same | as 1.3 | as 1.3 | Releases |
 | Issue rate | 8 per cycle | 8.000 | 8.000 | 8.000 | 8.000 on workload_busy | 8.000, busy 8.000 | Verification |
 | Live dispatch groups | 16 (ECO 1) | 16 (1.0: 15) | 16 | 16 | as 1.3 | 16 | same |
-| SLVT share (tile, top, block) | at most 32% of cells | 1.5, 15.7, 2.8% | 0.2, 6.3, 0.8% | 0.8, 3.0, 1.0% | as 1.3 | 1.0, 2.3, 1.2% | Project measurements |
+| SLVT share (tile, top, block) | at most 32% of cells | 1.5, 15.7, 2.8% | 0.2, 6.3, 0.8% | 0.8, 3.0, 1.0% | as 1.3 | 1.0, 2.7, 1.2% | Project measurements |
 | Tile outline | rectangle, 52% starting utilization | 72.036 x 72.36 um, 51.7% | 51.8% | 52.8% | as 1.3 | as 1.3 | same |
 | Top outline | rectangle, channels at most 12 um | 322.164 x 169.02 um, channels 10.044 um | same | same | as 1.3 | as 1.3 | same |
 | Pin edges | dispatch and credits north, wakeup and issue south, register port and power west | held, pin order unchanged | same | same | as 1.3 | held, pin order unchanged | Pin order of wiq_top |
 | Layers | tiles M1 to M6, top M7, M8 and M9 power | held | same | same | as 1.3 | as 1.3 | Releases |
-| IR drop, top (VDD, VDD_VEC, VSS) | 1.9% of the 2.4% at workload power, VDD_VEC 1.6% | SS 1.60, 1.08, 1.70%; TT 1.50, 1.02, 1.53% | SS 1.66, 1.12, 1.64%; TT 1.59, 1.06, 1.47% | SS 1.34, 0.37, 1.24%; TT 1.21, 0.32, 1.13% | at workload_busy: SS 1.47, 0.86, 1.43%; TT 1.41, 0.80, 1.35% | busy: SS 1.49, 0.87, 1.36%; TT 1.44, 0.80, 1.26% | Static IR drop |
+| IR drop, top (VDD, VDD_VEC, VSS) | 1.9% of the 2.4% at workload power, VDD_VEC 1.6% | SS 1.60, 1.08, 1.70%; TT 1.50, 1.02, 1.53% | SS 1.66, 1.12, 1.64%; TT 1.59, 1.06, 1.47% | SS 1.34, 0.37, 1.24%; TT 1.21, 0.32, 1.13% | at workload_busy: SS 1.47, 0.86, 1.43%; TT 1.41, 0.80, 1.35% | busy: SS 1.50, 0.87, 1.52%; TT 1.44, 0.80, 1.39% | Static IR drop |
 | IR drop, tile | 0.5% | 0.366% SS, 0.368% TT | 0.383%, 0.386% | 0.324%, 0.329% | 0.326%, 0.331% at workload_busy | 0.363%, 0.365% busy | same |
-| IR drop, total | 3% at 1.25 times the workload's power | 2.58% (SS), worst tile sum 1.81% | 2.54%, 1.86% | 2.08%, 0.87% (a scaled estimate, replaced in 1.3.1) | measured at workload_busy: 2.25% (SS), worst tile sum 1.48% | busy: 2.32% (SS), worst tile sum 1.54% | same |
+| IR drop, total | 3% at 1.25 times the workload's power | 2.58% (SS), worst tile sum 1.81% | 2.54%, 1.86% | 2.08%, 0.87% (a scaled estimate, replaced in 1.3.1) | measured at workload_busy: 2.25% (SS), worst tile sum 1.48% | busy: 2.33% (SS), worst tile sum 1.54% | same |
 | Power, SS and TT | for the record | 67.8, 78.9 mW | 69.8, 81.5 mW | workload 28.5, 31.2; mix 42.7, 48.8; busy 55.1, 63.5 mW (mix and busy measured in 1.3.1) | workload 28.5, 31.2; workload_mix 42.7, 48.8; workload_busy 55.1, 63.5 mW | workload 29.2, 32.0; busy 55.6, 63.9 mW | Power recovery at 850 MHz |
-| Block power at SS | from 1.3 at most 61.0 mW, tile 6.55 mW | 67.8 mW, tile 7.40 mW | 69.8 mW | **28.53 mW, tile 2.562 mW** | workload 28.53 mW; mix 42.72 mW; **busy 55.14 mW, tile 5.891 mW** | **29.22 mW, tile 2.646; busy 55.58, tile 5.944** | same |
+| Block power at SS | from 1.3 at most 61.0 mW, tile 6.55 mW | 67.8 mW, tile 7.40 mW | 69.8 mW | **28.53 mW, tile 2.562 mW** | workload 28.53 mW; mix 42.72 mW; **busy 55.14 mW, tile 5.891 mW** | **29.19 mW, tile 2.646; busy 55.56, tile 5.944** | same |
 | Four-state off and on | no unknown past the clamps, all banks issue again | PASS, fails with the clamps held open | same | same | as 1.3 | PASS | Releases |
 | Scan chains | inside one domain | 4 per tile, 11 at the top | same | same | as 1.3 | as 1.3, spare flops on chains | same |
-| Placed instances | about 195,000 | 195,354 | 192,631 | 194,405 | as 1.3 | 198,525 (2,130 spares) | same |
+| Placed instances | about 195,000 | 195,354 | 192,631 | 194,405 | as 1.3 | 198,013 (2,130 spares) | same |
 | ECO size | ECO 1's own goals | 37 added, 83 removed, 0 moved | none | none | as 1.3 | none | ECO 1 |
 
 ## Building
@@ -102,9 +102,10 @@ bars in a fresh clone of its commit, passed every own check and handed off
 its views. Review findings R1 to R17, G1 to G6, P1 to P5, W1 to W5 and S1 to
 S4 have their tests and runs (Design review).
 
-Release 1.4 (`730b029`) is open on one own check. In its release run
-`wiq_tile-sp`, `wiq_top-sp`, `wiq_tile-sp-busy` and `wiq_top-sp-busy` gave
-SIGNOFF PASS, every other own check passed, the hand-off was collected and
-releases 1.0 to 1.3 rebuilt to their digests. The top's spare check fails:
-five `reg_clk` registers lie 36.0 to 37.5 um from the `reg_clk` group,
-against 35 um, after three placements (Known weaknesses).
+Release 1.4 (`8fd5be1`) is closed. In its release run `wiq_tile-sp`,
+`wiq_top-sp`, `wiq_tile-sp-busy` and `wiq_top-sp-busy` gave SIGNOFF PASS,
+every own check passed, the spare check among them, the hand-off was
+collected and releases 1.0 to 1.3 rebuilt to their digests. The top's
+`reg_clk` registers stay in a strip of the middle band so that one group
+reaches them, and `cred_hold_q` lies 33.6 um from its nearest group rather
+than the plan's 10 um (Known weaknesses).
