@@ -401,11 +401,12 @@ CI
 --
 
 The test command is ``make ci``, which ``.ci/run`` calls. In a fresh clone
-of commit ``730b029`` (release 1.4) with an empty build folder and no home
-folder set, on an otherwise idle machine, it passed all 40 steps in 591
-seconds (9 minutes 51 seconds), among them the placed tile of release 1.4
-(``sp-tile-placement``) and its spare check (``sp-spare-check``). At
-``6a8d4fe`` it had passed 38 steps in 637 seconds. At ``eafcf0a`` it had passed 33 steps in 523 seconds. After a common setup (tools, lock, vectors, the patched copy of
+of commit ``8fd5be1`` (release 1.4) with an empty build folder and no home
+folder set, it passed all 40 steps in 739 seconds (12 minutes 19 seconds),
+while two sign-off runs of four threads shared the machine. Among the steps
+are the placed tile of release 1.4 (``sp-tile-placement``) and its spare
+check (``sp-spare-check``). At ``730b029``, on an otherwise idle machine,
+it had passed the same 40 steps in 591 seconds. At ``6a8d4fe`` it had passed 38 steps in 637 seconds. At ``eafcf0a`` it had passed 33 steps in 523 seconds. After a common setup (tools, lock, vectors, the patched copy of
 ECO 1 and the gated copy of release 1.3) it runs two lanes side by side, and
 every step is recorded and counted.
 

@@ -73,8 +73,9 @@ signed off. Every result is rebuilt from the committed files.
 | `make signoff` | every sign-off configuration in `signoff/` |
 
 The record "Build commands" lists every target. In a fresh clone of
-`730b029` on an idle machine, `make ci` passed all 40 steps in 9 minutes 51
-seconds.
+`8fd5be1`, `make ci` passed all 40 steps in 12 minutes 19 seconds, beside
+two sign-off runs of four threads (9 minutes 51 seconds at `730b029` on an
+idle machine).
 
 ## Documents
 
