@@ -170,25 +170,25 @@ spares' own power is the sum of their instances, almost all of it the flops'
 clock pins. Their share of each clock tree shares each tree buffer's power
 among the clock pins below it. The pro-rata share over all sinks is lower
 (0.005 mW in the tile), because most sinks sit behind idle clock gates.
-This split was made on the layouts of ``f1513b2``, before the top was laid
-out again with its ``reg_clk`` strip. The tile is unchanged since, but the
-top's and the block's rows have not been measured again on ``8fd5be1``.
+The split reads the release run of ``8fd5be1`` against release 1.3's
+sign-off runs made beside it in the same build folder.
 
 ============================ ======== ======== ===============
 Workload, level              Change   Spares'  Tree share of
                                       own      the spares
 ============================ ======== ======== ===============
 workload, tile               +0.0844  0.0307   0.0187
-workload, top's own logic    +0.0138  0.0260   0.0111
-workload, block              +0.6888  0.2716   0.1607
+workload, top's own logic    -0.0105  0.0258   0.0110
+workload, block              +0.6645  0.2714   0.1606
 workload_busy, tile          +0.0538  0.0305   0.0187
-workload_busy, block         +0.4399  0.2700   0.1607
+workload_busy, block         +0.4191  0.2698   0.1606
 ============================ ======== ======== ===============
 
-On ``f1513b2`` the rest of the block's change on ``workload``, 0.257 mW,
-came from laying the same netlists out again, among it 1,681 BUFx2 repair
-buffers in the tile against release 1.3's 1,461. Against the goals of
-release 1.3 plus 4%, from the release run of ``8fd5be1``:
+The rest of the block's change on ``workload``, 0.233 mW, comes from laying
+the same netlists out again, among it 1,681 BUFx2 repair buffers in the
+tile against release 1.3's 1,461. The top's own logic draws 0.011 mW less
+than in release 1.3 in spite of its spares. Against the goals of release
+1.3 plus 4%:
 
 ================== =========== =========== ==========
 Configuration      Release 1.3 Release 1.4 Goal at SS

@@ -149,9 +149,9 @@ Release 1.4
   tree buffer's power among the clock pins below it. Split pro rata over all
   sinks it is about a quarter of that in the tile. The split
   (``make sp-spare-power``) reads release 1.3's sign-off runs beside release
-  1.4's, so it is not part of the release run. It was made on the layouts
-  of ``f1513b2``, and its top and block rows have not been measured on the
-  top of ``8fd5be1``, which was laid out again with the ``reg_clk`` strip.
+  1.4's, so it is not part of the release run. It ran after the release
+  run of ``8fd5be1``, in its build folder, beside release 1.3's sign-off
+  runs made there without the release bars.
 * The first release 1.4 tile showed that power recovery can downsize a
   cell of the ``scan_en`` tree, since recovery runs with ``scan_en`` held by
   case analysis. Release 1.4 keeps recovery off that tree. The flows of
