@@ -124,3 +124,51 @@ $(HANDOFF_SP_WORK)/sdc/wiq_top_%.sdc: handoff-sp-prepare flow/handoff_sdc.tcl
 	  $(HANDOFF_PNR_RUN) -log $(HANDOFF_SP_WORK)/logs/wiq_top_$*.log flow/handoff_sdc.tcl
 
 handoff-sp-sdc: $(HANDOFF_SP_SDC)
+
+# Release 1.4.1: the tile of release 1.4 beside the mended top in build/rp/top
+HANDOFF_RP_WORK ?= build/handoff_rp_work
+HANDOFF_RP_CONSTRAINTS = $(HANDOFF_RP_WORK)/repo/constraints
+HANDOFF_RP_SDC = $(foreach mode,func shift,$(HANDOFF_RP_WORK)/sdc/wiq_tile_$(mode).sdc) \
+                 $(foreach mode,func vecoff shift,$(HANDOFF_RP_WORK)/sdc/wiq_top_$(mode).sdc)
+
+.PHONY: handoff-rp-sdc handoff-rp900-sdc
+
+$(HANDOFF_RP_WORK)/sdc/wiq_tile_%.sdc: handoff-rp-prepare flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_RP_WORK)/logs
+	WIQ_SETTINGS=sp TILE_OUT=build/sp/tile \
+	HANDOFF_LEVEL=tile HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(HANDOFF_RP_CONSTRAINTS) \
+	HANDOFF_SPEF=build/sp/signoff_tile/parasitics/SS.spef HANDOFF_SDC=$@ \
+	  $(HANDOFF_PNR_RUN) -log $(HANDOFF_RP_WORK)/logs/wiq_tile_$*.log flow/handoff_sdc.tcl
+
+$(HANDOFF_RP_WORK)/sdc/wiq_top_%.sdc: handoff-rp-prepare flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_RP_WORK)/logs
+	WIQ_SETTINGS=sp TOP_RESULTS=$(abspath build/rp/top) TILE_VIEWS=build/sp/tile/views \
+	TILE_LEF=build/sp/top/tile/wiq_tile.lef \
+	HANDOFF_LEVEL=top HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(HANDOFF_RP_CONSTRAINTS) \
+	HANDOFF_SPEF=build/rp/signoff_top/parasitics/SS.spef HANDOFF_SDC=$@ \
+	  $(HANDOFF_PNR_RUN) -log $(HANDOFF_RP_WORK)/logs/wiq_top_$*.log flow/handoff_sdc.tcl
+
+handoff-rp-sdc: $(HANDOFF_RP_SDC)
+
+# Release 1.2.1: the grade's tile beside the mended grade top in build/rp900/top
+HANDOFF_RP900_WORK ?= build/handoff_rp900_work
+HANDOFF_RP900_CONSTRAINTS = $(HANDOFF_RP900_WORK)/repo/constraints
+HANDOFF_RP900_SDC = $(foreach mode,func shift,$(HANDOFF_RP900_WORK)/sdc/wiq_tile_$(mode).sdc) \
+                    $(foreach mode,func vecoff shift,$(HANDOFF_RP900_WORK)/sdc/wiq_top_$(mode).sdc)
+
+$(HANDOFF_RP900_WORK)/sdc/wiq_tile_%.sdc: handoff-rp900-prepare flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_RP900_WORK)/logs
+	WIQ_GRADE=900 TILE_OUT=build/g900/tile \
+	HANDOFF_LEVEL=tile HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(HANDOFF_RP900_CONSTRAINTS) \
+	HANDOFF_SPEF=build/g900/signoff_tile/parasitics/SS.spef HANDOFF_SDC=$@ \
+	  $(HANDOFF_PNR_RUN) -log $(HANDOFF_RP900_WORK)/logs/wiq_tile_$*.log flow/handoff_sdc.tcl
+
+$(HANDOFF_RP900_WORK)/sdc/wiq_top_%.sdc: handoff-rp900-prepare flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_RP900_WORK)/logs
+	WIQ_GRADE=900 TOP_RESULTS=$(abspath build/rp900/top) TILE_VIEWS=build/g900/tile/views \
+	TILE_LEF=build/g900/top/tile/wiq_tile.lef \
+	HANDOFF_LEVEL=top HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(HANDOFF_RP900_CONSTRAINTS) \
+	HANDOFF_SPEF=build/rp900/signoff_top/parasitics/SS.spef HANDOFF_SDC=$@ \
+	  $(HANDOFF_PNR_RUN) -log $(HANDOFF_RP900_WORK)/logs/wiq_top_$*.log flow/handoff_sdc.tcl
+
+handoff-rp900-sdc: $(HANDOFF_RP900_SDC)

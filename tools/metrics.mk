@@ -8,7 +8,7 @@ METRICS_SOURCE ?= signoff
 METRICS_OUT = $(METRICS_DIR)/$(METRICS_SOURCE)
 PYTHON ?= python3
 
-.PHONY: metrics metrics-flat metrics-util metrics-slvt metrics-clock
+.PHONY: metrics metrics-flat metrics-util metrics-slvt metrics-clock metrics-flat-bad
 
 metrics: metrics-util metrics-slvt metrics-clock metrics-flat
 
@@ -72,6 +72,7 @@ endif
 # judge that follows fails.
 FLAT_DIR = $(METRICS_OUT)/flat
 FLAT_PERIOD_PS ?= 1176
+FLAT_SETUP_MARGIN_PS ?= 0
 FLAT_COMMON = FLAT_OUT=$(FLAT_DIR) FLAT_CLOCKS=$(FLAT_CLOCKS) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST)
 FLAT_SS = $(FLAT_COMMON) FLAT_CORNER=SS FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_SS) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_SS)
@@ -86,7 +87,12 @@ metrics-flat: $(FLAT_INPUTS)
 	-$(FLAT_FF) FLAT_MODE=func $(METRICS_RUN) -log $(FLAT_DIR)/func_ff.log flow/flat_timing.tcl | $(FLAT_SHOW)
 	-$(FLAT_FF) FLAT_MODE=vecoff $(METRICS_RUN) -log $(FLAT_DIR)/vecoff_ff.log flow/flat_timing.tcl | $(FLAT_SHOW)
 	$(PYTHON) scripts/metrics/flat_timing.py $(FLAT_DIR) --signoff $(TOP_SIGNOFF)/report.json \
-	  --tile-signoff $(TILE_SIGNOFF)/report.json --period-ps $(FLAT_PERIOD_PS)
+	  --tile-signoff $(TILE_SIGNOFF)/report.json --period-ps $(FLAT_PERIOD_PS) --setup-margin-ps $(FLAT_SETUP_MARGIN_PS)
+
+# See the judge fail on a copy of the figures with setup under the release's margin
+metrics-flat-bad:
+	$(PYTHON) scripts/metrics/flat_timing.py $(FLAT_DIR) --signoff $(TOP_SIGNOFF)/report.json \
+	  --period-ps $(FLAT_PERIOD_PS) --setup-margin-ps $(FLAT_SETUP_MARGIN_PS) --self-test $(FLAT_DIR)_bad
 
 # Measure the tile's utilization and the top's channels and bands
 metrics-util:
