@@ -3,6 +3,8 @@
 
 import argparse
 import json
+import shutil
+import subprocess
 import sys
 from pathlib import Path
 
@@ -57,7 +59,13 @@ def main():
     parser.add_argument("--signoff", required=True, help="the top's sign-off report.json")
     parser.add_argument("--tile-signoff", help="the tile's sign-off report.json, recorded only")
     parser.add_argument("--period-ps", type=float, default=1176.0, help="the clk period of the constraints")
+    parser.add_argument("--setup-margin-ps", type=float, default=0.0,
+                        help="the least setup slack that the release keeps flat")
+    parser.add_argument("--self-test", metavar="DIR",
+                        help="expect a failure on a copy of the figures whose setup lies under the margin")
     args = parser.parse_args()
+    if args.self_test:
+        return self_test(args)
 
     failures = []
     folder = Path(args.folder)
@@ -93,12 +101,12 @@ def main():
         text = [f"{row[name]:10.1f}" if row.get(name) is not None else f"{'-':>10}"
                 for name in ("setup_wns", "setup_tns", "hold_wns", "hold_tiles_slack")]
         say(f"{session:<10} {' '.join(text)}")
-        for kind in ("setup", "hold"):
+        for kind, floor in (("setup", args.setup_margin_ps), ("hold", 0.0)):
             value = row.get(f"{kind}_wns")
             if value is not None:
                 worst[kind] = value if worst[kind] is None else min(worst[kind], value)
-                if value < 0:
-                    failures.append(f"{session}: {kind} WNS {value:.1f} ps")
+                if value < floor:
+                    failures.append(f"{session}: {kind} WNS {value:.1f} ps, under the margin of {floor:.1f} ps")
 
     # Judge the paths across the tile boundary and at the top's ports
     say(f"{'group':<13} {'session':<10} {'slack':>7} {'used':>7} {'budget':>7}  endpoint")
@@ -141,12 +149,40 @@ def main():
         for note in notes:
             say(note)
     if worst["setup"] is not None:
-        say(f"flat          setup {worst['setup']:.1f} ps, hold {worst['hold']:.1f} ps")
+        say(f"flat          setup {worst['setup']:.1f} ps against a margin of {args.setup_margin_ps:.1f} ps, "
+            f"hold {worst['hold']:.1f} ps")
 
     for failure in failures:
         say(f"  {failure}")
     say("FAIL" if failures else "PASS")
     return 1 if failures else 0
+
+
+def self_test(args):
+    """Judges a copy of the figures with func_ss setup set halfway under the margin, which must fail."""
+    copy = Path(args.self_test)
+    shutil.rmtree(copy, ignore_errors=True)
+    shutil.copytree(args.folder, copy)
+    figures = copy / "func_ss.fig"
+    if not figures.is_file() or args.setup_margin_ps <= 0:
+        say(f"self-test: FAIL, needs {figures} and a margin above 0")
+        return 1
+    low = args.setup_margin_ps / 2
+    lines = [f"setup_wns {low:.1f}" if line.split(None, 1)[:1] == ["setup_wns"] else line
+             for line in figures.read_text().splitlines()]
+    figures.write_text("\n".join(lines) + "\n")
+    say(f"self-test: func_ss setup WNS set to {low:.1f} ps in {copy}")
+    command = [sys.executable, __file__, str(copy), "--signoff", args.signoff, "--period-ps", str(args.period_ps),
+               "--setup-margin-ps", str(args.setup_margin_ps)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    expected = f"func_ss: setup WNS {low:.1f} ps, under the margin"
+    found = [line for line in result.stdout.splitlines() if expected in line]
+    if result.returncode == 1 and found:
+        say(f"self-test: FAIL as expected: {found[0].strip()}")
+        say("self-test: PASS")
+        return 0
+    say(f"self-test: FAIL, the copy exited {result.returncode} without '{expected}'")
+    return 1
 
 
 if __name__ == "__main__":
