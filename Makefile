@@ -131,7 +131,7 @@ release-1.4:
 	  exit 1; fi
 	@echo "release-1.4: PASS, every own check passed"
 
-release: release-1.4
+release: release-1.4.1 release-1.2.1
 
 # Releases 1.0 to 1.3 must rebuild to the final DEFs of their release runs
 # The grade's top is placed on the grade tile's abstract, views and GDS, so the tile is built in
@@ -536,6 +536,16 @@ LP_GATING_BAD ?= $(LP)/gating_bad
 lp-gating-bad: $(LP_SRC)/.applied
 	bash scripts/with_vectors.sh 1176 bash scripts/gating_bad.sh $(LP_SRC) $(LP_GATING_BAD) on valid off
 
+# The top's bench must pass slice_wake on the gated RTL and fail it with src0_ready_q or src1_ready_q
+# of entry 30 stuck ready in the waiting term, in u_tile5 or u_tile1, each patched into a copy
+LP_SURVIVOR_BAD ?= $(LP)/survivor_bad
+LP_SURVIVORS := tile5_src0 tile5_src1 tile1_src0 tile1_src1
+
+.PHONY: lp-survivor-bad
+
+lp-survivor-bad: $(LP_SRC)/.applied
+	bash scripts/with_vectors.sh 1176 bash scripts/survivor_bad.sh $(LP_SRC) $(LP_SURVIVOR_BAD) $(LP_SURVIVORS)
+
 # Proof copies of the gated RTL
 # The good copy has every slice enabled and must equal release 1.1. The bad copy also holds
 # slice 4 off and must be found unequal, which shows that the proof can fail.
@@ -607,7 +617,7 @@ lp-signoff-typical: lp-signoff-top
 lp-signoff: lp-signoff-tile lp-signoff-top lp-signoff-typical
 
 # Run the project's own checks on the layouts of release 1.3
-LP_CHECKS = TILE_SIGNOFF=$(LP)/signoff_tile TOP_SIGNOFF=$(LP)/signoff_top \
+LP_CHECKS = TILE_SIGNOFF=$(LP)/signoff_tile TOP_SIGNOFF=$(LP)/signoff_top FLAT_SETUP_MARGIN_PS=20 \
   METRICS_DIR=$(LP)/metrics METRICS_TILE_START=$(LP)/tile/1_floorplan.def METRICS_TILE_LEF=$(LP)/tile/views/wiq_tile.lef \
   CELLS_TILE=$(LP)/signoff_tile/layout/final.def CELLS_TILE_SYNTH=$(LP_SYNTH)/wiq_tile/synth.v \
   CELLS_TILE_LEF=$(LP)/tile/views/wiq_tile.lef CELLS_TOP=$(LP)/signoff_top/layout/final.def \
@@ -866,7 +876,7 @@ sp-signoff: sp-signoff-tile sp-signoff-top sp-signoff-busy-tile sp-signoff-busy-
 
 # Run the own checks of releases 1.3 and 1.3.1 on the layouts of release 1.4. Checks of the RTL,
 # the cases and the generator run as they do for release 1.3.1.
-SP_CHECKS = TILE_SIGNOFF=$(SP_TILE) TOP_SIGNOFF=$(SP_TOP) \
+SP_CHECKS = TILE_SIGNOFF=$(SP_TILE) TOP_SIGNOFF=$(SP_TOP) FLAT_SETUP_MARGIN_PS=20 \
   METRICS_DIR=$(SP)/metrics METRICS_TILE_START=$(SP)/tile/1_floorplan.def METRICS_TILE_LEF=$(SP)/tile/views/wiq_tile.lef \
   CELLS_TILE=$(SP_TILE)/layout/final.def CELLS_TILE_SYNTH=$(LP_SYNTH)/wiq_tile/synth.v \
   CELLS_TILE_LEF=$(SP)/tile/views/wiq_tile.lef CELLS_TOP=$(SP_TOP)/layout/final.def \
@@ -1036,6 +1046,270 @@ sp-spare-power:
 sp-spare-power-bad:
 	$(SPARE_POWER) $(SPARE_POWER_TILE) --self-test $(SP)/spare_power/bad/tile
 	$(SPARE_POWER) $(SPARE_POWER_TOP) --self-test $(SP)/spare_power/bad/top
+
+# Layout and sign-off of the register port mend (releases 1.4.1 and 1.2.1)
+# The mended top is ECO 1's RTL with eco/regport_rtl.patch. Release 1.4.1 takes the mend into
+# release 1.4's routed top in metal alone, on two gates of a spare group, and release 1.2.1 takes
+# it into release 1.2's routed top with two new cells. Both name the clamp enable clamp_pass, as
+# the power intent does. The tiles of releases 1.4 and 1.2 are used as they are.
+RP := build/rp
+RP900 := build/rp900
+RP_TOP_SRC := $(RP)/top_src
+RP_RTL_PATCH := eco/regport_rtl.patch
+
+$(STAMPS)/rp_rtl: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(wildcard rtl/*.sv) $(ECO1_RTL_PATCH) $(RP_RTL_PATCH) scripts/eco_copy.sh
+
+$(RP_TOP_SRC)/.applied: $(STAMPS)/rp_rtl
+	bash scripts/eco_copy.sh $(RP_TOP_SRC) $(ECO1_RTL_PATCH) $(RP_RTL_PATCH)
+	@touch $@
+
+include tools/rp.mk
+
+RP_LAYOUT = $(SP_LAYOUT) RP_DIR=$(RP)/top RP_START=$(SP)/top RP_SPARES=1
+RP900_LAYOUT = $(GRADE_LAYOUT) RP_DIR=$(RP900)/top RP_START=$(GRADE)/top RP_SPARES=0
+
+.PHONY: rp-top rp900-top
+
+rp-top: sp-top $(RP)/synth/wiq_top/synth.v
+	$(MAKE) rp-eco $(RP_LAYOUT)
+
+rp900-top: grade-top $(RP900)/synth/wiq_top/synth.v
+	$(MAKE) rp-eco $(RP900_LAYOUT)
+
+# Sign off the mended tops beside the tiles of releases 1.4 and 1.2, and run power and drop
+# again at TT, each top with its tile's own typical run
+RP_TOP := $(RP)/signoff_top
+RP_TOP_BUSY := $(RP)/signoff_top_busy
+RP900_TOP := $(RP900)/signoff_top
+
+.PHONY: rp-signoff rp-signoff-top rp-signoff-busy-top rp-signoff-typical rp900-signoff rp900-signoff-top \
+  rp900-signoff-typical
+
+rp-signoff-top: rp-top sp-signoff-tile rp-src
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_rp.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(RP_TOP)
+
+rp-signoff-busy-top: rp-top sp-signoff-busy-tile rp-src
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_rp_busy.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(RP_TOP_BUSY)
+
+rp-signoff-typical: rp-signoff-top rp-signoff-busy-top
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_tile_sp.toml $(TYPICAL_TILE) --out $(SP_TILE)_tt
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_rp.toml $(TYPICAL) \
+	  -D tile_report=$(SP_TILE)_tt/report.json --out $(RP_TOP)_tt
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_tile_sp_busy.toml $(TYPICAL_TILE) --out $(SP_TILE_BUSY)_tt
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_rp_busy.toml $(TYPICAL) \
+	  -D tile_report=$(SP_TILE_BUSY)_tt/report.json --out $(RP_TOP_BUSY)_tt
+
+rp-signoff: sp-signoff-tile rp-signoff-top sp-signoff-busy-tile rp-signoff-busy-top rp-signoff-typical
+
+rp900-signoff-top: rp900-top grade-signoff-tile rp-src
+	bash scripts/with_vectors.sh 1110 signoff run signoff/wiq_top_rp900.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(RP900_TOP)
+
+rp900-signoff-typical: rp900-signoff-top
+	bash scripts/with_vectors.sh 1110 signoff run signoff/wiq_tile_900.toml $(TYPICAL_TILE) --out $(GRADE)/signoff_tile_tt
+	bash scripts/with_vectors.sh 1110 signoff run signoff/wiq_top_rp900.toml $(TYPICAL) \
+	  -D tile_report=$(GRADE)/signoff_tile_tt/report.json --out $(RP900_TOP)_tt
+
+rp900-signoff: grade-signoff-tile rp900-signoff-top rp900-signoff-typical
+
+# Run the own checks of release 1.4 on the layouts of release 1.4.1: the tile's as they are, the
+# top's on the mended top, with the spare gates that the change took
+RP_CHECKS = $(SP_CHECKS) TOP_SIGNOFF=$(RP_TOP) METRICS_DIR=$(RP)/metrics CELLS_TOP=$(RP_TOP)/layout/final.def \
+  CELLS_TOP_SYNTH=$(RP)/synth/wiq_top/synth.v DROP_TOP=$(RP_TOP_BUSY) DROP_TOP_TT=$(RP_TOP_BUSY)_tt \
+  UPF_NETLIST=$(RP)/top/10_final.v UPF_DEF=$(RP)/top/10_final.def BENCH_BINARY=$(RP_TOP)/bench/obj/bench \
+  ISOBUSY_LOG=$(RP)/isobusy.log GATE_DIR=$(RP)/gatesim GATE_TOP_DB=$(RP)/top/10_final.odb POWER_TOP=$(RP_TOP) \
+  POWER_OUT=$(RP)/power_classes DROP_SCALED_BAD=$(RP)/drop_scaled_bad DROP_MEASURED_BAD=$(RP)/drop_measured_bad
+RP_TAKEN = --taken spare_regport_inv0 --taken spare_regport_ao22
+
+.PHONY: rp-checks rp-layout-check rp-pin-order-check rp-power-classes rp-spare-check-top rp-spare-check-taken-bad \
+  rp-insertion rp-upf-check-unnamed rp900-checks rp900-layout-check rp900-pin-order-check rp900-random2
+
+rp-checks:
+	bash scripts/with_vectors.sh 1176 $(MAKE) -k metrics metrics-flat-bad cells drop drop-scaled-bad drop-measured-bad \
+	  upf-check upf-check-bad rp-upf-check-unnamed bench-isobusy gate gate-offon-bad lp-gating-bad lp-survivor-bad \
+	  lp-gated-share lp-proof lp-proof-bad lp-equiv-tile sp-equiv-placed sp-tile-equiv rp-layout-check \
+	  rp-pin-order-check rp-power-classes lp131-share lp131-busy-check lp131-busy-check-bad lp131-slice-off \
+	  vectors-1176-check vectors-key-check sp-spare-check-tile rp-spare-check-top rp-spare-check-taken-bad \
+	  sp-spare-check-bad rp-bench-release rp-insertion $(RP_CHECKS)
+
+rp-layout-check:
+	$(PYTHON) flow/check_layout.py $(SP)/tile/9_final.def
+	TILE_LEF=$(SP)/top/tile/wiq_tile.lef $(PYTHON) flow/check_layout.py $(RP)/top/10_final.def \
+	  --level top --settings flow/top/config.tcl --limits signoff/wiq_top.limits.toml --regions $(RP)/top/9_eco_regions.rpt
+
+rp-pin-order-check:
+	$(PYTHON) flow/top/pin_order.py $(RP)/top/10_final.def -o $(RP)/pin_order.rst
+	cmp doc/pin_order.rst $(RP)/pin_order.rst
+	@echo "rp-pin-order-check: the final top of release 1.4.1 gives doc/pin_order.rst unchanged"
+
+rp-power-classes:
+	$(MAKE) power-classes power-classes-bad $(RP_CHECKS)
+	$(MAKE) power-classes $(RP_CHECKS) POWER_TILE=$(SP_TILE)_tt POWER_TOP=$(RP_TOP)_tt POWER_OUT=$(RP)/power_classes/tt
+	$(MAKE) power-classes $(RP_CHECKS) POWER_TILE=$(SP_TILE_BUSY) POWER_TOP=$(RP_TOP_BUSY) \
+	  POWER_OUT=$(RP)/power_classes_busy
+	$(MAKE) power-classes $(RP_CHECKS) POWER_TILE=$(SP_TILE_BUSY)_tt POWER_TOP=$(RP_TOP_BUSY)_tt \
+	  POWER_OUT=$(RP)/power_classes_busy/tt
+
+# The top's spare check on the mended top, with the two gates that the change took
+rp-spare-check-top:
+	$(SPARE_CHECK) --level top --table flow/top/spares.csv --placed $(SP)/top/4_place.def --final $(RP)/top/10_final.def \
+	  --block-lef $(SP)/top/tile/wiq_tile.lef $(RP_TAKEN) --json $(RP)/spare_check_top.json
+
+# The same check must fail when the taken gates are not named, and when a gate still tied is named
+rp-spare-check-taken-bad:
+	$(SPARE_CHECK) --level top --table flow/top/spares.csv --placed $(SP)/top/4_place.def --final $(RP)/top/10_final.def \
+	  --block-lef $(SP)/top/tile/wiq_tile.lef > $(RP)/spare_check_untaken.log 2>&1; \
+	  test $$? -eq 1 && grep -q 'FAIL (tie) final: spare_regport_ao22' $(RP)/spare_check_untaken.log \
+	  || { cat $(RP)/spare_check_untaken.log; echo "rp-spare-check-taken-bad: the taken gates passed unnamed"; exit 1; }
+	$(SPARE_CHECK) --level top --table flow/top/spares.csv --placed $(SP)/top/4_place.def --final $(RP)/top/10_final.def \
+	  --block-lef $(SP)/top/tile/wiq_tile.lef $(RP_TAKEN) --taken spare_regport_inv1 > $(RP)/spare_check_unused.log 2>&1; \
+	  test $$? -eq 1 && grep -q 'spare_regport_inv1 is listed as taken but is still tied and open' $(RP)/spare_check_unused.log \
+	  || { cat $(RP)/spare_check_unused.log; echo "rp-spare-check-taken-bad: an unused gate passed as taken"; exit 1; }
+	@echo "rp-spare-check-taken-bad: PASS, unnamed taken gates and a named unused gate both fail"
+
+rp-insertion:
+	$(MAKE) metrics-clock $(RP_CHECKS)
+	$(PYTHON) scripts/metrics/insertion.py --reference-json eco/release_1.3_insertion.json \
+	  --run $(RP)/metrics/signoff/clock --json $(RP)/insertion.json
+
+# The power intent's isolation signal is missing from release 1.4's top netlist, so the check must fail there
+rp-upf-check-unnamed:
+	$(PYTHON) scripts/upf_check.py --netlist $(SP)/top/10_final.v --def $(SP)/top/10_final.def \
+	  --lef $(SP)/tile/views/wiq_tile.lef > $(RP)/upf_check_unnamed.log 2>&1; \
+	  test $$? -eq 1 && grep -q 'isolation signal clamp_pass is not in the netlist' $(RP)/upf_check_unnamed.log \
+	  || { cat $(RP)/upf_check_unnamed.log; echo "rp-upf-check-unnamed: release 1.4's netlist passed"; exit 1; }
+	@grep -h 'error:' $(RP)/upf_check_unnamed.log
+	@echo "rp-upf-check-unnamed: PASS, the check fails on release 1.4's top netlist"
+
+# Run the grade's own checks on the layouts of release 1.2.1, the top's on the mended top, with the
+# run that its sign-off list leaves out
+RP900_CHECKS = $(GRADE_CHECKS) TOP_SIGNOFF=$(RP900_TOP) METRICS_DIR=$(RP900)/metrics \
+  CELLS_TOP=$(RP900_TOP)/layout/final.def CELLS_TOP_SYNTH=$(RP900)/synth/wiq_top/synth.v DROP_TOP=$(RP900_TOP) \
+  DROP_TOP_TT=$(RP900_TOP)_tt UPF_NETLIST=$(RP900)/top/10_final.v UPF_DEF=$(RP900)/top/10_final.def \
+  BENCH_BINARY=$(RP900_TOP)/bench/obj/bench ISOBUSY_LOG=$(RP900)/isobusy.log GATE_DIR=$(RP900)/gatesim \
+  GATE_TOP_DB=$(RP900)/top/10_final.odb
+
+rp900-checks:
+	bash scripts/with_vectors.sh 1110 $(MAKE) -k metrics cells drop upf-check upf-check-bad bench-isobusy gate \
+	  gate-offon-bad rp900-layout-check rp900-pin-order-check rp900-random2 $(RP900_CHECKS)
+
+rp900-layout-check:
+	$(PYTHON) flow/check_layout.py $(GRADE)/tile/9_final.def
+	WIQ_GRADE=900 TILE_LEF=$(GRADE)/top/tile/wiq_tile.lef $(PYTHON) flow/check_layout.py $(RP900)/top/10_final.def \
+	  --level top --settings flow/top/config.tcl --limits signoff/wiq_top.limits.toml \
+	  --regions $(RP900)/top/9_eco_regions.rpt
+
+rp900-pin-order-check:
+	$(PYTHON) flow/top/pin_order.py $(RP900)/top/10_final.def -o $(RP900)/pin_order.rst
+	cmp doc/pin_order.rst $(RP900)/pin_order.rst
+	@echo "rp900-pin-order-check: the final top of release 1.2.1 gives doc/pin_order.rst unchanged"
+
+# Random seed 2 leaves the sign-off list of release 1.2.1 to make room for regport_reset, so its RTL
+# bench runs here
+rp900-random2:
+	$(RP900_TOP)/bench/obj/bench +test=random +seed=2 +period_ns=1.11 > $(RP900)/random2.log 2>&1 || true
+	@tail -n 1 $(RP900)/random2.log | grep -qx 'BENCH PASS' \
+	  || { tail -n 20 $(RP900)/random2.log; echo "rp900-random2: FAIL"; exit 1; }
+	@echo "rp900-random2: PASS, random seed 2 on the mended RTL of release 1.2.1"
+
+# Hand-off of releases 1.4.1 and 1.2.1, checked and collected as the others
+HANDOFF_RP_DIR ?= build/handoff_rp
+HANDOFF_RP900_DIR ?= build/handoff_rp900
+
+.PHONY: handoff-rp handoff-rp-prepare handoff-rp900 handoff-rp900-prepare
+
+handoff-rp-prepare:
+	$(PYTHON) scripts/handoff.py prepare --release 1.4.1 --commit $(HANDOFF_COMMIT) --work $(HANDOFF_RP_WORK)
+
+handoff-rp: handoff-rp-sdc
+	$(PYTHON) scripts/handoff.py collect --release 1.4.1 --work $(HANDOFF_RP_WORK) --folder $(HANDOFF_RP_DIR)
+	$(MAKE) handoff-shift-check HANDOFF_CHECK_DIR=$(HANDOFF_RP_DIR)
+
+handoff-rp900-prepare:
+	$(PYTHON) scripts/handoff.py prepare --release 1.2.1 --commit $(HANDOFF_COMMIT) --work $(HANDOFF_RP900_WORK)
+
+handoff-rp900: handoff-rp900-sdc
+	$(PYTHON) scripts/handoff.py collect --release 1.2.1 --work $(HANDOFF_RP900_WORK) --folder $(HANDOFF_RP900_DIR)
+
+# Releases 1.4.1 and 1.2.1 from a clean clone: the start layouts rebuilt to the digests of releases
+# 1.4 and 1.2, the mend on each, every sign-off run with the release bars and its TT power and
+# drop, the own checks and the hand-off. A failing own check does not stop the hand-off: its
+# status is kept, the recipe goes on, and the target then fails.
+.PHONY: release-1.4.1 release-1.2.1 release-rp
+
+release-1.4.1:
+	$(MAKE) sp-top
+	sha256sum -c eco/release_1.4_defs.sha256
+	$(MAKE) -j2 rp-signoff SIGNOFF_FLAGS=--release
+	mkdir -p $(RP)
+	$(MAKE) rp-checks; echo $$? > $(RP)/checks.status
+	$(MAKE) handoff-rp
+	@if [ "$$(cat $(RP)/checks.status)" != 0 ]; then \
+	  echo "release-1.4.1: FAIL, make rp-checks exited $$(cat $(RP)/checks.status); its log names each failing check"; \
+	  exit 1; fi
+	@echo "release-1.4.1: PASS, every own check passed"
+
+release-1.2.1:
+	$(MAKE) grade-top
+	sha256sum -c eco/release_1.2_defs.sha256
+	$(MAKE) rp900-signoff SIGNOFF_FLAGS=--release
+	mkdir -p $(RP900)
+	$(MAKE) rp900-checks; echo $$? > $(RP900)/checks.status
+	$(MAKE) handoff-rp900
+	@if [ "$$(cat $(RP900)/checks.status)" != 0 ]; then \
+	  echo "release-1.2.1: FAIL, make rp900-checks exited $$(cat $(RP900)/checks.status); its log names each failing check"; \
+	  exit 1; fi
+	@echo "release-1.2.1: PASS, every own check passed"
+
+# Register port mend (releases 1.4.1 and 1.2.1)
+# Copies of the released sources with eco/regport_rtl.patch: build/rp/src over release 1.4's RTL
+# and build/rp/src900 over the grade's. The model of every copy follows the mended crossing, which
+# leaves the vectors of the locked cases byte-equal, so the copies take no bench patch of their
+# own and their benches read build/eco1/vectors.
+RP_SRC := build/rp/src
+RP900_SRC := build/rp/src900
+RP_MEND_PATCH := eco/regport_rtl.patch
+
+.PHONY: rp-src rp-bench rp-bench-release
+
+$(STAMPS)/rp_inputs: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(LP_SOURCES) $(RP_MEND_PATCH)
+
+$(STAMPS)/rp900_inputs: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ECO1_SOURCES) $(RP_MEND_PATCH)
+
+$(RP_SRC)/.applied: $(STAMPS)/rp_inputs
+	bash scripts/eco_copy.sh $(RP_SRC) $(ECO1_RTL_PATCH) $(ECO1_BENCH_PATCH) $(LP_RTL_PATCH) $(RP_MEND_PATCH)
+	@touch $@
+
+$(RP900_SRC)/.applied: $(STAMPS)/rp900_inputs
+	bash scripts/eco_copy.sh $(RP900_SRC) $(ECO1_RTL_PATCH) $(ECO1_BENCH_PATCH) $(RP_MEND_PATCH)
+	@touch $@
+
+rp-src: $(RP_SRC)/.applied $(RP900_SRC)/.applied
+
+# Run the bench of each mended copy, release 1.4.1's on vectors at 1176 ps and release 1.2.1's at
+# 1110 ps
+RP_BENCH := build/rp/bench
+
+rp-bench: rp-src
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_rp.toml --only lock,design,bench --out $(RP_BENCH)/rp
+	bash scripts/with_vectors.sh 1176 signoff run signoff/wiq_top_rp_busy.toml --only lock,design,bench \
+	  --out $(RP_BENCH)/rp_busy
+	bash scripts/with_vectors.sh 1110 signoff run signoff/wiq_top_rp900.toml --only lock,design,bench \
+	  --out $(RP_BENCH)/rp900
+
+# The same run lists on the RTL without the mend must fail regport_reset on reg_ack or reg_rdata
+# and pass every other run: release 1.4's RTL under rp and rp_busy, the grade's under rp900
+rp-bench-release: lp-src eco1-src
+	bash scripts/with_vectors.sh 1176 bash scripts/rp_bench_release.sh $(RP_BENCH)/release \
+	  signoff/wiq_top_rp.toml designs/wiq_top_rp.json $(LP_SRC) \
+	  signoff/wiq_top_rp_busy.toml designs/wiq_top_rp_busy.json $(LP_SRC)
+	bash scripts/with_vectors.sh 1110 bash scripts/rp_bench_release.sh $(RP_BENCH)/release \
+	  signoff/wiq_top_rp900.toml designs/wiq_top_rp900.json $(ECO1_SRC)
 
 # Continuous integration
 ci:

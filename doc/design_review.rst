@@ -523,3 +523,27 @@ test or run that shows each fix.
        2 (51).
      - The scan shift simulation through every chain (``make gate``), and
        the chain table in the integration notes.
+   * - M1
+     - A read is performed, and ``rst_n`` falls so that the internal reset
+       starts two cycles later while the synchronized request is still
+       high. The reset clears ``req_seen``, the request is performed again
+       in the first cycle after the reset, and ``reg_ack`` falls during the
+       reset and rises again. A user who raises the next read in that gap
+       takes the repeated acknowledge, with the old data, as its own.
+     - serious
+     - In core reset ``req_seen`` keeps its value while the synchronized
+       request is high (releases 1.4.1 and 1.2.1).
+     - ``regport_reset`` in the benches of ``wiq_top-rp``,
+       ``wiq_top-rp-busy`` and ``wiq_top-rp900``, and ``make
+       rp-bench-release``, in which the unmended RTL fails it.
+   * - M2
+     - The power intent names ``u_vec_ctrl/clamp_pass``, but synthesis
+       flattens ``u_vec_ctrl``, so a tool that reads the intent against
+       the hand-off netlist finds no isolation signal.
+     - serious
+     - The intent names ``clamp_pass``, and the mend's layout stage gives
+       that name to the one net that drives every clamp enable.
+     - The power intent check on the final tops of releases 1.4.1 and
+       1.2.1, which fails on release 1.4's netlist (``make
+       rp-upf-check-unnamed``) and on an intent that names a net off the
+       enables (its self-test).

@@ -279,6 +279,24 @@ the top's registers is 21 ps and inside a tile 30 ps at SS. The block draws
 29.19 mW at SS and 31.95 mW at TT on ``workload``, and 55.56 mW and
 63.89 mW on ``workload_busy``, the power at which the drop is held.
 
+Releases 1.4.1 and 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.4.1 and 1.2.1 replace releases 1.4 and 1.2 with the register
+port's crossing mended (specification, section "Register port mend"). Every
+request is performed once, and ``reg_ack`` stays high from its rise until
+you lower ``reg_req``, also across a core reset. You no longer need to keep
+register accesses away from ``rst_n``. Release 1.4.1 changes release 1.4's
+top in metal alone. Release 1.2.1 adds two cells to release 1.2's top. Ports,
+pin positions, outlines, bump map, grid, scan chains and clock trees are
+those of the release they replace, and so are the tiles.
+
+The hand-off's power intent names ``clamp_pass`` as the isolation signal of
+``ISO_VEC``. The top netlists of releases 1.4.1 and 1.2.1 hold a net of that
+name, which drives every clamp enable through buffers. A power-aware
+simulation or low-power check must read the intent with the netlist of the
+same release, because the netlists of releases 1.0 to 1.4 hold no such net.
+
 Timing the shift mode
 ~~~~~~~~~~~~~~~~~~~~~
 

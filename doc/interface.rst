@@ -58,7 +58,7 @@ iss_valid           8     out    bank b issues an op
 iss_dst_tag         80    out    destination tag of the issued op
 iss_payload_idx     72    out    payload index of the issued op
 iss_op_class        24    out    op class of the issued op
-reg_clk             1     in     register port clock, 250 MHz, asynchronous
+reg_clk             1     in     register port clock, up to 250 MHz, asynchronous
 reg_rst_n           1     in     register port reset, active low, asynchronous
 reg_req             1     in     request, held until ``reg_ack``
 reg_write           1     in     1 for a write
@@ -73,8 +73,8 @@ scan_in             11    in     scan chain inputs
 scan_out            11    out    scan chain outputs
 =================== ===== ====== ==========================================
 
-Outputs for banks 4 to 7 are zero whenever the vector row is clamped (see
-`Vector row`_).
+The ``iss_*`` outputs of banks 4 to 7 are zero whenever the vector row is
+clamped (see `Vector row`_).
 
 Dispatch
 --------
@@ -207,7 +207,8 @@ An issued op and a dropped op never meet in one cycle, because the row's
 issue outputs are clamped whenever ops are dropped. A lowered limit therefore
 binds as the bank drains, and a raised limit returns the withheld credits at
 one per idle cycle. An op on ``iss_*`` in cycle J returns its credit, unless
-it is withheld, on ``cred_return`` in cycle J.
+it is withheld, on ``cred_return`` in cycle J. A credit returned in cycle N
+can be used from cycle N on.
 
 Register port
 -------------
@@ -233,20 +234,39 @@ The crossing is built as follows, and the model uses exactly this structure:
   ``reg_write``, ``reg_addr`` and ``reg_wdata`` at each edge at which
   ``req_q`` was low, so they hold while it is high.
 - ``clk`` domain: two synchronizer flops carry ``req_q``. A flop
-  ``req_seen`` takes the synchronized request at each edge and is cleared in
-  core reset. The access is performed at the edge at which the synchronized
-  request is high, ``req_seen`` is low and the core reset is not active. A
-  write updates its register at that edge. A read loads a hold register at
-  that edge. ``req_seen`` is the acknowledge level.
+  ``req_seen`` takes the synchronized request at each edge outside the core
+  reset. In core reset it keeps its value while the synchronized request is
+  high and clears when it is low. The access is performed at the edge at
+  which the synchronized request is high, ``req_seen`` is low and the core
+  reset is not active. A write updates its register at that edge. A read
+  loads a hold register at that edge. ``req_seen`` is the acknowledge
+  level.
 - ``reg_clk`` domain: two synchronizer flops carry ``req_seen``. ``reg_ack``
   is a third flop after them, cleared in port reset. ``reg_rdata`` is a flop
   that loads the hold register at the edge at which ``reg_ack`` rises.
 
+Every request that no port reset interrupts is performed exactly once, and
+``reg_ack`` rises only after its own request was performed and stays high
+until you lower ``reg_req``.
+You may let ``reg_clk`` stop while ``reg_req`` and ``reg_ack`` are low.
+
 Registers hold their values across ``reg_rst_n``, which resets only the
-port side. A request that is in progress when ``reg_rst_n`` falls completes
-in the ``clk`` domain if it has already been performed there, and is
-otherwise lost. A request that spans a core reset is performed once the core
-reset ends. No request is acknowledged while either side is in reset.
+port side. A request that is in progress when ``reg_rst_n`` falls is either
+performed once in the ``clk`` domain or lost, because ``req_q`` still
+carries it until the port side enters reset. No request is acknowledged
+while the port side is in reset.
+
+A request that meets a core reset is performed once. If it was performed
+before the internal reset began, it is not performed again, and ``reg_ack``
+can rise and stays high during the core reset. Otherwise it is performed at
+the first edge at which the internal reset is no longer active, and
+acknowledged after that. A write to ``LIMIT_b`` performed before the core
+reset is undone by the reset, which returns the limits to ENTRIES.
+Releases 1.0 to 1.4, the 900 MHz grade's release 1.2 among them, clear
+``req_seen`` in core reset instead. There a request performed shortly before
+the internal reset is performed again after it, and its acknowledge can fall
+and rise again while ``reg_req`` is high. Releases 1.4.1 and 1.2.1 carry the
+crossing described here.
 
 Register map
 ------------
@@ -261,13 +281,13 @@ Address Name            Type Contents
                              [31:24] WAKE_BUSES
 0x01    SNAPSHOT        WO   any write copies the state below; reads 0
 0x08+b  LIMIT_b         RW   [5:0] limit of bank b; a value above ENTRIES is
-                             stored as ENTRIES
+                             stored as ENTRIES; bits [31:6] are ignored
 0x10    SNAP_OCC_LO     RO   occupancy of banks 0 to 3, byte b at [8b+5:8b]
 0x11    SNAP_OCC_HI     RO   occupancy of banks 4 to 7
 0x12    SNAP_HELD_LO    RO   withheld count W of banks 0 to 3, byte each
 0x13    SNAP_HELD_HI    RO   withheld count W of banks 4 to 7
 0x14    SNAP_GROUPS     RO   [15:0] free groups, [19:16] open group,
-                             [20] a group is open
+                             valid while [20] is set, [20] a group is open
 0x15    SNAP_DROPPED    RO   [15:0] dropped ops, modulo 2^16
 0x18    SNAP_AGE0       RO   age bits 0 to 31
 0x19    SNAP_AGE1       RO   age bits 32 to 63
@@ -424,6 +444,7 @@ Chain   Contents
 10      the top's ``reg_clk`` flops
 ======= ==============================================================
 
-Synchronizer flops are not on a chain. Outside scan mode ``scan_out``
+With ``scan_mode`` high the functional ports are specified only as far as
+this section goes. Synchronizer flops are not on a chain. Outside scan mode ``scan_out``
 carries the last flop of each chain, which can be unknown after reset
 because data flops are not reset, so you must not use it there.

@@ -696,3 +696,68 @@ on its domain's ungated tree, its SE not on ``scan_en``, or its QN not on
 exactly one SI or ``scan_out`` of a chain of its domain (through hold
 buffers at most), a spare was resized, moved or removed after placement, or
 a register lies beyond its level's distance from a group of its clock.
+
+Register port mend
+------------------
+
+In releases 1.0 to 1.4 the ``clk`` side of the register port clears
+``req_seen_q`` whenever the core reset is active. A request that is still
+held when the reset ends is then performed a second time, and ``reg_ack``
+falls for as long as the reset lasts, so a user who takes the gap for the end
+of the handshake raises the next request and takes the repeated acknowledge
+as its own. The mend keeps ``req_seen_q`` in core reset while the
+synchronized request is high (``eco/regport_rtl.patch``), so that every
+request is performed once and its acknowledge stays high until the request
+falls. The interface document describes the mended crossing.
+
+The mended next state is ``req_sync & (~rst_int | req_seen_q)``, which is the
+old next state ``req_sync & ~rst_int`` OR ``req_sync & req_seen_q``. The
+change therefore keeps the old cone and adds an inverter on the register's QN
+and an AND-OR into its D. It is made on the routed tops of the two current
+releases, and the tiles, which hold no part of the port, stay as they are.
+
+============= ===================================== =====================================
+Release       Start                                 Change
+============= ===================================== =====================================
+1.4.1         release 1.4's routed top (850 MHz)    INVx2 and AO22x1 of the spare group
+                                                    at the register port, the AO22's
+                                                    spare pair on the group's tie-high,
+                                                    in metal alone
+1.2.1         release 1.2's routed top (900 MHz)    an INVx2 and an AO21x1 placed beside
+                                                    ``req_seen_q``, every other cell held
+============= ===================================== =====================================
+
+The power intent names the isolation signal ``clamp_pass``, the top's RTL net
+from ``u_vec_ctrl`` into the four clamps. Synthesis flattens ``u_vec_ctrl``,
+so the same stage traces the clamp cells' enables back through buffers to the
+one net that drives them all and gives that net the name ``clamp_pass``. The
+netlists of releases 1.0 to 1.4 hold no net of that name.
+
+The stage is ``flow/eco/regport.tcl``. It routes the changed nets again,
+extracts, and hands its database to the final stage, as ECO 1 did. The
+sign-off configurations ``wiq_top-rp``, ``wiq_top-rp-busy`` (release 1.4.1)
+and ``wiq_top-rp900`` (release 1.2.1) include the top's locked limits and
+keep the goals of releases 1.4 and 1.2. Their ``[frozen]`` tables hold ports,
+pins, pin order, outline and clock tree to the start DEF, with the base
+layers for release 1.4.1 and the placement for release 1.2.1. The goals allow
+no cell to be added, removed, moved or resized in release 1.4.1, and two
+added cells in release 1.2.1. Each level's tile is signed off by the
+configuration of its release (``wiq_tile-sp``, ``wiq_tile-sp-busy``,
+``wiq_tile-900``).
+
+The bench of each configuration holds at most twelve runs. Two new cases are
+added: ``regport_reset``, which places a core reset at each distance from 3
+cycles before to 4 cycles after a read's perform, and ``slice_wake``, which
+holds one waiting source at the top of a slice of the gated tile.
+``wiq_top-rp`` runs every run of ``wiq_top-sp`` but ``dropped`` and
+``scan``, and ``wiq_top-rp-busy`` every run of ``wiq_top-sp-busy`` but
+random seed 1 and ``wakeup``, so that each locked run stays in one of the two
+lists, and both add the new cases. ``wiq_top-rp900`` runs the grade's list
+without random seed 2, which runs as a check of the project's own, and adds
+``regport_reset``.
+
+The release's own checks are those of releases 1.4 and 1.2 on the mended
+tops, with these additions: the unmended RTL must fail ``regport_reset``, the
+spare check names the two gates that release 1.4.1 took and fails when they
+are not named, the power intent check fails on release 1.4's netlist, and
+flat setup is held to the +20 ps margin at 850 MHz.

@@ -324,6 +324,9 @@ sign-off ``mutants``, ``coverage``  the gated RTL                               
 ``make lp-gating-bad``              three copies with the enable forced on,     each must fail through
                                     from the valid bits alone, forced off       the assertion, the gated
                                                                                 tile must pass
+``make lp-survivor-bad``            the gated top on ``slice_wake``, and four   each copy must fail at a
+                                    copies without the assertion that hold a    mismatch of the bench, the
+                                    source of entry 30 ready in ``waiting``     gated top must pass
 ``make lp-proof``                   the gated RTL with every enable tied on,    equivalence with release
                                     synthesized                                 1.1's tile RTL
 ``make lp-equiv-tile``,             the gated tile's synthesized, placed and    equivalence with the
@@ -337,6 +340,40 @@ are gone and the assertion binds to nothing. A mutant of the enable that
 only stops the gating therefore stays unseen there, and ``make
 lp-gating-bad`` covers those three cases instead. In the forced-off copy
 the workload run passes, because no entry waits for a source in that run.
+
+The mutant draw of the top leaves one survivor in the gating:
+``src0_ready_q`` of entry 30 of ``u_tile5`` stuck at 1 in the ``waiting``
+term. The op in entry 30 then counts as waiting only while source 1 waits.
+If source 0 waits alone and no other entry of slice 3 waits, the slice's tags
+are gated, source 0 never wakes and the op never issues. The locked runs
+never build that state, because their ready ops cycle through the lowest
+entries. The case ``slice_wake`` (``tests/cases/slice_wake.json``) builds it
+in banks 1 and 5. It writes 31 ops to entries 0 to 30 of each bank, each with
+source 1 ready and source 0 waiting on a held tag of its own, broadcasts the
+tags of entries 24 to 29 and lets those ops issue, and then broadcasts the
+tag of entry 30 alone. The generator stops unless entry 30 issues exactly
+three cycles after its tag. The other entries are then woken, and the case
+repeats with source 0 ready and source 1 waiting. It takes 244 ``clk``
+cycles, under 0.1 s of simulation. The generator's traffic keys
+``held_slot`` and ``fill`` and its steps ``wake_entries`` and
+``check_issues`` serve this case.
+
+You can see the case kill the survivor with ``make lp-survivor-bad``. It runs
+``slice_wake`` through the sign-off command's ``design`` and ``bench`` steps
+on the gated top, and then on four copies without the assertion, in which
+``src0_ready_q`` or ``src1_ready_q`` of entry 30 of ``u_tile5`` or
+``u_tile1`` is held at 1 in the ``waiting`` term
+(``eco/survivor_bad_*.patch``). Each copy must fail in the bench itself at a
+mismatch. With the survivor applied, the bench stops at this line:
+
+.. code-block:: text
+
+   run slice_wake: clk cycle 91: iss_valid expected 22, got 2
+
+The copies of source 1 stop at cycle 205, and those of ``u_tile1`` get
+``20``. Note that the twelve runs of ``wiq_top-lp`` do not include
+``slice_wake``, so the sign-off command's draw still reports the survivor
+until a run of the list gives way to it.
 
 ``make lp-gated-share`` runs the workload on the gated RTL with a counter
 bound beside the assertion and prints, for each tile, the slice-cycles in

@@ -51,7 +51,15 @@ DEFAULT_TRAFFIC = {
     # issue, and of waiting sources that wait on such a producer.
     "long_share": 0.0,
     "wake_long": None,
+    # The source that held_each holds, 0 or 1; None draws it for each op.
+    "held_slot": None,
+    # Stop presenting to a bank once rename's credits show this many ops in
+    # it; None fills the bank.
+    "fill": None,
 }
+
+# Keys of the register access steps (read, write and snapshot)
+ACCESS_KEYS = {"do", "addr", "data", "label", "reset", "pulse", "hold", "core_reset"}
 
 
 class Tags:
@@ -252,6 +260,8 @@ class Rename:
                 continue
             if self.rng.random() >= traffic["rate"]:
                 continue
+            if traffic["fill"] is not None and self.counters[bank] <= m.ENTRIES - traffic["fill"]:
+                continue
             if traffic["wait"] is not None:
                 sources, ready = self.mixed_sources(traffic)
             else:
@@ -283,7 +293,7 @@ class Rename:
                 own = self.tags.allocate(cycle)
                 self.tags.ready[own] = False
                 self.held.add(own)
-                slot = self.rng.randrange(2)
+                slot = self.rng.randrange(2) if traffic["held_slot"] is None else traffic["held_slot"]
                 sources[slot], ready[slot] = own, False
             dst = self.tags.allocate(cycle)
             self.long[dst] = bool(traffic["wake_long"]) and self.rng.random() < traffic["long_share"]
@@ -355,6 +365,8 @@ class RegisterMaster:
         self.req = False
         self.abandon = False
         self.accesses = 0
+        self.lower_at = 0
+        self.core_reset = None
 
     def busy(self):
         return bool(self.queue) or self.state != "idle"
@@ -370,9 +382,11 @@ class RegisterMaster:
         if self.state == "wait_ack" and last.ack:
             self.results.append((self.current, last.rdata))
             self.state = "wait_low"
-            self.req = False
+            self.lower_at = cycle + self.current.get("hold", 0)
         elif self.state == "wait_low" and not last.ack:
             self.state = "idle"
+        if self.state == "wait_low" and cycle >= self.lower_at:
+            self.req = False
 
         if self.state == "idle" and self.queue and not last.ack:
             self.current = self.queue.popleft()
@@ -394,6 +408,12 @@ class RegisterMaster:
                 else:
                     self.raise_at = cycle
                 self.window = (start, start + length)
+
+            # Raise a request that meets a core reset one cycle late, so that
+            # rst_n can fall up to three clk edges before its perform edge.
+            if "core_reset" in self.current:
+                self.req, self.raise_at = False, cycle + 1
+                self.core_reset = (cycle + 1, *self.current["core_reset"])
 
         if self.state == "wait_ack" and not self.req and cycle >= self.raise_at:
             self.req = True
@@ -502,6 +522,7 @@ class Scenario:
         self.wait_until = None
         self.wait_since = 0
         self.reset_until = -1
+        self.planned_reset = None
         self.pwr_vec_iso = False
         self.marks = {}
         self.marked_issues = {}
@@ -546,6 +567,10 @@ class Scenario:
                 self.pwr_vec_iso = bool(step["level"])
             elif kind == "keep_held":
                 self.keep_held(step, cycle)
+            elif kind == "wake_entries":
+                self.wake_entries(step, cycle)
+            elif kind == "check_issues":
+                self.check_issues(step, cycle)
             elif kind == "mix_report":
                 self.rename.mix_report(self.name, step.get("label", f"cycle {cycle}"))
             elif kind == "write":
@@ -595,12 +620,28 @@ class Scenario:
                 raise ValueError(f"unknown step {kind}")
 
     def queue_access(self, write, addr, data, step):
+        unknown = sorted(set(step) - ACCESS_KEYS)
+        if unknown:
+            raise ValueError(f"{self.name}: unknown access key {', '.join(unknown)}")
+        if "reset" in step and "core_reset" in step:
+            raise ValueError(f"{self.name}: an access takes reset or core_reset, not both")
         access = {"write": write, "addr": resolve(addr), "data": resolve(data) & m.WORD_MASK,
                   "label": step.get("label", "")}
-        for key in ("reset", "pulse"):
+        for key in ("reset", "pulse", "hold", "core_reset"):
             if key in step:
                 access[key] = step[key]
         self.master.queue.append(access)
+
+    def plan_core_reset(self, raise_index, distance, cycles):
+        """Lower rst_n distance clk edges after the perform edge of a request raised at a reg_clk edge."""
+        raise_ps = m.REG_FIRST_EDGE_PS + raise_index * m.REG_PERIOD_PS
+        first = -(-(raise_ps - m.CLK_FIRST_EDGE_PS) // m.CLK_PERIOD_PS)
+        perform = first + 2
+        self.planned_reset = (perform + distance, cycles)
+        access = self.master.current
+        print(f"  {self.name}: {'write' if access['write'] else 'read'} 0x{access['addr']:02x} raised at reg_clk "
+              f"edge {raise_index}, performed at clk edge {perform} outside reset, rst_n low at edges "
+              f"{perform + distance} to {perform + distance + cycles - 1}")
 
     def condition(self, cycle, step):
         what = step["what"]
@@ -638,6 +679,41 @@ class Scenario:
         self.rng.shuffle(released)
         self.release_held(released, cycle)
         print(f"  {self.name}: cycle {cycle}: {len(kept)} held tags kept for entries {entries} of every bank")
+
+    def wake_entries(self, step, cycle):
+        """Broadcast the held tags that the ops in the named entries of the named banks wait on."""
+        entries = listify(step["entries"])
+        woken = []
+        for bank in listify(step["banks"]):
+            tile = self.model.tiles[bank]
+            for entry in entries:
+                op = tile.data[entry] if tile.valid[entry] else None
+                waits = [] if op is None else [(k, op.src[k]) for k in range(2)
+                                                if not op.ready[k] and op.src[k] in self.rename.held]
+                assert waits, f"{self.name}: cycle {cycle}: bank {bank} entry {entry} waits on no held tag"
+                woken += [(bank, entry, k, tag) for k, tag in waits]
+
+                # check that no other entry of its slice of eight waits
+                if step.get("alone"):
+                    first = entry - entry % 8
+                    others = [e for e in range(first, first + 8) if e != entry and tile.valid[e]
+                              and not all(tile.data[e].ready)]
+                    assert not others, f"{self.name}: cycle {cycle}: bank {bank} entries {others} also wait"
+        self.release_held(sorted({tag for _, _, _, tag in woken}), cycle)
+        print(f"  {self.name}: cycle {cycle}: {len(woken)} held tags broadcast for entries {entries[0]} "
+              f"to {entries[-1]} of banks {step['banks']}")
+        if len(entries) == 1:
+            for bank, entry, k, tag in woken:
+                print(f"  {self.name}: cycle {cycle}: bank {bank} entry {entry} source {k} tag 0x{tag:03x}")
+
+    def check_issues(self, step, cycle):
+        """Stop unless each named bank issued exactly count ops since the mark."""
+        since = self.marked_issues[step["since"]]
+        for bank in listify(step["banks"]):
+            issued = self.bank_issues[bank] - since[bank]
+            assert issued == step["count"], \
+                f"{self.name}: cycle {cycle}: bank {bank} issued {issued} ops since {step['since']}, not {step['count']}"
+        print(f"  {self.name}: cycle {cycle}: banks {step['banks']} issued {step['count']} ops each since {step['since']}")
 
     def group_tags(self, group):
         """Held tags that the live ops of one group still wait on."""
@@ -679,6 +755,9 @@ class Scenario:
         for domain, index, time in m.clock_edges(limit_ps):
             if domain == "reg":
                 inputs = self.master.decide(index, last_reg)
+                if self.master.core_reset:
+                    self.plan_core_reset(*self.master.core_reset)
+                    self.master.core_reset = None
                 if index < 3:
                     inputs.reg_rst_n = False
                 out = self.model.reg_outputs()
@@ -693,6 +772,15 @@ class Scenario:
                 self.advance(cycle)
             if self.done or (not self.steps and self.wait_until is None and not self.master.busy() and cycle >= 16):
                 break
+
+            # lower rst_n for a reset planned against a register access
+            if self.planned_reset and cycle >= self.planned_reset[0]:
+                start, length = self.planned_reset
+                if cycle > start:
+                    raise RuntimeError(f"{self.name}: cycle {cycle}: reset planned for cycle {start} came late")
+                self.planned_reset = None
+                self.reset_until = cycle + length
+                self.rename.restart(cycle)
             inputs = m.ClkInputs()
             inputs.rst_n = cycle >= 16 and cycle >= self.reset_until
             inputs.pwr_vec_iso = self.pwr_vec_iso

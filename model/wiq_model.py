@@ -393,7 +393,10 @@ class RegisterPort:
         return self.req_sync[1] and not self.req_seen
 
     def clk_clock(self, core_reset):
-        self.req_seen = 0 if core_reset else self.req_sync[1]
+        # A request performed before the core reset keeps its acknowledge
+        # level through the reset while it is still up, so it is not
+        # performed again.
+        self.req_seen = self.req_seen & self.req_sync[1] if core_reset else self.req_sync[1]
         self.req_sync = [self.req_q, self.req_sync[0]]
 
 
@@ -535,10 +538,6 @@ class WiqModel:
             self.snapshot.reset()
             self.dispatch = [None] * BANKS
             self.dropped = 0
-
-            # Leave a read that spans a core reset unchecked, because the
-            # reset value of the hold register is not specified.
-            self.port.hold_mask = 0
         else:
             credits = self.credits.next_state(issued, dropped)
             self._register_access(report, row_off)

@@ -119,6 +119,12 @@ SP_TILE = Level("wiq_tile", "wiq_tile-sp", "1.4", ("func", "shift"), Path("build
 SP_TOP = Level("wiq_top", "wiq_top-sp", "1.4", ("func", "vecoff", "shift"), Path("build/sp/signoff_top"),
                Path("build/sp/top/10_final.def"), Path("build/sp/top/wiq_top.gds"),
                Path("build/sp/top/views/wiq_top.lef"), Path("build/sp/top/views"))
+RP_TOP = Level("wiq_top", "wiq_top-rp", "1.4.1", ("func", "vecoff", "shift"), Path("build/rp/signoff_top"),
+               Path("build/rp/top/10_final.def"), Path("build/rp/top/wiq_top.gds"),
+               Path("build/rp/top/views/wiq_top.lef"), Path("build/rp/top/views"))
+RP900_TOP = Level("wiq_top", "wiq_top-rp900", "1.2.1", ("func", "vecoff", "shift"), Path("build/rp900/signoff_top"),
+                  Path("build/rp900/top/10_final.def"), Path("build/rp900/top/wiq_top.gds"),
+                  Path("build/rp900/top/views/wiq_top.lef"), Path("build/rp900/top/views"))
 
 # Releases after 1.0 are signed off on patched copies of the sources, so each copy is held to the
 # sign-off record as it stands, like a layout.
@@ -157,6 +163,21 @@ RELEASES = {
                    notes=(("doc/integration.rst", "Integration notes, with the chains, insertion delays and power"),),
                    signoffs=(("wiq_tile-sp-busy", Path("build/sp/signoff_tile_busy")),
                              ("wiq_top-sp-busy", Path("build/sp/signoff_top_busy")))),
+    "1.4.1": Release("1.4.1", (SP_TILE, RP_TOP), Path("build/handoff_rp"), Path("build/handoff_rp_work"),
+                     "release 1.4.1 must keep the pin order of release 1.0", copies=(Path("build/rp/src"),),
+                     summary=("Release 1.4.1 is release 1.4 with the register port's crossing mended in metal",
+                              "alone on the top, on two gates of a spare group. The tile, ports, pin order,",
+                              "outlines, bump map and grid are those of release 1.4. The power intent names",
+                              "clamp_pass, the net that the top's netlist now gives the clamp enable."),
+                     notes=(("doc/integration.rst", "Integration notes, with the chains, insertion delays and power"),),
+                     signoffs=(("wiq_tile-sp-busy", Path("build/sp/signoff_tile_busy")),
+                               ("wiq_top-rp-busy", Path("build/rp/signoff_top_busy")))),
+    "1.2.1": Release("1.2.1", (GRADE_TILE, RP900_TOP), Path("build/handoff_rp900"), Path("build/handoff_rp900_work"),
+                     "release 1.2.1 must keep the pin order of release 1.0", copies=(Path("build/rp/src900"),),
+                     summary=("Release 1.2.1 is the 900 MHz grade of release 1.2 with the register port's crossing",
+                              "mended by two cells added to the routed top. The tile, ports, pin order, outlines",
+                              "and grid are those of release 1.2. The power intent names clamp_pass, the net",
+                              "that the top's netlist now gives the clamp enable.")),
 }
 
 

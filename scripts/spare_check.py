@@ -226,7 +226,7 @@ def nearest(netlist, groups, corners, clocks, skip=None):
     return sorted(distances, reverse=True)
 
 
-def check_def(netlist, label, level, groups, near, verdict):
+def check_def(netlist, label, level, groups, near, verdict, taken=frozenset()):
     """Check the spare groups of one DEF and return its figures."""
     units = netlist.units
 
@@ -298,14 +298,23 @@ def check_def(netlist, label, level, groups, near, verdict):
             name = f"spare_{group}_{suffix}"
             if cell == spares.FLOP or netlist.components.get(name, {}).get("master") != cell + spares.VT_SUFFIX:
                 continue
-            for pin, tie in ties.items():
-                net = netlist.pin_net.get((name, pin))
-                if (netlist.driver(net) if net else None) != ties_of[tie]:
-                    verdict.fail("tie", f"{label}: {name} {pin} is on {describe(netlist, net)}, "
-                                        f"not on the {tie} tie of {ties_of[tie][0]}")
+            tied = [pin for pin, tie in ties.items()
+                    if (netlist.driver(netlist.pin_net.get((name, pin))) if netlist.pin_net.get((name, pin))
+                        else None) == ties_of[tie]]
             output = spares.GATE_OUTPUTS.get(cell)
             net = netlist.pin_net.get((name, output))
             others = [" ".join(connection) for connection in netlist.nets.get(net, []) if connection != (name, output)]
+
+            # A gate taken by a change in metal keeps its cell and site, and must really be in use
+            if name in taken:
+                if len(tied) == len(ties) and not others:
+                    verdict.fail("taken", f"{label}: {name} is listed as taken but is still tied and open")
+                continue
+            for pin, tie in ties.items():
+                if pin not in tied:
+                    net_in = netlist.pin_net.get((name, pin))
+                    verdict.fail("tie", f"{label}: {name} {pin} is on {describe(netlist, net_in)}, "
+                                        f"not on the {tie} tie of {ties_of[tie][0]}")
             if others:
                 verdict.fail("output", f"{label}: {name} {output} reaches {', '.join(others[:4])} on net {net}")
 
@@ -430,12 +439,13 @@ def summary(label, figures):
           f"(limit {figures['limit_um']} um)")
 
 
-def check(level, groups, placed, final, near, verdict):
+def check(level, groups, placed, final, near, verdict, taken=frozenset()):
     """Check the given netlists and return the figures of each."""
     figures = {}
     for label, netlist in (("placed", placed), ("final", final)):
         if netlist is not None:
-            figures[label] = check_def(netlist, label, level, groups, near, verdict)
+            figures[label] = check_def(netlist, label, level, groups, near, verdict,
+                                       taken if label == "final" else frozenset())
     if placed is not None and final is not None:
         compare(placed, final, verdict)
     return figures
@@ -704,6 +714,8 @@ def main(argv):
     parser.add_argument("--near", help="register whose distance to each group goes into the JSON")
     parser.add_argument("--json", type=Path, help="write the figures here")
     parser.add_argument("--self-test", type=Path, metavar="FOLDER", help="check edited copies written here")
+    parser.add_argument("--taken", action="append", default=[],
+                        help="spare gate of the final DEF that a change in metal has put to use")
     args = parser.parse_args(argv[1:])
 
     # Block abstracts
@@ -725,7 +737,14 @@ def main(argv):
     groups = read_table(args.table, args.level, verdict)
     placed = load(args.placed, "placed", verdict)
     final = load(args.final, "final", verdict) if args.final else None
-    figures = check(args.level, groups, placed, final, args.near, verdict)
+    gates = {f"spare_{group}_{suffix}" for group in groups for suffix, cell, ties in spares.GROUP_CELLS
+             if cell != spares.FLOP and ties}
+    for name in args.taken:
+        if name not in gates:
+            verdict.fail("taken", f"{name} is no spare gate of the table")
+    if args.taken:
+        print(f"spare_check: {len(args.taken)} gates taken by a change in metal: {' '.join(args.taken)}")
+    figures = check(args.level, groups, placed, final, args.near, verdict, frozenset(args.taken))
 
     # Summary and records
     for label, entry in figures.items():

@@ -920,7 +920,7 @@ def check_layout(intent, design, layout, macros, report, path):
 
 def signal_names(signal):
     """Names that a hierarchical signal can take in a flat netlist."""
-    forms = [signal, signal.replace("/", "."), signal.rsplit("/", 1)[-1]]
+    forms = [signal, signal.replace("/", ".")]
     return list(dict.fromkeys(forms))
 
 
@@ -975,15 +975,20 @@ def check_isolation(intent, design, report):
         report.say(f"the enables of {len(clamps)} clamp cells lead back through {depth} buffers to "
                    f"{names(design.describe(net) for net in roots) or 'nothing'}")
 
-        # Find the isolation signal by name, or let the enables stand for it. Synthesis drops the name and
-        # the router may copy the gate that drives it, so the copies must agree in every state.
+        # Find the isolation signal by name. A tool that reads the power intent binds the strategy to
+        # that net, so it must be in the netlist and every clamp enable must come from it through
+        # buffers alone.
         forms = signal_names(signal)
         named = next(((form, None) for form in forms
                       if (form, None) in design.drivers or (form, None) in design.loads), None)
         if named:
             report.say(f"isolation signal {signal} is net {design.describe(named)}")
+            apart = sorted(f"{name}/{pin}" for (name, pin), path in traces.items() if named not in path)
+            if apart:
+                report.error(f"{len(apart)} clamp enables do not lead back to {signal} through buffers: "
+                             f"{names(apart)}")
         else:
-            report.say(f"no net is named {signal} (tried {', '.join(forms)}), so the clamp enables stand for it")
+            report.error(f"isolation signal {signal} is not in the netlist (tried {', '.join(forms)})")
         leaking = check_enables(design, roots, named, sense, report)
 
         # Check that clamps alone read the outputs
@@ -1299,6 +1304,9 @@ def self_test(args, sources):
         ("PD_VEC lists u_tile3", "upf", lambda: CASES / "tile3_in_vec.upf", f"{VECTOR_DOMAIN} holds"),
         ("unknown UPF command", "upf", lambda: CASES / "unknown_command.upf", "unknown command"),
         ("isolation sense high", "upf", lambda: CASES / "sense_high.upf", "against sense high"),
+        ("isolation signal absent", "upf", lambda: CASES / "signal_absent.upf", "is not in the netlist"),
+        ("isolation signal off the enables", "upf", lambda: CASES / "signal_elsewhere.upf",
+         "do not lead back to"),
         ("clamp bypassed", "netlist", lambda: bypass_clamp(design, args.netlist, work / "bypass.v"),
          "is not clamped"),
         ("enable inverted", "netlist",

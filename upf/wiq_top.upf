@@ -37,12 +37,13 @@ add_power_state PD_VEC -state SHUTDOWN {-logic_expr {SS_VEC == OFF}}
 # Isolation of the vector row
 # The clamps are AND gates already in the RTL (wiq_clamp, one instance per
 # vector tile) with an active-low pass signal, so this strategy describes them
-# rather than asking for new cells.
+# rather than asking for new cells. clamp_pass is the top's net into the
+# clamps, which the layout keeps by that name.
 set_isolation ISO_VEC -domain PD_VEC \
   -applies_to outputs \
   -clamp_value 0 \
   -isolation_supply_set SS_TOP \
-  -isolation_signal u_vec_ctrl/clamp_pass \
+  -isolation_signal clamp_pass \
   -isolation_sense low \
   -location parent \
   -name_prefix u_clamp

@@ -42,7 +42,7 @@ set_isolation ISO_VEC -domain PD_VEC \
   -applies_to outputs \
   -clamp_value 0 \
   -isolation_supply_set SS_TOP \
-  -isolation_signal u_vec_ctrl/clamp_pass \
+  -isolation_signal clamp_pass \
   -isolation_sense high \
   -location parent \
   -name_prefix u_clamp
