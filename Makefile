@@ -67,13 +67,16 @@ check-layout: build/tile/3_stitched.def
 SIGNOFF_FLAGS ?=
 
 # Every configuration in signoff/: release 1.0, ECO 1 with its bench on the RTL of release 1.0,
-# the 900 MHz grade, release 1.3 and its busy runs of release 1.3.1, and release 1.4, each followed
-# by the project's own checks
-signoff: signoff-1.0 signoff-eco eco1-bench-release grade-signoff lp-signoff lp131-signoff sp-signoff
+# the 900 MHz grade, release 1.3 and its busy runs of release 1.3.1, release 1.4, and releases 1.4.1
+# and 1.2.1, each followed by the project's own checks
+signoff: signoff-1.0 signoff-eco eco1-bench-release grade-signoff lp-signoff lp131-signoff sp-signoff rp-signoff \
+    rp900-signoff
 	$(MAKE) grade-checks
 	$(MAKE) lp-checks
 	$(MAKE) lp131-checks
 	$(MAKE) sp-checks
+	$(MAKE) rp-checks
+	$(MAKE) rp900-checks
 
 signoff-1.0: signoff-tile signoff-top signoff-typical
 	$(MAKE) final-checks

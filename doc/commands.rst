@@ -10,9 +10,9 @@ signed off.
 Releases
 --------
 
-``make release`` builds the release in force, release 1.4. Each earlier
-release keeps its own recipe, which you run from a clean clone of its
-commit.
+``make release`` builds the releases in force, release 1.4.1 at 850 MHz and
+release 1.2.1 at 900 MHz, one after the other. Each earlier release keeps
+its own recipe, which you run from a clean clone of its commit.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +21,21 @@ commit.
    * - Command
      - What it does
    * - ``make release``
-     - release 1.4, the same as ``make release-1.4``
+     - releases 1.4.1 and 1.2.1, the same as ``make release-1.4.1
+       release-1.2.1``
+   * - ``make release-1.4.1``
+     - release 1.4.1 from a clean clone: release 1.4's layouts rebuilt and
+       checked against ``eco/release_1.4_defs.sha256``, the mend on its top,
+       the sign-off runs of ``wiq_tile-sp``, ``wiq_top-rp``,
+       ``wiq_tile-sp-busy`` and ``wiq_top-rp-busy`` with the release bars,
+       power and drop at TT, ``make rp-checks`` and ``make handoff-rp``; it
+       goes on past a failing own check and then exits non-zero
+   * - ``make release-1.2.1``
+     - release 1.2.1 from a clean clone: release 1.2's layouts rebuilt and
+       checked against ``eco/release_1.2_defs.sha256``, the mend on its top,
+       the sign-off runs of ``wiq_tile-900`` and ``wiq_top-rp900`` with the
+       release bars, power and drop at TT, ``make rp900-checks`` and ``make
+       handoff-rp900``
    * - ``make release-1.4``
      - release 1.4 from a clean clone: both levels with spares from RTL to
        GDS, the sign-off runs of ``wiq_tile-sp``, ``wiq_top-sp``,
@@ -60,6 +74,38 @@ commit.
      - every sign-off configuration in ``signoff/``
    * - ``make signoff-eco``
      - the same without the release bars and the hand-off
+
+Releases 1.4.1 and 1.2.1
+------------------------
+
+Both releases mend the register port on the routed tops of releases 1.4 and
+1.2, in ``build/rp`` and ``build/rp900``. Their tiles are those of releases
+1.4 and 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make rp-top``, ``make rp900-top``
+     - release 1.4's or 1.2's top, then the mended synthesis, the change
+       stage, the final stage, GDS and views of the mended top
+   * - ``make rp-src``
+     - the mended source copies ``build/rp/src`` (release 1.4's RTL) and
+       ``build/rp/src900`` (the grade's)
+   * - ``make rp-bench``, ``make rp-bench-release``
+     - the benches of the three mended configurations, and the same run
+       lists on the unmended RTL, which must fail ``regport_reset``
+   * - ``make rp-signoff``, ``make rp900-signoff``
+     - the sign-off runs of each release and its TT power and drop
+   * - ``make rp-checks``, ``make rp900-checks``
+     - the own checks of each release on its layouts
+   * - ``make rp-upf-check-unnamed``, ``make rp-spare-check-taken-bad``
+     - the power intent check on release 1.4's netlist and the spare check
+       with the taken gates left out, which must both fail
+   * - ``make handoff-rp``, ``make handoff-rp900``
+     - the hand-off views of each release, with a manifest
 
 Release 1.4
 -----------

@@ -371,9 +371,10 @@ mismatch. With the survivor applied, the bench stops at this line:
    run slice_wake: clk cycle 91: iss_valid expected 22, got 2
 
 The copies of source 1 stop at cycle 205, and those of ``u_tile1`` get
-``20``. Note that the twelve runs of ``wiq_top-lp`` do not include
-``slice_wake``, so the sign-off command's draw still reports the survivor
-until a run of the list gives way to it.
+``20``. The run lists of ``wiq_top-rp`` and ``wiq_top-rp-busy`` (release
+1.4.1) include ``slice_wake``, and in both the sign-off command's draw marks
+that mutant caught by it. The lists of ``wiq_top-lp`` and ``wiq_top-sp`` and
+their busy twins are as released and still report it.
 
 ``make lp-gated-share`` runs the workload on the gated RTL with a counter
 bound beside the assertion and prints, for each tile, the slice-cycles in
@@ -456,3 +457,65 @@ cycle lies just after the fill's held tags are broadcast, before the figure
 window. Bank 0 was to issue an op of entries 32 to 38, whose tag went out
 while slice 4 compared nothing, so the bench sees a lost wakeup in the top
 slice without the assertion.
+
+
+Register port mend
+------------------
+
+Releases 1.4.1 and 1.2.1 keep ``req_seen`` in core reset while the
+synchronized request is high (the interface document, Register port). The
+model follows the mended crossing for every release, because its vectors of
+the locked cases stay byte-equal at 1176 ps and 1110 ps. It also checks the
+read data of a read performed before a core reset and acknowledged after the
+reset began, since the core reset leaves the hold register as it is.
+
+The case ``regport_reset`` lowers ``rst_n`` at each distance from 3 clk edges
+before to 4 after the perform edge of a read of ``LIMIT_0``. A read of ``ID``
+is queued behind it and raised as soon as ``reg_ack`` is low. Each distance
+runs once with software that lowers ``reg_req`` at the edge at which it sees
+``reg_ack`` high and once with software that holds it three ``reg_clk``
+cycles longer, 16 rounds in all. ``LIMIT_0`` is written to a new value before
+each round, so that no two reads expect the same data. The case ends with
+held writes of ``LIMIT_3`` and of ``SNAPSHOT`` that meet a core reset, each
+once performed before the reset and once after it. Access steps take
+``hold`` (the ``reg_clk`` cycles for which ``reg_req`` stays high after
+``reg_ack``) and ``core_reset`` (the distance from the perform edge and the
+length, in clk cycles). The generator raises such a request one cycle late,
+so that ``rst_n`` can fall before the perform edge, and it refuses an access
+key that it does not know.
+
+``make rp-bench`` runs the three run lists on the mended copies, and ``make
+rp-bench-release`` runs them on the RTL without the mend, where
+``regport_reset`` must fail on ``reg_ack`` or ``reg_rdata`` and every other
+run must pass.
+
+============================ ====================== ======== =================================
+Run list                     RTL                    Period   Result
+============================ ====================== ======== =================================
+wiq_top-rp                   ``build/rp/src``       1176 ps  12 of 12 pass, 9.4 s
+wiq_top-rp-busy              ``build/rp/src``       1176 ps  12 of 12 pass, 8.8 s
+wiq_top-rp900                ``build/rp/src900``    1110 ps  12 of 12 pass, 9.8 s
+wiq_top-rp, wiq_top-rp-busy  release 1.4's          1176 ps  ``regport_reset`` fails at
+                             (``build/lp/src``)              ``reg_clk cycle 105: reg_ack
+                                                             expected 1, got 0``, 11 pass
+wiq_top-rp900                the grade's            1110 ps  ``regport_reset`` fails at
+                             (``build/eco1/src``)            ``reg_clk cycle 102: reg_ack
+                                                             expected 1, got 0``, 11 pass
+============================ ====================== ======== =================================
+
+Both failures fall in the third round, in which ``rst_n`` falls one clk edge
+before the perform edge. The read is performed and the internal reset begins
+at the next edge. The mended port keeps ``req_seen`` and acknowledges during
+the reset, while the released port clears it and acknowledges only after it
+has performed the read a second time. ``regport_reset`` takes 0.8 s of the
+simulation time above. The case does not combine a core reset with a port
+reset or a stopped ``reg_clk``.
+
+Each new run list holds ten or eleven locked runs. ``wiq_top-rp`` leaves out
+``dropped`` and ``scan``, and ``wiq_top-rp-busy`` leaves out random seed 1
+and ``wakeup``, so every locked run stays in one of the two. Both lists draw
+the same 50 mutants from the mended RTL. Besides the payload clock gate's
+survivor of every earlier draw, each leaves one that the other list
+catches: in ``wiq_top-rp`` the core reset pin stuck in the logic of
+``rst_pin``, which ``scan`` catches, and in ``wiq_top-rp-busy`` a constant
+bit of the group compare in ``u_tile7.u_select``, which ``wakeup`` catches.

@@ -156,6 +156,36 @@ wiq_top-lp-busy,setup_slack_ns,0.041115
 wiq_top-lp-busy,synth_cells,9882
 wiq_top-lp-busy,timed_endpoints,16549
 wiq_top-lp-busy,wire_length_um,311544
+wiq_top-rp,bench_issue_rate,8
+wiq_top-rp,bench_live_groups,16
+wiq_top-rp,cell_area_um2,2418.44
+wiq_top-rp,core_area_um2,30618.5
+wiq_top-rp,die_area_um2,54452.2
+wiq_top-rp,excepted_endpoints,2926
+wiq_top-rp,exceptions,19
+wiq_top-rp,hold_slack_ns,0.016594
+wiq_top-rp,max_delays_ns,15.176
+wiq_top-rp,period_ns,1.176
+wiq_top-rp,power_mw,29.1944
+wiq_top-rp,setup_slack_ns,0.050528
+wiq_top-rp,synth_cells,9858
+wiq_top-rp,timed_endpoints,16633
+wiq_top-rp,wire_length_um,308676
+wiq_top-rp-busy,bench_issue_rate,8
+wiq_top-rp-busy,bench_live_groups,16
+wiq_top-rp-busy,cell_area_um2,2418.44
+wiq_top-rp-busy,core_area_um2,30618.5
+wiq_top-rp-busy,die_area_um2,54452.2
+wiq_top-rp-busy,excepted_endpoints,2926
+wiq_top-rp-busy,exceptions,19
+wiq_top-rp-busy,hold_slack_ns,0.016594
+wiq_top-rp-busy,max_delays_ns,15.176
+wiq_top-rp-busy,period_ns,1.176
+wiq_top-rp-busy,power_mw,55.5633
+wiq_top-rp-busy,setup_slack_ns,0.050528
+wiq_top-rp-busy,synth_cells,9858
+wiq_top-rp-busy,timed_endpoints,16633
+wiq_top-rp-busy,wire_length_um,308676
 wiq_top-sp,bench_issue_rate,8
 wiq_top-sp,bench_live_groups,16
 wiq_top-sp,cell_area_um2,2418.44

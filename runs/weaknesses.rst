@@ -10,8 +10,20 @@ Releases 1.0 and 1.1
 
 * One mutant of the ECO top's draw survives, the inverted clock of a
   payload clock gate in tile 4, which no port shows. In release 1.0 three
-  did (Verification, section "Mutants and coverage"). The top of release
-  1.3 has the same RTL, and its mutant run kills 93.3% of the drawn mutants.
+  did (Verification, section "Mutants and coverage"). The top of releases
+  1.3 to 1.4 holds the gated tile, and its mutant runs leave a second
+  survivor, in the gating: ``src0_ready_q`` of entry 30 of ``u_tile5`` stuck
+  at 1 in ``waiting``. The case ``slice_wake`` kills it in the runs of
+  release 1.4.1, and ``make lp-survivor-bad`` shows it on copies.
+* In core reset the register port of releases 1.0 to 1.4 (1.2 among them)
+  clears ``req_seen``, so a request performed shortly before the internal
+  reset is performed again after it, and its acknowledge falls and rises
+  while ``reg_req`` is high. Releases 1.4.1 and 1.2.1 mend it.
+* The power intent of releases 1.0 to 1.4 names ``u_vec_ctrl/clamp_pass``,
+  which their netlists do not hold. The power intent check now fails on
+  them, so the ``upf-check`` item of their own check lists fails when you
+  run them again. The power intent and netlists of releases 1.4.1 and 1.2.1
+  name ``clamp_pass``.
 * The ECO's directed cases are not seen to fail one by one on the RTL of
   release 1.0, because every run there stops at its first cycle with one
   group free, which comes before them. The testbench counts live groups only
