@@ -59,6 +59,7 @@ testbench_lane() {
   step lp131-busy-check make lp131-busy-check
   step lp131-busy-check-bad make lp131-busy-check-bad
   step vectors-key make vectors-key-check
+  step rp-bench make rp-bench
 }
 
 layout_lane() {
@@ -89,6 +90,10 @@ layout_lane() {
   step lp-top-early signoff run signoff/wiq_top_lp.toml -j 8 --early build/eco1/synth/wiq_top/synth.v --out build/ci/lp_top_early
   step sp-tile-placement make sp-tile-placed
   step sp-spare-check make sp-spare-check-tile-placed
+  step rp-synthesis make rp-synth
+  step rp-top-early signoff run signoff/wiq_top_rp.toml -j 8 --early build/rp/synth/wiq_top/synth.v --out build/ci/rp_top_early
+  step rp900-top-early signoff run signoff/wiq_top_rp900.toml -j 8 --early build/rp900/synth/wiq_top/synth.v \
+    --out build/ci/rp900_top_early
 }
 
 testbench_lane &
@@ -100,7 +105,7 @@ wait $layout_pid
 
 # Count the steps of every lane
 # A lane that stopped short leaves steps unrecorded, so the step count must match too.
-expected=40
+expected=44
 passed=$(cat build/ci/*.result | grep -c '^pass ')
 failed=$(cat build/ci/*.result | grep -c '^fail ')
 failures=$(cat build/ci/*.result | awk '$1 == "fail" { printf " %s", $2 }')
