@@ -1214,8 +1214,9 @@ rp900-pin-order-check:
 # bench runs here
 rp900-random2:
 	$(RP900_TOP)/bench/obj/bench +test=random +seed=2 +period_ns=1.11 > $(RP900)/random2.log 2>&1 || true
-	@tail -n 1 $(RP900)/random2.log | grep -qx 'BENCH PASS' \
+	@grep -qx 'BENCH PASS' $(RP900)/random2.log && ! grep -qE 'BENCH FAIL|%Error' $(RP900)/random2.log \
 	  || { tail -n 20 $(RP900)/random2.log; echo "rp900-random2: FAIL"; exit 1; }
+	@grep -h '^run random_2: [0-9]* clk cycles' $(RP900)/random2.log
 	@echo "rp900-random2: PASS, random seed 2 on the mended RTL of release 1.2.1"
 
 # Hand-off of releases 1.4.1 and 1.2.1, checked and collected as the others

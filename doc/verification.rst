@@ -514,7 +514,8 @@ reset or a stopped ``reg_clk``.
 Each new run list holds ten or eleven locked runs. ``wiq_top-rp`` leaves out
 ``dropped`` and ``scan``, and ``wiq_top-rp-busy`` leaves out random seed 1
 and ``wakeup``, so every locked run stays in one of the two. Both lists draw
-the same 50 mutants from the mended RTL. Besides the payload clock gate's
+the same mutants from the mended RTL, 30 over all modules and 20 in control
+logic. Besides the payload clock gate's
 survivor of every earlier draw, each leaves one that the other list
 catches: in ``wiq_top-rp`` the core reset pin stuck in the logic of
 ``rst_pin``, which ``scan`` catches, and in ``wiq_top-rp-busy`` a constant

@@ -186,6 +186,21 @@ wiq_top-rp-busy,setup_slack_ns,0.050528
 wiq_top-rp-busy,synth_cells,9858
 wiq_top-rp-busy,timed_endpoints,16633
 wiq_top-rp-busy,wire_length_um,308676
+wiq_top-rp900,bench_issue_rate,8
+wiq_top-rp900,bench_live_groups,16
+wiq_top-rp900,cell_area_um2,2365.42
+wiq_top-rp900,core_area_um2,30618.5
+wiq_top-rp900,die_area_um2,54452.2
+wiq_top-rp900,excepted_endpoints,2926
+wiq_top-rp900,exceptions,19
+wiq_top-rp900,hold_slack_ns,0.016702
+wiq_top-rp900,max_delays_ns,15.11
+wiq_top-rp900,period_ns,1.11
+wiq_top-rp900,power_mw,69.7917
+wiq_top-rp900,setup_slack_ns,0.009345
+wiq_top-rp900,synth_cells,9856
+wiq_top-rp900,timed_endpoints,16549
+wiq_top-rp900,wire_length_um,315539
 wiq_top-sp,bench_issue_rate,8
 wiq_top-sp,bench_live_groups,16
 wiq_top-sp,cell_area_um2,2418.44
