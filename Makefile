@@ -1197,7 +1197,7 @@ RP900_CHECKS = $(GRADE_CHECKS) TOP_SIGNOFF=$(RP900_TOP) METRICS_DIR=$(RP900)/met
 
 rp900-checks:
 	bash scripts/with_vectors.sh 1110 $(MAKE) -k metrics cells drop upf-check upf-check-bad bench-isobusy gate \
-	  gate-offon-bad rp900-layout-check rp900-pin-order-check rp900-random2 $(RP900_CHECKS)
+	  gate-offon-bad rp900-layout-check rp900-pin-order-check rp900-random2 rp900-bench-release $(RP900_CHECKS)
 
 rp900-layout-check:
 	$(PYTHON) flow/check_layout.py $(GRADE)/tile/9_final.def
@@ -1277,7 +1277,7 @@ RP_SRC := build/rp/src
 RP900_SRC := build/rp/src900
 RP_MEND_PATCH := eco/regport_rtl.patch
 
-.PHONY: rp-src rp-bench rp-bench-release
+.PHONY: rp-src rp-bench rp-bench-release rp900-bench-release
 
 $(STAMPS)/rp_inputs: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(LP_SOURCES) $(RP_MEND_PATCH)
@@ -1307,11 +1307,15 @@ rp-bench: rp-src
 	  --out $(RP_BENCH)/rp900
 
 # The same run lists on the RTL without the mend must fail regport_reset on reg_ack or reg_rdata
-# and pass every other run: release 1.4's RTL under rp and rp_busy, the grade's under rp900
-rp-bench-release: lp-src eco1-src
+# and pass every other run: release 1.4's RTL under rp and rp_busy, the grade's under rp900. Each
+# period has a target of its own, because the own checks of a release hold the vector folder at
+# their period for the whole run.
+rp-bench-release: lp-src
 	bash scripts/with_vectors.sh 1176 bash scripts/rp_bench_release.sh $(RP_BENCH)/release \
 	  signoff/wiq_top_rp.toml designs/wiq_top_rp.json $(LP_SRC) \
 	  signoff/wiq_top_rp_busy.toml designs/wiq_top_rp_busy.json $(LP_SRC)
+
+rp900-bench-release: eco1-src
 	bash scripts/with_vectors.sh 1110 bash scripts/rp_bench_release.sh $(RP_BENCH)/release \
 	  signoff/wiq_top_rp900.toml designs/wiq_top_rp900.json $(ECO1_SRC)
 

@@ -94,9 +94,11 @@ Both releases mend the register port on the routed tops of releases 1.4 and
    * - ``make rp-src``
      - the mended source copies ``build/rp/src`` (release 1.4's RTL) and
        ``build/rp/src900`` (the grade's)
-   * - ``make rp-bench``, ``make rp-bench-release``
+   * - ``make rp-bench``, ``make rp-bench-release``, ``make
+       rp900-bench-release``
      - the benches of the three mended configurations, and the same run
-       lists on the unmended RTL, which must fail ``regport_reset``
+       lists on the unmended RTL at 1176 ps and at 1110 ps, which must fail
+       ``regport_reset``
    * - ``make rp-signoff``, ``make rp900-signoff``
      - the sign-off runs of each release and its TT power and drop
    * - ``make rp-checks``, ``make rp900-checks``

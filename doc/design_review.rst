@@ -535,7 +535,8 @@ test or run that shows each fix.
        request is high (releases 1.4.1 and 1.2.1).
      - ``regport_reset`` in the benches of ``wiq_top-rp``,
        ``wiq_top-rp-busy`` and ``wiq_top-rp900``, and ``make
-       rp-bench-release``, in which the unmended RTL fails it.
+       rp-bench-release`` and ``make rp900-bench-release``, in which the
+       unmended RTL fails it.
    * - M2
      - The power intent names ``u_vec_ctrl/clamp_pass``, but synthesis
        flattens ``u_vec_ctrl``, so a tool that reads the intent against

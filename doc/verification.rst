@@ -485,7 +485,8 @@ so that ``rst_n`` can fall before the perform edge, and it refuses an access
 key that it does not know.
 
 ``make rp-bench`` runs the three run lists on the mended copies, and ``make
-rp-bench-release`` runs them on the RTL without the mend, where
+rp-bench-release`` (1176 ps) and ``make rp900-bench-release`` (1110 ps) run
+them on the RTL without the mend, where
 ``regport_reset`` must fail on ``reg_ack`` or ``reg_rdata`` and every other
 run must pass.
 
