@@ -1237,6 +1237,7 @@ handoff-rp900-prepare:
 
 handoff-rp900: handoff-rp900-sdc
 	$(PYTHON) scripts/handoff.py collect --release 1.2.1 --work $(HANDOFF_RP900_WORK) --folder $(HANDOFF_RP900_DIR)
+	$(MAKE) handoff-shift-check HANDOFF_CHECK_DIR=$(HANDOFF_RP900_DIR)
 
 # Releases 1.4.1 and 1.2.1 from a clean clone: the start layouts rebuilt to the digests of releases
 # 1.4 and 1.2, the mend on each, every sign-off run with the release bars and its TT power and

@@ -671,16 +671,14 @@ the top's 28 flops and 210 cells about 0.18 mW for the block with its tiles.
 Laying out the same netlist again moves power by more, so each power goal is
 release 1.3's figure at its workload plus 4%.
 
-================ ============ ===============================
-Configuration    Workload     Power goal at SS
-================ ============ ===============================
-``wiq_tile-sp``  workload     2.665 mW
-``wiq_top-sp``   workload     29.67 mW
-``wiq_tile-sp-   workload_    6.127 mW
-busy``           busy
-``wiq_top-sp-    workload_    57.35 mW
-busy``           busy
-================ ============ ===============================
+===================== ================= ================
+Configuration         Workload          Power goal at SS
+===================== ================= ================
+``wiq_tile-sp``       ``workload``      2.665 mW
+``wiq_top-sp``        ``workload``      29.67 mW
+``wiq_tile-sp-busy``  ``workload_busy`` 6.127 mW
+``wiq_top-sp-busy``   ``workload_busy`` 57.35 mW
+===================== ================= ================
 
 Setup must keep at least +20 ps at SS at each level and flat, and hold, SLVT,
 the drop at ``workload_busy``'s power and every other limit stay as they are.

@@ -60,6 +60,10 @@ top, 1.4 ``reg_clk`` strip    placed       +27.3    0     n/a    n/a      n/a n/
 top, 1.4 ``reg_clk`` strip    final        +26.4    0     +17.5  0        0   2,485   spares.rst
 tile, release 1.4 ``8fd5be1`` sign-off     +30.3    0     +11.7  n/a      0   3,077   releases.rst
 top, release 1.4 ``8fd5be1``  sign-off     +50.7    0     +16.6  n/a      0   2,418   releases.rst
+top, 1.4.1 change stage       route        +26.4    0     +17.5  11       0   2,485   regport.rst
+top, 1.2.1 change stage       route        +1.9     0     +17.4  12       0   2,432   regport.rst
+top, 1.4.1 ``73c5faa``        sign-off     +50.5    0     +16.6  n/a      0   2,418   releases.rst
+top, 1.2.1 ``73c5faa``        sign-off     +9.3     0     +16.7  n/a      0   2,365   releases.rst
 ============================= ============ ======== ===== ====== ======== === ======= ============================
 
 The first synthesis slacks are the synthesis tool's own estimate. The
@@ -111,6 +115,10 @@ wiq_tile_sp_spares.png   the final tile of release 1.4 with the spares marked, a
                          ``wiq_top_sp_spares.png`` the final top
 signoff_wiq_tile_sp.txt  the check lines of the four release sign-off runs of release 1.4, with
                          ``signoff_wiq_top_sp.txt``, ``_tile_sp_busy.txt``, ``_top_sp_busy.txt``
+regport.rst              releases 1.4.1 and 1.2.1: the register port case, the change on each
+                         routed top, its timing and sign-off
+signoff_wiq_top_rp.txt   the check lines of the release sign-off runs of the mended tops, with
+                         ``signoff_wiq_top_rp_busy.txt`` and ``signoff_wiq_top_rp900.txt``
 weaknesses.rst           the known weaknesses that stay open, by release
 ../doc/commands.rst      every build command, by release
 ======================== ========================================================================

@@ -3,8 +3,10 @@ Releases
 
 Whirligig-IQ is released as one block for one place in the core floorplan.
 Every release keeps the ports, pin positions and pin order, the tile and top
-outlines, the tile placements, the bump map, the scan chains and the UPF of
-release 1.0, so each one drops in where the one before it stood. A release
+outlines, the tile placements, the bump map, the scan chains and the power
+domains of release 1.0, so each one drops in where the one before it stood.
+From releases 1.4.1 and 1.2.1 the UPF names the isolation signal
+``clamp_pass``, which their netlists hold. A release
 is signed off with the release bars (``signoff run --release``) in a fresh
 clone of its commit with an empty build folder.
 
@@ -17,10 +19,78 @@ Release Commit            clk      Sign-off configurations   Command
 1.3     ``eafcf0a``       1.176 ns wiq_tile-lp, wiq_top-lp   ``make release-1.3``
 1.3.1   ``47058b3``       1.176 ns wiq_tile-lp-busy,         ``make release-1.3.1``
                                    wiq_top-lp-busy
-1.4     ``8fd5be1``       1.176 ns wiq_tile-sp, wiq_top-sp,  ``make release-1.4`` (``make release``)
+1.4     ``8fd5be1``       1.176 ns wiq_tile-sp, wiq_top-sp,  ``make release-1.4``
                                    wiq_tile-sp-busy,
                                    wiq_top-sp-busy
+1.4.1   ``73c5faa``       1.176 ns wiq_tile-sp, wiq_top-rp,  ``make release-1.4.1`` (``make release``)
+                                   wiq_tile-sp-busy,
+                                   wiq_top-rp-busy
+1.2.1   ``73c5faa``       1.110 ns wiq_tile-900,             ``make release-1.2.1`` (``make release``)
+                                   wiq_top-rp900
 ======= ================= ======== ========================= =========================================
+
+Releases 1.4.1 and 1.2.1
+------------------------
+
+Releases 1.4.1 and 1.2.1 are commit ``73c5faa``. They mend the register
+port across a core reset on the routed tops of releases 1.4 and 1.2 and
+name the clamp enable ``clamp_pass`` (record "Register port mend"). Their
+tiles are those of releases 1.4 and 1.2. Each ran in a fresh clone of
+``73c5faa`` with an empty build folder and no home folder set, the two side
+by side: ``make release-1.2.1`` from 06:46 to 08:11 (85 minutes, sign-off
+on five threads) and ``make release-1.4.1`` from 06:45 to 08:20
+(95 minutes, two sign-off runs of six threads side by side). Each
+rebuilt its start layouts, which equal the digests of releases 1.4 and 1.2,
+made the change, ran its sign-off runs with the release bars and power and
+drop again at TT, ran its own checks (``make rp-checks``, ``make
+rp900-checks``) and collected its hand-off. Their lines:
+
+.. code-block:: text
+
+   build/sp/tile/9_final.def: OK
+   build/sp/top/10_final.def: OK
+   SIGNOFF PASS wiq_tile-sp: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wiq_tile-sp-busy: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wiq_top-rp: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS wiq_top-rp-busy: 31 passed; not applicable: antenna, rebuilt, faults
+   metrics-flat: flat          setup 41.8 ps against a margin of 20.0 ps, hold 11.7 ps
+   metrics-flat: self-test: PASS
+   rp-upf-check-unnamed: PASS, the check fails on release 1.4's top netlist
+   gatesim: offon PASS in 179 s, log build/rp/gatesim/offon/sim.log
+   survivor_bad: PASS, the gated top passes slice_wake and every mutant fails it
+   vectors-1176-check: every vector file at 1176 ps equals release 1.1
+   spare_check: final build/rp/top/10_final.def: 14 groups, 210 cells, 26.94 um2, spare flops per chain 8:14 9:12 10:2, farthest register u_group_alloc.cred_hold_q$_SDFF_PP1_ at 33.62 um (limit 35.0 um)
+   spare_check: PASS
+   rp-spare-check-taken-bad: PASS, unnamed taken gates and a named unused gate both fail
+   rp_bench_release: PASS, the RTL without the mend fails regport_reset alone
+   handoff: PASS, 28 files in build/handoff_rp, commit 73c5faade59e991aaea7902d94d62fac8830929b
+   handoff-shift-check: PASS, build/handoff_rp at SS fails with the kit's model and passes with the edited one
+   release-1.4.1: PASS, every own check passed
+   build/g900/tile/9_final.def: OK
+   build/g900/top/10_final.def: OK
+   SIGNOFF PASS wiq_tile-900: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wiq_top-rp900: 31 passed; not applicable: antenna, rebuilt, faults
+   metrics-flat: flat          setup 13.9 ps against a margin of 0.0 ps, hold 9.8 ps
+   rp900-random2: PASS, random seed 2 on the mended RTL of release 1.2.1
+   rp_bench_release: PASS, the RTL without the mend fails regport_reset alone
+   handoff: PASS, 27 files in build/handoff_rp900, commit 73c5faade59e991aaea7902d94d62fac8830929b
+   release-1.2.1: PASS, every own check passed
+
+All six configurations gave **SIGNOFF PASS** with the release bars, and
+every own check of both releases passed. The final DEFs are recorded in
+``eco/release_1.4.1_defs.sha256`` and ``eco/release_1.2.1_defs.sha256``;
+the same DEFs were built in the working build before the runs. The recipe
+of release 1.2.1 at ``73c5faa`` did not run the hand-off's shift check,
+which release 1.2's did. It was run afterwards on the collected hand-off in
+the same build, and passed (``handoff-shift-check: PASS, build/handoff_rp900
+at SS fails with the kit's model and passes with the edited one``). The
+recipe takes it from the next commit on.
+
+Two release runs of ``573990a`` and ``de0edab`` were stopped: the own
+checks of release 1.4.1 took the vector folder at 1176 ps for their whole
+run, while one of them waited to write it at 1110 ps, so that run would
+never have ended. ``73c5faa`` moves the 1110 ps part into the checks of
+release 1.2.1.
 
 Release 1.4
 -----------
@@ -330,6 +400,10 @@ Command                Release Folder                    Sources
 ``make handoff-lp131`` 1.3.1   ``build/handoff_lp131/``  the layouts in ``build/lp``, once the busy
                                                          runs have passed too, with the integration
                                                          notes
+``make handoff-rp``    1.4.1   ``build/handoff_rp/``     the tile of ``build/sp`` and the mended top
+                                                         of ``build/rp/top``
+``make handoff-rp900`` 1.2.1   ``build/handoff_rp900/``  the grade's tile of ``build/g900`` and the
+                                                         mended top of ``build/rp900/top``
 ====================== ======= ========================= ==============================================
 
 The manifest is written as ``MANIFEST.csv`` and ``MANIFEST.txt``. For 1.1,

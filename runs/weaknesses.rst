@@ -169,3 +169,35 @@ Release 1.4
   case analysis. Release 1.4 keeps recovery off that tree. The flows of
   releases 1.3 and earlier are unchanged, as their layouts must rebuild to
   their digests, and their sign-off runs found no slew fault there.
+
+Releases 1.4.1 and 1.2.1
+------------------------
+
+* ``wiq_top-rp`` and ``wiq_top-rp-busy`` split the locked runs between them
+  to make room for ``slice_wake`` and ``regport_reset``, so each leaves one
+  drawn mutant that only the other list catches: the core reset pin stuck in
+  the logic of ``rst_pin`` (caught by ``scan``) and a constant bit of the
+  group compare in ``u_tile7.u_select`` (caught by ``wakeup``).
+* ``wiq_top-rp900`` leaves random seed 2 out of its list. It runs on the
+  mended RTL as ``make rp900-random2``, but not on the netlists, where the
+  sign-off command's gate-level runs take only the list.
+* ``slice_wake`` holds the waiting source in entry 30 of banks 1 and 5
+  only. A gated slice compares its tags with zero, so a source waiting on
+  tag 0 would wake there with the mutant in place. The case's tags are
+  not 0, but the generator does not refuse a seed that draws 0.
+* ``regport_reset`` does not meet a core reset with a port reset or a
+  stopped ``reg_clk``. On the unmended RTL it fails in 15 stretches, seen
+  with the error limit raised. ``scripts/rp_bench_release.sh`` has not been
+  seen to fail on a mended copy, which its own guard refuses to take.
+* The change stage names the clamp enable by tracing every clamp cell's
+  enable back through buffers to one net. A later layout whose repair copies
+  the driving gate gives several such nets, and the stage then stops
+  without a name.
+* Release 1.4.1 keeps the old next state of ``req_seen_q`` (an AND2 of
+  release 1.4) as one input of the spare AO22 rather than removing it, so
+  its path is one AND-OR longer than a new synthesis would make it. The
+  worst setup path into the register keeps +577.2 ps at SS (+550.8 ps in
+  release 1.2.1), and its hold +43.9 ps at FF (+32.8 ps).
+* Release 1.2.1 takes the fill out of the whole top and places it again
+  around the two new cells. The sign-off command's placement item holds
+  every other cell in place, and the fill is not compared.

@@ -14,7 +14,10 @@ gates the tile's wakeup compare by slice of entries for less power at
 850 MHz, each as a drop-in replacement for release 1.1. Release 1.3.1 signs
 off the layouts of release 1.3 again at workloads in which entries wait for
 their sources. Release 1.4 lays out release 1.3 again with 450 groups of
-spare cells for metal-only changes.
+spare cells for metal-only changes. Releases 1.4.1 and 1.2.1, the releases in
+force, mend the register port across a core reset on the routed tops of
+releases 1.4 and 1.2, in metal alone for 1.4.1, and their netlists hold the
+isolation signal that the UPF names.
 
 ![The routed top of release 1.3: tiles 4 to 7 at the north, the south row below](runs/wiq_top_lp_small.png)
 
@@ -25,14 +28,17 @@ in a fresh clone of the commit in its heading (record "Releases"). The
 figures of release 1.3 are explained in "Power recovery at 850 MHz". Release
 1.3.1 keeps the layouts, netlists and views of `eafcf0a`, so every row it
 does not change reads "as 1.3"; release 1.4 is in "Spare cells of release
-1.4". Slacks are given for the tile, the top and
-flat across both levels.
+1.4". Releases 1.2.1 and 1.4.1 replace 1.2 and 1.4, whose figures are in the
+record "Releases", and both ran from `73c5faa` (record "Register port
+mend"). Slacks are given for the tile, the top and flat across both levels.
 
-| Target | Specification | 1.1 (`525f362`) | 1.2, 900 MHz (`99413a3`) | 1.3 (`eafcf0a`) | 1.3.1 (`47058b3`) | 1.4, spares (`8fd5be1`) | Record |
+| Target | Specification | 1.1 (`525f362`) | 1.2.1, 900 MHz (`73c5faa`) | 1.3 (`eafcf0a`) | 1.3.1 (`47058b3`) | 1.4.1 (`73c5faa`) | Record |
 |---|---|---|---|---|---|---|---|
-| Setup at SS | 850 MHz (1.176 ns) with 5% OCV, 1.2 at 1.110 ns, at least +20 ps from 1.3 | +36.9, +51.1, +64.2 ps | +23.3, +9.2, +13.7 ps | +34.2, +41.1, +38.4 ps | as 1.3 | +30.3, +50.7, +41.8 ps | Releases |
+| Setup at SS | 850 MHz (1.176 ns) with 5% OCV, 1.2 at 1.110 ns, at least +20 ps from 1.3 | +36.9, +51.1, +64.2 ps | +23.3, +9.3, +13.9 ps | +34.2, +41.1, +38.4 ps | as 1.3 | +30.3, +50.5, +41.8 ps | Releases |
 | Hold, worst at FF | at SS and FF | +7.1, +16.8, +5.1 ps | +9.8, +16.7, +9.8 ps | +11.5, +16.6, +12.0 ps | as 1.3 | +11.7, +16.6, +11.7 ps | same |
 | Register port clock | 250 MHz, asynchronous | met, crossings checked | same | same | as 1.3 | as 1.3 | same |
+| Register access across a core reset | performed once, acknowledge held until reg_req falls | repeated after the reset | performed once | repeated | as 1.3 | performed once | Register port mend |
+| Isolation signal in the netlist | the UPF's, in the hand-off netlist | missing | `clamp_pass` | missing | as 1.3 | `clamp_pass` | same |
 | Scan shift clock | 100 MHz | met at both levels | same | same | as 1.3 | as 1.3 | same |
 | Uncertainty | setup 35 ps, hold 8 ps | in every mode | same | same | as 1.3 | as 1.3 | Constraints |
 | Port budgets | wakeup 35%, issue 30%, dispatch and credits 45%, register port 50%, scan 40% | held | held at 1.110 ns | held | as 1.3 | held | same |
@@ -51,8 +57,8 @@ flat across both levels.
 | Block power at SS | from 1.3 at most 61.0 mW, tile 6.55 mW | 67.8 mW, tile 7.40 mW | 69.8 mW | **28.53 mW, tile 2.562 mW** | workload 28.53 mW; mix 42.72 mW; **busy 55.14 mW, tile 5.891 mW** | **29.19 mW, tile 2.646; busy 55.56, tile 5.944** | same |
 | Four-state off and on | no unknown past the clamps, all banks issue again | PASS, fails with the clamps held open | same | same | as 1.3 | PASS | Releases |
 | Scan chains | inside one domain | 4 per tile, 11 at the top | same | same | as 1.3 | as 1.3, spare flops on chains | same |
-| Placed instances | about 195,000 | 195,354 | 192,631 | 194,405 | as 1.3 | 198,013 (2,130 spares) | same |
-| ECO size | ECO 1's own goals | 37 added, 83 removed, 0 moved | none | none | as 1.3 | none | ECO 1 |
+| Placed instances | about 195,000 | 195,354 | 192,633 | 194,405 | as 1.3 | 198,013 (2,130 spares) | same |
+| ECO size | ECO 1's own goals | 37 added, 83 removed, 0 moved | 2 added, 0 removed, 0 moved | none | as 1.3 | in metal alone: 2 spare gates taken, no cell changed | ECO 1 |
 
 ## Building
 
@@ -63,8 +69,9 @@ signed off. Every result is rebuilt from the committed files.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI checks, ending with a pass and fail count |
-| `make release` | release 1.4 (`make release-1.4`) from a clean clone: both levels with spares, the four sign-off runs with the release bars, TT, every own check, the spare checks, `make handoff-sp`, then `make release-defs-check` |
-| `make release-1.3.1` | release 1.3.1's recipe |
+| `make release` | releases 1.4.1 and 1.2.1 (`make release-1.4.1`, `make release-1.2.1`) from a clean clone: the start layouts checked against the digests of 1.4 and 1.2, the mend on each top, the sign-off runs with the release bars, TT, every own check and the hand-off |
+| `make release-1.4`, `make release-1.3.1` | the recipes of releases 1.4 and 1.3.1 |
+| `make rp-checks`, `make rp900-checks` | the own checks of releases 1.4.1 and 1.2.1 |
 | `make sp-checks` | the own checks of release 1.4, the spare check among them |
 | `make lp131-signoff` | the busy sign-off runs at SS, power and drop at TT, and the power of `workload_mix` |
 | `make lp131-checks` | the own checks of release 1.3.1: drop at the busy power at SS and TT, power by class of the mix and busy workloads, the busy checks |
@@ -95,18 +102,24 @@ idle machine).
 | Known weaknesses | runs/weaknesses.rst | what stays open, by release |
 | Power recovery at 850 MHz | runs/power.rst | release 1.3's power by class, before and after each lever |
 | Spare cells of release 1.4 | runs/spares.rst | the spare placement, checks, clocks and power |
+| Register port mend | runs/regport.rst | releases 1.4.1 and 1.2.1: the case, the change in gates, sign-off |
 
 ## Closed and open
 
-Releases 1.0 to 1.3.1 are closed. Each gave SIGNOFF PASS with the release
+Releases 1.0 to 1.4 are closed. Each gave SIGNOFF PASS with the release
 bars in a fresh clone of its commit, passed every own check and handed off
-its views. Review findings R1 to R17, G1 to G6, P1 to P5, W1 to W5 and S1 to
-S4 have their tests and runs (Design review).
+its views. Review findings R1 to R17, G1 to G6, P1 to P5, W1 to W5, S1 to
+S4, M1 and M2 have their tests and runs (Design review).
 
-Release 1.4 (`8fd5be1`) is closed. In its release run `wiq_tile-sp`,
-`wiq_top-sp`, `wiq_tile-sp-busy` and `wiq_top-sp-busy` gave SIGNOFF PASS,
-every own check passed, the spare check among them, the hand-off was
-collected and releases 1.0 to 1.3 rebuilt to their digests. The top's
-`reg_clk` registers stay in a strip of the middle band so that one group
-reaches them, and `cred_hold_q` lies 33.6 um from its nearest group rather
-than the plan's 10 um (Known weaknesses).
+Releases 1.4.1 and 1.2.1 (`73c5faa`) are closed and are the releases in
+force. In their release runs `wiq_tile-sp`, `wiq_top-rp`,
+`wiq_tile-sp-busy`, `wiq_top-rp-busy`, `wiq_tile-900` and `wiq_top-rp900`
+gave SIGNOFF PASS, every own check passed and both hand-offs were
+collected. Release 1.4.1 changed metal alone, on two spare gates. They
+replace releases 1.4 and 1.2, which perform a register access twice when a
+core reset meets it and whose netlists lack the isolation signal that the
+UPF names. The power intent check now fails on those netlists, so the own
+checks of releases 1.0 to 1.4 no longer pass when run again. Each new run
+list leaves one drawn mutant that only the other list catches, and
+`cred_hold_q` still lies 33.6 um from its nearest spare group (Known
+weaknesses).
