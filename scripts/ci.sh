@@ -41,6 +41,7 @@ step lock signoff lock
 step vectors make vectors
 step eco1-copy make eco1-src eco1-vectors
 step lp-copy make lp-src
+step rp-copy make rp-src
 
 # Run the testbench lane beside the layout lane
 # The lanes share no build target. Each signoff run and layout stage takes 8 threads.
@@ -105,7 +106,7 @@ wait $layout_pid
 
 # Count the steps of every lane
 # A lane that stopped short leaves steps unrecorded, so the step count must match too.
-expected=44
+expected=45
 passed=$(cat build/ci/*.result | grep -c '^pass ')
 failed=$(cat build/ci/*.result | grep -c '^fail ')
 failures=$(cat build/ci/*.result | awk '$1 == "fail" { printf " %s", $2 }')
