@@ -475,13 +475,19 @@ CI
 --
 
 The test command is ``make ci``, which ``.ci/run`` calls. In a fresh clone
-of commit ``8fd5be1`` (release 1.4) with an empty build folder and no home
-folder set, it passed all 40 steps in 739 seconds (12 minutes 19 seconds),
-while two sign-off runs of four threads shared the machine. Among the steps
+of commit ``bd674d8`` with an empty build folder and no home folder set, it
+passed all 45 steps in 693 seconds (11 minutes 33 seconds) on an otherwise
+idle machine. The first run of the steps of releases 1.4.1
+and 1.2.1, at ``c460e78``, failed one step: the layout lane's early check of
+``wiq_top-rp`` read the mended copy before the testbench lane had made it.
+``bd674d8`` makes the copies in the common setup. At ``8fd5be1`` (release
+1.4) it had passed 40 steps in 739 seconds, while two sign-off runs of four
+threads shared the machine. Among the steps
 are the placed tile of release 1.4 (``sp-tile-placement``) and its spare
 check (``sp-spare-check``). At ``730b029``, on an otherwise idle machine,
 it had passed the same 40 steps in 591 seconds. At ``6a8d4fe`` it had passed 38 steps in 637 seconds. At ``eafcf0a`` it had passed 33 steps in 523 seconds. After a common setup (tools, lock, vectors, the patched copy of
-ECO 1 and the gated copy of release 1.3) it runs two lanes side by side, and
+ECO 1, the gated copy of release 1.3 and the mended copies of releases 1.4.1
+and 1.2.1) it runs two lanes side by side, and
 every step is recorded and counted.
 
 The testbench lane runs these steps:
@@ -499,6 +505,8 @@ The testbench lane runs these steps:
   counter (``make lp131-share``), the busy check and its failing cases
   (``make lp131-busy-check``, ``make lp131-busy-check-bad``) and the
   generator's key check (``make vectors-key-check``)
+* the lock, design and bench of ``wiq_top-rp``, ``wiq_top-rp-busy`` and
+  ``wiq_top-rp900`` on the mended copies (``make rp-bench``)
 
 The layout lane runs synthesis, the tile through scan stitching,
 equivalence of that netlist with the RTL, the early constraint check of both
@@ -508,7 +516,9 @@ on the synthesized and the stitched netlist, equivalence of the stitched
 tile, the top's early check on its synthesized netlist against the grade
 tile's views, and the layout check. For release 1.3 it adds synthesis of the
 gated tile and the early check of both patched netlists, the gated tile's
-and the top's (ECO 1's synthesis, checked by ``wiq_top-lp``). The
+and the top's (ECO 1's synthesis, checked by ``wiq_top-lp``). For releases
+1.4.1 and 1.2.1 it adds synthesis of the mended top at both periods and the
+early checks of ``wiq_top-rp`` and ``wiq_top-rp900`` on it. The
 testbench lane sets the time. In the run of ``6a8d4fe`` its steps of release
 1.3.1 took about 2 minutes, the busy tile's mutants and coverage nearly all
 of it.

@@ -80,9 +80,8 @@ signed off. Every result is rebuilt from the committed files.
 | `make signoff` | every sign-off configuration in `signoff/` |
 
 The record "Build commands" lists every target. In a fresh clone of
-`8fd5be1`, `make ci` passed all 40 steps in 12 minutes 19 seconds, beside
-two sign-off runs of four threads (9 minutes 51 seconds at `730b029` on an
-idle machine).
+`bd674d8`, `make ci` passed all 45 steps in 11 minutes 33 seconds on an idle
+machine.
 
 ## Documents
 
