@@ -73,8 +73,6 @@ signed off. Every result is rebuilt from the committed files.
 | `make release-1.4`, `make release-1.3.1` | the recipes of releases 1.4 and 1.3.1 |
 | `make rp-checks`, `make rp900-checks` | the own checks of releases 1.4.1 and 1.2.1 |
 | `make sp-checks` | the own checks of release 1.4, the spare check among them |
-| `make lp131-signoff` | the busy sign-off runs at SS, power and drop at TT, and the power of `workload_mix` |
-| `make lp131-checks` | the own checks of release 1.3.1: drop at the busy power at SS and TT, power by class of the mix and busy workloads, the busy checks |
 | `make release-defs-check` | releases 1.0 to 1.3 rebuilt to their release DEFs |
 | `make vectors-1176-check` | every locked vector file against release 1.1's |
 | `make signoff` | every sign-off configuration in `signoff/` |
