@@ -86,6 +86,11 @@ the same build, and passed (``handoff-shift-check: PASS, build/handoff_rp900
 at SS fails with the kit's model and passes with the edited one``). The
 recipe takes it from the next commit on.
 
+After the runs, ``make release-defs-check`` in the working build at
+``0ed20a5`` rebuilt the final DEFs of releases 1.0 to 1.3 equal to their
+digests, so the changes to the make files and the power intent check left
+them as they were.
+
 Two release runs of ``573990a`` and ``de0edab`` were stopped: the own
 checks of release 1.4.1 took the vector folder at 1176 ps for their whole
 run, while one of them waited to write it at 1110 ps, so that run would
