@@ -266,16 +266,21 @@ power-classes-bad:
 	  --other $(POWER_TILE) --self-test $(POWER_OUT)/bad/top
 
 # Hold the power intent to the final top netlist and layout
+# The netlists of releases 1.0 to 1.4 name the isolation signal otherwise than those of releases
+# 1.4.1 and 1.2.1, so each release has its own intent.
+UPF_BEFORE_1.4.1 := upf/wiq_top_1.0_to_1.4.upf
+UPF_INTENT ?= $(UPF_BEFORE_1.4.1)
 UPF_NETLIST ?= build/top/10_final.v
 UPF_DEF ?= build/top/10_final.def
 UPF_TILE_LEF ?= build/tile/views/wiq_tile.lef
 
 upf-check:
-	$(PYTHON) scripts/upf_check.py --netlist $(UPF_NETLIST) --def $(UPF_DEF) --lef $(UPF_TILE_LEF)
+	$(PYTHON) scripts/upf_check.py --upf $(UPF_INTENT) --netlist $(UPF_NETLIST) --def $(UPF_DEF) --lef $(UPF_TILE_LEF)
 
 # See the check fail on each bad input
 upf-check-bad:
-	$(PYTHON) scripts/upf_check.py --self-test --netlist $(UPF_NETLIST) --def $(UPF_DEF) --lef $(UPF_TILE_LEF)
+	$(PYTHON) scripts/upf_check.py --self-test --upf $(UPF_INTENT) --netlist $(UPF_NETLIST) --def $(UPF_DEF) \
+	  --lef $(UPF_TILE_LEF)
 
 # Check the signed-off layouts of both levels against the commit, and take its constraints, UPF
 # and pin order
@@ -1122,7 +1127,8 @@ rp900-signoff: grade-signoff-tile rp900-signoff-top rp900-signoff-typical
 # top's on the mended top, with the spare gates that the change took
 RP_CHECKS = $(SP_CHECKS) TOP_SIGNOFF=$(RP_TOP) METRICS_DIR=$(RP)/metrics CELLS_TOP=$(RP_TOP)/layout/final.def \
   CELLS_TOP_SYNTH=$(RP)/synth/wiq_top/synth.v DROP_TOP=$(RP_TOP_BUSY) DROP_TOP_TT=$(RP_TOP_BUSY)_tt \
-  UPF_NETLIST=$(RP)/top/10_final.v UPF_DEF=$(RP)/top/10_final.def BENCH_BINARY=$(RP_TOP)/bench/obj/bench \
+  UPF_INTENT=upf/wiq_top.upf UPF_NETLIST=$(RP)/top/10_final.v UPF_DEF=$(RP)/top/10_final.def \
+  BENCH_BINARY=$(RP_TOP)/bench/obj/bench \
   ISOBUSY_LOG=$(RP)/isobusy.log GATE_DIR=$(RP)/gatesim GATE_TOP_DB=$(RP)/top/10_final.odb POWER_TOP=$(RP_TOP) \
   POWER_OUT=$(RP)/power_classes DROP_SCALED_BAD=$(RP)/drop_scaled_bad DROP_MEASURED_BAD=$(RP)/drop_measured_bad
 RP_TAKEN = --taken spare_regport_inv0 --taken spare_regport_ao22
@@ -1180,7 +1186,7 @@ rp-insertion:
 
 # The power intent's isolation signal is missing from release 1.4's top netlist, so the check must fail there
 rp-upf-check-unnamed:
-	$(PYTHON) scripts/upf_check.py --netlist $(SP)/top/10_final.v --def $(SP)/top/10_final.def \
+	$(PYTHON) scripts/upf_check.py --upf upf/wiq_top.upf --netlist $(SP)/top/10_final.v --def $(SP)/top/10_final.def \
 	  --lef $(SP)/tile/views/wiq_tile.lef > $(RP)/upf_check_unnamed.log 2>&1; \
 	  test $$? -eq 1 && grep -q 'isolation signal clamp_pass is not in the netlist' $(RP)/upf_check_unnamed.log \
 	  || { cat $(RP)/upf_check_unnamed.log; echo "rp-upf-check-unnamed: release 1.4's netlist passed"; exit 1; }
@@ -1191,7 +1197,8 @@ rp-upf-check-unnamed:
 # run that its sign-off list leaves out
 RP900_CHECKS = $(GRADE_CHECKS) TOP_SIGNOFF=$(RP900_TOP) METRICS_DIR=$(RP900)/metrics \
   CELLS_TOP=$(RP900_TOP)/layout/final.def CELLS_TOP_SYNTH=$(RP900)/synth/wiq_top/synth.v DROP_TOP=$(RP900_TOP) \
-  DROP_TOP_TT=$(RP900_TOP)_tt UPF_NETLIST=$(RP900)/top/10_final.v UPF_DEF=$(RP900)/top/10_final.def \
+  DROP_TOP_TT=$(RP900_TOP)_tt UPF_INTENT=upf/wiq_top.upf UPF_NETLIST=$(RP900)/top/10_final.v \
+  UPF_DEF=$(RP900)/top/10_final.def \
   BENCH_BINARY=$(RP900_TOP)/bench/obj/bench ISOBUSY_LOG=$(RP900)/isobusy.log GATE_DIR=$(RP900)/gatesim \
   GATE_TOP_DB=$(RP900)/top/10_final.odb
 

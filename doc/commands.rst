@@ -104,7 +104,8 @@ Both releases mend the register port on the routed tops of releases 1.4 and
    * - ``make rp-checks``, ``make rp900-checks``
      - the own checks of each release on its layouts
    * - ``make rp-upf-check-unnamed``, ``make rp-spare-check-taken-bad``
-     - the power intent check on release 1.4's netlist and the spare check
+     - the power intent check on release 1.4's netlist with the intent of
+       release 1.4.1, and the spare check
        with the taken gates left out, which must both fail
    * - ``make handoff-rp``, ``make handoff-rp900``
      - the hand-off views of each release, with a manifest
@@ -284,6 +285,9 @@ Releases 1.0 and 1.1
      - flat timing, utilization, SLVT, skew, cell counts, drop sums, UPF
        check, scan shift and four-state simulations, layout checks on
        release 1.0
+   * - ``make upf-check``, ``make upf-check-bad``
+     - the power intent check and its bad inputs, on release 1.0's top
+       unless ``UPF_NETLIST``, ``UPF_DEF`` and ``UPF_INTENT`` name others
 
 Testbench and CI
 ----------------

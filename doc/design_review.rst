@@ -542,9 +542,11 @@ test or run that shows each fix.
        flattens ``u_vec_ctrl``, so a tool that reads the intent against
        the hand-off netlist finds no isolation signal.
      - serious
-     - The intent names ``clamp_pass``, and the mend's layout stage gives
-       that name to the one net that drives every clamp enable.
-     - The power intent check on the final tops of releases 1.4.1 and
-       1.2.1, which fails on release 1.4's netlist (``make
-       rp-upf-check-unnamed``) and on an intent that names a net off the
-       enables (its self-test).
+     - The intent of releases 1.4.1 and 1.2.1 names ``clamp_pass``, and
+       the mend's layout stage gives that name to the one net that drives
+       every clamp enable. Releases 1.0 to 1.4 keep their netlists and have
+       an intent of their own that names ``_01601_``, the net's name there.
+     - The power intent check on the final top of every release, which
+       fails on release 1.4's netlist with the intent of release 1.4.1
+       (``make rp-upf-check-unnamed``) and on an intent that names a net
+       off the enables (its self-test).

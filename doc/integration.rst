@@ -293,9 +293,10 @@ those of the release they replace, and so are the tiles.
 
 The hand-off's power intent names ``clamp_pass`` as the isolation signal of
 ``ISO_VEC``. The top netlists of releases 1.4.1 and 1.2.1 hold a net of that
-name, which drives every clamp enable through buffers. A power-aware
-simulation or low-power check must read the intent with the netlist of the
-same release, because the netlists of releases 1.0 to 1.4 hold no such net.
+name, which drives every clamp enable through buffers. The netlists of
+releases 1.0 to 1.4 name the same net ``_01601_``, and so does the intent in
+their hand-offs. A power-aware simulation or low-power check must read the
+intent with the netlist of the same release.
 
 Timing the shift mode
 ~~~~~~~~~~~~~~~~~~~~~

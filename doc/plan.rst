@@ -222,7 +222,8 @@ PD_VEC VDD_VEC    u_tile4 to u_tile7
 Both supplies are at the same voltage, so there are no level shifters and no
 power switches. ``upf/wiq_top.upf`` describes the two domains and the
 isolation of every PD_VEC output to zero at the parent, which ``wiq_clamp``
-implements with the clamp enable.
+implements with the clamp enable. The intent of releases 1.0 to 1.4 differs
+only in the name of the isolation signal (section "Register port mend").
 
 Floorplan
 ---------
@@ -729,7 +730,8 @@ The power intent names the isolation signal ``clamp_pass``, the top's RTL net
 from ``u_vec_ctrl`` into the four clamps. Synthesis flattens ``u_vec_ctrl``,
 so the same stage traces the clamp cells' enables back through buffers to the
 one net that drives them all and gives that net the name ``clamp_pass``. The
-netlists of releases 1.0 to 1.4 hold no net of that name.
+netlists of releases 1.0 to 1.4 keep the name that synthesis gave that net,
+``_01601_``, which their own intent (``upf/wiq_top_1.0_to_1.4.upf``) names.
 
 The stage is ``flow/eco/regport.tcl``. It routes the changed nets again,
 extracts, and hands its database to the final stage, as ECO 1 did. The

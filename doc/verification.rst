@@ -229,19 +229,24 @@ Power intent
 
 The power intent (``upf/wiq_top.upf``) puts ``u_tile4`` to ``u_tile7`` in
 ``PD_VEC`` on the switchable rail ``VDD_VEC`` and the rest of the top in
-``PD_TOP``. No step of the flow reads it, so you hold it to the final top with
-``make upf-check``, where ``UPF_NETLIST`` and ``UPF_DEF`` can name other files.
+``PD_TOP``. It names the isolation signal ``clamp_pass``, the name that the
+final tops of releases 1.4.1 and 1.2.1 give the net into the clamps.
+Releases 1.0 to 1.4 have the same intent with that net's name in their
+netlists, ``_01601_`` (``upf/wiq_top_1.0_to_1.4.upf``). No step of the flow
+reads the intent, so you hold it to the final top with ``make upf-check``,
+where ``UPF_NETLIST``, ``UPF_DEF`` and ``UPF_INTENT`` can name other files
+(release 1.0's by default). Each release's own checks take its own intent.
 A UPF command that the check does not know fails it. The check confirms the
 domains against the netlist and reads the special nets of the DEF, where each
 tile's ``VDD`` must be on the rail of its domain. Every output of a vector tile
 must reach only AND cells of its own clamp (``u_clamp4`` for ``u_tile4``).
-Synthesis drops the name ``u_vec_ctrl/clamp_pass``, so the check follows each
-clamp enable back through buffers and evaluates the gates behind it. With
-``pwr_vec_iso`` high every enable must be 0 in all states of the other inputs,
-and copies of the gate must agree.
+The check follows each clamp enable back through buffers, and every enable
+must lead back to the named net. It then evaluates the gates behind that net.
+With ``pwr_vec_iso`` high every enable must be 0 in all states of the other
+inputs, and copies of the gate must agree.
 
-``make upf-check-bad`` passes only when the check fails on each of six bad
-inputs. Three are UPF files in ``tests/cases/upf/``, and a bypassed clamp, an
+``make upf-check-bad`` passes only when the check fails on each of eight bad
+inputs. Five are UPF files in ``tests/cases/upf/``, and a bypassed clamp, an
 inverted enable and a tile on the wrong rail are edited from the real netlist
 and DEF at run time. Inputs into ``PD_VEC`` are not checked, and a buffer
 between a tile output and its clamp counts as a missing clamp.

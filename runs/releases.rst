@@ -5,8 +5,9 @@ Whirligig-IQ is released as one block for one place in the core floorplan.
 Every release keeps the ports, pin positions and pin order, the tile and top
 outlines, the tile placements, the bump map, the scan chains and the power
 domains of release 1.0, so each one drops in where the one before it stood.
-From releases 1.4.1 and 1.2.1 the UPF names the isolation signal
-``clamp_pass``, which their netlists hold. A release
+The UPF of releases 1.4.1 and 1.2.1 names the isolation signal
+``clamp_pass``, and that of releases 1.0 to 1.4 names the same net
+``_01601_``, each as its release's netlist does. A release
 is signed off with the release bars (``signoff run --release``) in a fresh
 clone of its commit with an empty build folder.
 
@@ -427,7 +428,9 @@ A hand-off target stops with a FAIL line in any of these cases:
   gives. For 1.1 this shows that the ECO moved no pin.
 
 The constraints, UPF and pin order are taken from the commit, HEAD by
-default, or ``HANDOFF_COMMIT``. ``python3 scripts/handoff.py verify --folder
+default, or ``HANDOFF_COMMIT``. Releases 1.0 to 1.4 take
+``upf/wiq_top_1.0_to_1.4.upf`` and releases 1.4.1 and 1.2.1
+``upf/wiq_top.upf``, each as ``wiq_top.upf``. ``python3 scripts/handoff.py verify --folder
 DIR`` checks a copy against its manifest. ``make release-1.1`` ends with
 ``make handoff-eco1``, ``make release-1.2`` with ``make handoff-900`` and
 ``make release-1.3`` with ``make handoff-lp`` and ``make release-1.3.1``

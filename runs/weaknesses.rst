@@ -19,11 +19,10 @@ Releases 1.0 and 1.1
   clears ``req_seen``, so a request performed shortly before the internal
   reset is performed again after it, and its acknowledge falls and rises
   while ``reg_req`` is high. Releases 1.4.1 and 1.2.1 mend it.
-* The power intent of releases 1.0 to 1.4 names ``u_vec_ctrl/clamp_pass``,
-  which their netlists do not hold. The power intent check now fails on
-  them, so the ``upf-check`` item of their own check lists fails when you
-  run them again. The power intent and netlists of releases 1.4.1 and 1.2.1
-  name ``clamp_pass``.
+* The power intent of releases 1.0 to 1.4 (``upf/wiq_top_1.0_to_1.4.upf``)
+  names the isolation signal ``_01601_``, a name that synthesis made. It
+  holds only for the netlists of those releases, which the DEF digests keep
+  as they are.
 * The ECO's directed cases are not seen to fail one by one on the RTL of
   release 1.0, because every run there stops at its first cycle with one
   group free, which comes before them. The testbench counts live groups only

@@ -26,7 +26,7 @@ SHIFT_SCRIPTS = (
     ("flow/handoff_shift_check.tcl", "Check in plain OpenSTA that mode shift leaves no endpoint of wiq_top "
                                      "untimed, with the kit's or the edited clock gate model"),
 )
-REPO_FILES = ("upf/wiq_top.upf", "doc/pin_order.rst") + tuple(name for name, _ in SHIFT_SCRIPTS)
+REPO_FILES = ("doc/pin_order.rst",) + tuple(name for name, _ in SHIFT_SCRIPTS)
 
 # None of these may stand in a hand-off SDC, which must read without the project and the sign-off helper
 SDC_FORBIDDEN = (
@@ -63,6 +63,8 @@ class Release:
     summary: tuple = ()
     notes: tuple = ()
     signoffs: tuple = ()
+    # Power intent that names the isolation signal as the release's top netlist does
+    upf: str = "upf/wiq_top_1.0_to_1.4.upf"
 
     @property
     def top(self):
@@ -171,13 +173,15 @@ RELEASES = {
                               "clamp_pass, the net that the top's netlist now gives the clamp enable."),
                      notes=(("doc/integration.rst", "Integration notes, with the chains, insertion delays and power"),),
                      signoffs=(("wiq_tile-sp-busy", Path("build/sp/signoff_tile_busy")),
-                               ("wiq_top-rp-busy", Path("build/rp/signoff_top_busy")))),
+                               ("wiq_top-rp-busy", Path("build/rp/signoff_top_busy"))),
+                     upf="upf/wiq_top.upf"),
     "1.2.1": Release("1.2.1", (GRADE_TILE, RP900_TOP), Path("build/handoff_rp900"), Path("build/handoff_rp900_work"),
                      "release 1.2.1 must keep the pin order of release 1.0", copies=(Path("build/rp/src900"),),
                      summary=("Release 1.2.1 is the 900 MHz grade of release 1.2 with the register port's crossing",
                               "mended by two cells added to the routed top. The tile, ports, pin order, outlines",
                               "and grid are those of release 1.2. The power intent names clamp_pass, the net",
-                              "that the top's netlist now gives the clamp enable.")),
+                              "that the top's netlist now gives the clamp enable."),
+                     upf="upf/wiq_top.upf"),
 }
 
 
@@ -235,7 +239,7 @@ def items(release):
         for mode in level.modes:
             add(f"{design}_{mode}.sdc", release.sdc_dir / f"{design}_{mode}.sdc",
                 f"Constraints of {MODE_NAMES[mode]}, with propagated clocks")
-    found.append(Item("wiq_top.upf", release.repo_copy / "upf/wiq_top.upf", "Power intent of the core",
+    found.append(Item("wiq_top.upf", release.repo_copy / release.upf, "Power intent of the core",
                       release.shared))
     found.append(Item("pin_order.rst", release.repo_copy / "doc/pin_order.rst",
                       "Pin order of the core on each die edge", release.shared))
@@ -288,7 +292,7 @@ def committed(revision, name):
 
 
 def export_repo_files(release, revision):
-    names = git("ls-tree", "-r", "--name-only", revision, "constraints").split() + list(REPO_FILES)
+    names = git("ls-tree", "-r", "--name-only", revision, "constraints").split() + list(REPO_FILES) + [release.upf]
     names += [name for name, _ in release.notes]
     changed = 0
     for name in names:

@@ -38,7 +38,7 @@ add_power_state PD_VEC -state SHUTDOWN {-logic_expr {SS_VEC == OFF}}
 # The clamps are AND gates already in the RTL (wiq_clamp, one instance per
 # vector tile) with an active-low pass signal, so this strategy describes them
 # rather than asking for new cells. clamp_pass is the top's net into the
-# clamps, which the layout keeps by that name.
+# clamps, which the final tops of releases 1.4.1 and 1.2.1 keep by that name.
 set_isolation ISO_VEC -domain PD_VEC \
   -applies_to outputs \
   -clamp_value 0 \

@@ -38,7 +38,7 @@ mend"). Slacks are given for the tile, the top and flat across both levels.
 | Hold, worst at FF | at SS and FF | +7.1, +16.8, +5.1 ps | +9.8, +16.7, +9.8 ps | +11.5, +16.6, +12.0 ps | as 1.3 | +11.7, +16.6, +11.7 ps | same |
 | Register port clock | 250 MHz, asynchronous | met, crossings checked | same | same | as 1.3 | as 1.3 | same |
 | Register access across a core reset | performed once, acknowledge held until reg_req falls | repeated after the reset | performed once | repeated | as 1.3 | performed once | Register port mend |
-| Isolation signal in the netlist | the UPF's, in the hand-off netlist | missing | `clamp_pass` | missing | as 1.3 | `clamp_pass` | same |
+| Isolation signal in the netlist | the UPF's, in the hand-off netlist | `_01601_` | `clamp_pass` | `_01601_` | as 1.3 | `clamp_pass` | same |
 | Scan shift clock | 100 MHz | met at both levels | same | same | as 1.3 | as 1.3 | same |
 | Uncertainty | setup 35 ps, hold 8 ps | in every mode | same | same | as 1.3 | as 1.3 | Constraints |
 | Port budgets | wakeup 35%, issue 30%, dispatch and credits 45%, register port 50%, scan 40% | held | held at 1.110 ns | held | as 1.3 | held | same |
@@ -93,7 +93,7 @@ machine.
 | Verification | doc/verification.rst | the testbench, its runs, mutants and coverage |
 | Pin order of wiq_top | doc/pin_order.rst | the pin order for rename and the execution clusters |
 | Build commands | doc/commands.rst | every make target |
-| UPF | upf/wiq_top.upf | the power intent of PD_TOP and PD_VEC |
+| UPF | upf/wiq_top.upf, upf/wiq_top_1.0_to_1.4.upf | the power intent of PD_TOP and PD_VEC, of 1.4.1 and 1.2.1 and of 1.0 to 1.4 |
 | Runs | runs/README.rst | the table of runs and their records |
 | Releases | runs/releases.rst | each release's commit and release run, the hand-off and CI |
 | Known weaknesses | runs/weaknesses.rst | what stays open, by release |
@@ -114,9 +114,8 @@ force. In their release runs `wiq_tile-sp`, `wiq_top-rp`,
 gave SIGNOFF PASS, every own check passed and both hand-offs were
 collected. Release 1.4.1 changed metal alone, on two spare gates. They
 replace releases 1.4 and 1.2, which perform a register access twice when a
-core reset meets it and whose netlists lack the isolation signal that the
-UPF names. The power intent check now fails on those netlists, so the own
-checks of releases 1.0 to 1.4 no longer pass when run again. Each new run
+core reset meets it. The UPF of releases 1.0 to 1.4 names the isolation
+signal `_01601_`, as their netlists do. Each new run
 list leaves one drawn mutant that only the other list catches, and
 `cred_hold_q` still lies 33.6 um from its nearest spare group (Known
 weaknesses).
