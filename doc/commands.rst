@@ -71,7 +71,9 @@ its own recipe, which you run from a clean clone of its commit.
        with their release DEFs (``eco/release_1.0_defs.sha256`` to
        ``eco/release_1.3_defs.sha256``)
    * - ``make signoff``
-     - every sign-off configuration in ``signoff/``
+     - every sign-off configuration in ``signoff/``, with the own checks
+       of releases 1.0 and 1.1 after their runs, then the own checks of
+       releases 1.2, 1.3, 1.3.1, 1.4, 1.4.1 and 1.2.1 in turn
    * - ``make signoff-eco``
      - the same without the release bars and the hand-off
 

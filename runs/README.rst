@@ -119,6 +119,8 @@ regport.rst              releases 1.4.1 and 1.2.1: the register port case, the c
                          routed top, its timing and sign-off
 signoff_wiq_top_rp.txt   the check lines of the release sign-off runs of the mended tops, with
                          ``signoff_wiq_top_rp_busy.txt`` and ``signoff_wiq_top_rp900.txt``
+make_signoff.rst         ``make signoff`` of every configuration, in parts from clean clones, and
+                         the power intent of releases 1.0 to 1.4
 weaknesses.rst           the known weaknesses that stay open, by release
 ../doc/commands.rst      every build command, by release
 ======================== ========================================================================

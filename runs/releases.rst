@@ -483,9 +483,10 @@ CI
 --
 
 The test command is ``make ci``, which ``.ci/run`` calls. In a fresh clone
-of commit ``bd674d8`` with an empty build folder and no home folder set, it
-passed all 45 steps in 693 seconds (11 minutes 33 seconds) on an otherwise
-idle machine. The first run of the steps of releases 1.4.1
+of commit ``082ccde`` with an empty build folder and no home folder set, it
+passed all 45 steps in 766 seconds (12 minutes 46 seconds), while the own
+checks of release 1.4.1 ran beside it. At ``bd674d8`` it had passed the
+same steps in 693 seconds on an otherwise idle machine. The first run of the steps of releases 1.4.1
 and 1.2.1, at ``c460e78``, failed one step: the layout lane's early check of
 ``wiq_top-rp`` read the mended copy before the testbench lane had made it.
 ``bd674d8`` makes the copies in the common setup. At ``8fd5be1`` (release

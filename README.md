@@ -12,8 +12,7 @@ credit return with bank limits, and a register port on its own clock. Banks
 always-on top. Release 1.2 runs the same block at 900.9 MHz, and release 1.3
 gates the tile's wakeup compare by slice of entries for less power at
 850 MHz, each as a drop-in replacement for release 1.1. Release 1.3.1 signs
-off the layouts of release 1.3 again at workloads in which entries wait for
-their sources. Release 1.4 lays out release 1.3 again with 450 groups of
+off release 1.3 again at busier workloads. Release 1.4 lays out release 1.3 again with 450 groups of
 spare cells for metal-only changes. Releases 1.4.1 and 1.2.1, the releases in
 force, mend the register port across a core reset on the routed tops of
 releases 1.4 and 1.2, in metal alone for 1.4.1, and their netlists hold the
@@ -24,8 +23,7 @@ isolation signal that the UPF names.
 ## Targets and results
 
 Each column gives the figures of one release run, made with the release bars
-in a fresh clone of the commit in its heading (record "Releases"). The
-figures of release 1.3 are explained in "Power recovery at 850 MHz". Release
+in a fresh clone of the commit in its heading (record "Releases"). Release
 1.3.1 keeps the layouts, netlists and views of `eafcf0a`, so every row it
 does not change reads "as 1.3"; release 1.4 is in "Spare cells of release
 1.4". Releases 1.2.1 and 1.4.1 replace 1.2 and 1.4, whose figures are in the
@@ -75,11 +73,11 @@ signed off. Every result is rebuilt from the committed files.
 | `make sp-checks` | the own checks of release 1.4, the spare check among them |
 | `make release-defs-check` | releases 1.0 to 1.3 rebuilt to their release DEFs |
 | `make vectors-1176-check` | every locked vector file against release 1.1's |
-| `make signoff` | every sign-off configuration in `signoff/` |
+| `make signoff` | every sign-off configuration in `signoff/`, then every release's own checks |
 
 The record "Build commands" lists every target. In a fresh clone of
-`bd674d8`, `make ci` passed all 45 steps in 11 minutes 33 seconds on an idle
-machine.
+`082ccde`, `make ci` passed all 45 steps in 12 minutes 46 seconds beside
+other runs.
 
 ## Documents
 
@@ -104,18 +102,20 @@ machine.
 ## Closed and open
 
 Releases 1.0 to 1.4 are closed. Each gave SIGNOFF PASS with the release
-bars in a fresh clone of its commit, passed every own check and handed off
-its views. Review findings R1 to R17, G1 to G6, P1 to P5, W1 to W5, S1 to
-S4, M1 and M2 have their tests and runs (Design review).
+bars in a fresh clone of its commit, passed every own check and was handed
+off. Every review finding has its test or run (Design review).
 
 Releases 1.4.1 and 1.2.1 (`73c5faa`) are closed and are the releases in
-force. In their release runs `wiq_tile-sp`, `wiq_top-rp`,
-`wiq_tile-sp-busy`, `wiq_top-rp-busy`, `wiq_tile-900` and `wiq_top-rp900`
-gave SIGNOFF PASS, every own check passed and both hand-offs were
-collected. Release 1.4.1 changed metal alone, on two spare gates. They
-replace releases 1.4 and 1.2, which perform a register access twice when a
-core reset meets it. The UPF of releases 1.0 to 1.4 names the isolation
-signal `_01601_`, as their netlists do. Each new run
-list leaves one drawn mutant that only the other list catches, and
-`cred_hold_q` still lies 33.6 um from its nearest spare group (Known
-weaknesses).
+force. In their release runs all six configurations gave SIGNOFF PASS,
+every own check passed and both were handed off. They replace releases
+1.4 and 1.2, which repeat a register access that a core reset meets. The
+UPF of releases 1.0 to 1.4 names the isolation signal `_01601_`, as their
+netlists do. Each new run list leaves one drawn mutant that only the other
+list catches, and `cred_hold_q` lies 33.6 um from its nearest spare group
+(Known weaknesses).
+
+`make signoff` ran in parts from clean clones of `082ccde`, and of
+`08af4a6` for releases 1.0, 1.2 and 1.3, whose power intent checks passed
+on a second run at `082ccde`. All 16 layout configurations gave SIGNOFF
+PASS, the ECO bench failed release 1.0's RTL as it must, and every own
+check passed (record "Sign-off of every configuration").
